@@ -207,8 +207,10 @@ Main reset
 =======================  ===========================================================
 Item                     Behaviour
 =======================  ===========================================================
-``iss_ready``            0 from edge R until edge R+8; an issue can be accepted from
-                         edge R+8 on
+``iss_ready``            0 at the edges after the first low edge up to R+7, and high
+                         at R+8 when the block is empty. A descriptor offered at an
+                         edge where ``rst_n`` is low is never accepted, whatever
+                         ``iss_ready`` shows, since the core shares the reset.
 Writebacks               Ignored at edges up to R+7; taken from edge R+8 on
 Register copy            Undefined after the reset until each register is written
                          again
@@ -237,7 +239,8 @@ two ``apb_clk`` cycles. The main domain and its ports are unaffected.
 ================
 
 The registers are 32 bits wide at word addresses. Unused bits read 0 and
-ignore writes. An access to any other address completes with
+ignore writes. A write to a read-only register completes without
+``apb_pslverr`` and changes nothing. An access to any other address completes with
 ``apb_pslverr`` high, reads 0 and writes nothing.
 
 =========  ========  ======  ==============  ============================================
@@ -258,7 +261,8 @@ a toggle handshake. A new code reaches TEMP at most 4 ``apb_clk`` cycles after
 the sensor presents it, and TEMP never shows a mix of two codes. While the main
 domain is in reset and for up to 8 ``apb_clk`` cycles after, a TEMP read
 returns either the last code with its VALID bit or 0; after that it returns a
-current code with VALID at 1.
+current code with VALID at 1. After power-up and the first resets, the first
+code may predate the setting of EN.
 
 A CTRL write reaches the sensor's inputs, as one word, within 4 ``clk``
 cycles plus two ``apb_clk`` cycles after the edge that completes the write.
@@ -344,3 +348,12 @@ The command queue of a lane holds ``CMD_DEPTH`` = 8 commands. The top counts
 the commands that it has broadcast and not yet seen retired by
 ``chk_read_done``, and broadcasts no command when 8 are outstanding. A lane
 never stalls its output.
+
+The lane registers its command and writeback inputs at its own edge. A
+writeback taken at lane edge W is seen by every command taken at edge W+1 or
+later, and a command taken at the same edge W reads the old contents. The top
+keeps at least one edge between them, so a store sees every writeback
+presented at the top at or before the edge that accepts it. When the lane
+samples ``rst_n`` low at edge R, its outputs are idle from edge R+1, and it
+takes commands and writebacks again from the second edge after the last low
+sample. ``lane_id`` is static.

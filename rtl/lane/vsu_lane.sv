@@ -2,7 +2,7 @@
 // vsu_lane.sv: lane partition of the segment-store unit
 // ----------------------------------------------------------------------------
 module vsu_lane #(
-  parameter int TEMPS = 8
+  parameter int TEMPS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
