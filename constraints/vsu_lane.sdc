@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# vsu_lane.sdc: vsu_lane timing constraints, func and shift modes
+# ----------------------------------------------------------------------------
+
+# Times in ps and loads in fF, the units of the ASAP7 libraries.
+
+# Sign-off sets TIMING_MODE to func or shift. The implementation flow leaves
+# it unset, so scan_en stays free and the shift paths get hold repair too.
+if {[info exists ::env(TIMING_MODE)]} {
+    set timing_mode $::env(TIMING_MODE)
+} else {
+    set timing_mode flow
+}
+
+# Timing views are written with PORT_DRIVERS=0, because a clock port driver
+# would be counted into every arc of the view.
+if {[info exists ::env(PORT_DRIVERS)]} {
+    set port_drivers $::env(PORT_DRIVERS)
+} else {
+    set port_drivers 1
+}
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+if {$timing_mode eq "shift"} {
+    set clock_period 10000
+} else {
+    set clock_period 1000
+}
+
+create_clock -name clk -period $clock_period [get_ports clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+if {$timing_mode eq "func"} {
+    # Scan enable held low, so only functional paths are timed
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$timing_mode eq "shift"} {
+    # Scan enable held high, so only the chains are timed
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ============================================================================
+# Loads, drivers and derates
+# ============================================================================
+
+set_load 10 [all_outputs]
+
+if {$port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes 10% at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Derived from the top floorplan at SS, against the mean clock arrival:
+#
+#   repeated wire on M5 to M7           60 ps per 100 um
+#   top register clock-to-output        80 ps
+#   top port buffer (BUFx4)             35 ps
+#   fanout to the four lanes            25 ps
+#   top register setup                  25 ps
+#
+#   wb_*_data    400 top budget + 35 buffer + 10 um wire (6)      ->  450
+#   wb_*_valid,  400 top budget + 35 buffer + 130 um wire (78)
+#   wb_*_idx       + 25 fanout                                    ->  550
+#   cmd_*,       80 clock-to-output + 25 fanout
+#   rst_n,         + 200 um wire (120)                            ->  250
+#   lane_id
+#   chk_*        200 um wire (120) + 25 setup                     ->  200
+#
+# Each sum is rounded up, and the remainder (9 to 55 ps) covers clock skew
+# at the lane boundary.
+
+source /opt/signoff/sdc.tcl
+set main_clock [at_mean_arrival clk]
+
+proc port_delay {direction clock budget ports} {
+    set_${direction}_delay {*}$clock -max $budget $ports
+    set_${direction}_delay {*}$clock -min 0 $ports
+}
+
+# In shift mode every port gets half the period
+proc main_budget {func_budget} {
+    global timing_mode clock_period
+    if {$timing_mode eq "shift"} {
+        return [expr {$clock_period / 2}]
+    }
+    return $func_budget
+}
+
+# Writeback from the north ports above the lane
+port_delay input  $main_clock [main_budget 450] [get_ports {wb_even_data[*] wb_odd_data[*]}]
+port_delay input  $main_clock [main_budget 550] \
+    [get_ports {wb_even_valid wb_even_idx[*] wb_odd_valid wb_odd_idx[*]}]
+
+# Commands, reset and lane number from top registers
+port_delay input  $main_clock [main_budget 250] [get_ports {cmd_* rst_n lane_id[*]}]
+
+# Chunks to the top flight registers
+port_delay output $main_clock [main_budget 200] [get_ports chk_*]
+
+# Scan chains
+port_delay input  $main_clock [expr {$clock_period / 2}] [get_ports scan_in[*]]
+port_delay output $main_clock [expr {$clock_period / 2}] [get_ports scan_out[*]]
+
+if {$timing_mode eq "flow"} {
+    port_delay input $main_clock [expr {$clock_period / 2}] [get_ports scan_en]
+}

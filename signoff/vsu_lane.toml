@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# vsu_lane.toml: sign-off configuration of the lane partition
+# ----------------------------------------------------------------------------
+include = "signoff/vsu_lane.limits.toml"
+design = "designs/vsu_lane.json"
+
+[files]
+synth = "build/vsu_lane/synth.v"
+def   = "build/vsu_lane/final.def"
+gds   = "build/vsu_lane/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vsu_lane.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vsu_lane.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# ============================================================================
+# Port budgets from the top floorplan
+# ============================================================================
+
+# writeback data from the north ports right above the lane
+[[timing.port]]
+name     = ["wb_even_data*", "wb_odd_data*"]
+modes    = ["func"]
+input_ns = [0.0, 0.45]
+
+# writeback valid and index, shared by the four lanes
+[[timing.port]]
+name     = ["wb_even_valid", "wb_even_idx*", "wb_odd_valid", "wb_odd_idx*"]
+modes    = ["func"]
+input_ns = [0.0, 0.55]
+
+# command broadcast, reset and lane number from top registers
+[[timing.port]]
+name     = ["cmd_*", "rst_n", "lane_id*"]
+modes    = ["func"]
+input_ns = [0.0, 0.25]
+
+# chunks to the top flight registers
+[[timing.port]]
+name      = ["chk_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.20]
+
+# scan, half the clock period
+[[timing.port]]
+name       = ["scan_*"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# every other port during scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# drivers and loads of every port
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The kit's own model of this SRAM has other ports.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.sv"]
+
+# Instantiated by the top's RTL, which the bench around this lane builds.
+[[macro]]
+name  = "droop_temp_sensor"
+model = ["tb/sensor_stimulus_pkg.sv", "views/droop_temp_sensor.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched by the layout scripts"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The lane is simulated inside the top's bench, so its power comes from the
+# top's sustained 8-field workload.
+[power]
+workload = "test=seg8_workload"
