@@ -211,7 +211,9 @@ Item                     Behaviour
                          at R+8 when the block is empty. A descriptor offered at an
                          edge where ``rst_n`` is low is never accepted, whatever
                          ``iss_ready`` shows, since the core shares the reset.
-Writebacks               Ignored at edges up to R+7; taken from edge R+8 on
+Writebacks               Ignored at the edges after the first low edge up to R+7,
+                         and taken from edge R+8 on. One presented at the first
+                         low edge may be taken.
 Register copy            Undefined after the reset until each register is written
                          again
 Stores in flight         Dropped; no line of a store accepted before the reset is
@@ -222,7 +224,9 @@ Credits                  ``CREDITS`` after the reset; ``st_credit`` is ignored u
                          no credit of an earlier line is returned after it.
 ``iss_read_done``        0 from edge R+1 until the first pulse of a new store
 ``throttle``             Not reset. It follows the droop flag during reset too.
-Sensor control           Taken again from the APB domain after the reset (section 7)
+Sensor control           The reset value of CTRL from edge R+1, then the APB
+                         domain's CTRL again within 3 ``apb_clk`` cycles plus 4
+                         ``clk`` cycles after edge R+7 (section 7)
 APB domain               Unaffected. APB transfers complete during a main reset.
 =======================  ===========================================================
 
@@ -257,8 +261,10 @@ Address    Name      Access  Reset           Fields
 
 Every access takes two ``apb_clk`` cycles (setup and access phase) with no
 wait state. The temperature code crosses to the APB domain as a held word with
-a toggle handshake. A new code reaches TEMP at most 4 ``apb_clk`` cycles after
-the sensor presents it, and TEMP never shows a mix of two codes. While the main
+a toggle handshake. When no earlier code is in flight, a new code reaches
+TEMP at most 4 ``apb_clk`` cycles after the sensor presents it. A code that
+changes faster than the handshake completes, about 4 ``apb_clk`` cycles, can
+be skipped. TEMP never shows a mix of two codes. While the main
 domain is in reset and for up to 8 ``apb_clk`` cycles after, a TEMP read
 returns either the last code with its VALID bit or 0; after that it returns a
 current code with VALID at 1. After power-up and the first resets, the first

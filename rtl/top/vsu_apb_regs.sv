@@ -1,0 +1,192 @@
+// ----------------------------------------------------------------------------
+// vsu_apb_regs.sv: APB registers TEMP, DROOP and CTRL
+// ----------------------------------------------------------------------------
+module vsu_apb_regs (
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  // Address bits 1:0 and unused write data bits are ignored.
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  input  logic [9:0]  temp_hold,
+  input  logic        temp_request,
+  output logic        temp_ack,
+  input  logic        droop_flag,
+  output logic [4:0]  ctrl_hold,
+  output logic        ctrl_request,
+  input  logic        ctrl_ack,
+  input  logic        ctrl_stale,
+  output logic        apb_in_reset
+);
+
+  localparam logic [9:0] TEMP_WORD  = 10'd0;
+  localparam logic [9:0] DROOP_WORD = 10'd1;
+  localparam logic [9:0] CTRL_WORD  = 10'd2;
+  localparam logic [4:0] CTRL_RESET = 5'b0000_1;
+
+  // ==========================================================================
+  // Synchronizers
+  // ==========================================================================
+  logic temp_request_sync;
+  logic droop_sync;
+  logic ctrl_ack_sync;
+  logic ctrl_stale_sync;
+
+  vsu_sync u_temp_request_sync (
+    .clk      (apb_clk),
+    .async_in (temp_request),
+    .sync_out (temp_request_sync)
+  );
+
+  vsu_sync u_droop_sync (
+    .clk      (apb_clk),
+    .async_in (droop_flag),
+    .sync_out (droop_sync)
+  );
+
+  vsu_sync u_ctrl_ack_sync (
+    .clk      (apb_clk),
+    .async_in (ctrl_ack),
+    .sync_out (ctrl_ack_sync)
+  );
+
+  vsu_sync u_ctrl_stale_sync (
+    .clk      (apb_clk),
+    .async_in (ctrl_stale),
+    .sync_out (ctrl_stale_sync)
+  );
+
+  // Reset state for the main side
+  always_ff @(posedge apb_clk) begin
+    apb_in_reset <= !apb_rst_n;
+  end
+
+  // ==========================================================================
+  // Bus decode
+  // ==========================================================================
+  logic [9:0] word;
+  logic       setup;
+  logic       mapped;
+  logic       ctrl_write;
+
+  assign word       = apb_paddr[11:2];
+  assign setup      = apb_psel && !apb_penable;
+  assign mapped     = (word == TEMP_WORD) || (word == DROOP_WORD) || (word == CTRL_WORD);
+  assign ctrl_write = apb_psel && apb_penable && apb_pready && apb_pwrite && (word == CTRL_WORD);
+
+  // ==========================================================================
+  // TEMP
+  // ==========================================================================
+  logic [9:0] temp_code;
+  logic       temp_valid;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      temp_ack   <= 1'b0;
+      temp_code  <= 10'd0;
+      temp_valid <= 1'b0;
+    end else if (temp_request_sync != temp_ack) begin
+      temp_ack   <= temp_request_sync;
+      temp_code  <= temp_hold;
+      temp_valid <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // CTRL
+  // ==========================================================================
+  logic       ctrl_en;
+  logic [3:0] ctrl_trim;
+  logic [4:0] ctrl_next;
+  logic       ctrl_busy;
+  logic       ctrl_send;
+  logic       ctrl_resend;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      ctrl_en   <= CTRL_RESET[0];
+      ctrl_trim <= CTRL_RESET[4:1];
+    end else if (ctrl_write) begin
+      ctrl_en   <= apb_pwdata[0];
+      ctrl_trim <= apb_pwdata[7:4];
+    end
+  end
+
+  // A write is sent at its own edge when no request is outstanding, which
+  // saves one APB cycle. The word is sent again while the main side asks
+  // for it after a main reset.
+  // Crossing to the main domain
+  assign ctrl_next = ctrl_write ? {apb_pwdata[7:4], apb_pwdata[0]} : {ctrl_trim, ctrl_en};
+  assign ctrl_busy = (ctrl_request != ctrl_ack_sync);
+  assign ctrl_send = !ctrl_busy && (ctrl_resend || (ctrl_next != ctrl_hold));
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      ctrl_hold    <= CTRL_RESET;
+      ctrl_request <= 1'b0;
+      ctrl_resend  <= 1'b1;
+    end else begin
+      if (ctrl_send) begin
+        ctrl_hold    <= ctrl_next;
+        ctrl_request <= !ctrl_request;
+      end
+      ctrl_resend <= ctrl_stale_sync || (ctrl_resend && !ctrl_send);
+    end
+  end
+
+  // ==========================================================================
+  // Read data and response
+  // ==========================================================================
+  logic        read_high;
+  logic [9:0]  read_low;
+  logic        prdata_high;
+  logic [9:0]  prdata_low;
+
+  always_comb begin
+    case (word)
+      TEMP_WORD: begin
+        read_high = temp_valid;
+        read_low  = temp_code;
+      end
+      DROOP_WORD: begin
+        read_high = 1'b0;
+        read_low  = {9'd0, droop_sync};
+      end
+      CTRL_WORD: begin
+        read_high = 1'b0;
+        read_low  = {2'd0, ctrl_trim, 3'd0, ctrl_en};
+      end
+      default: begin
+        read_high = 1'b0;
+        read_low  = 10'd0;
+      end
+    endcase
+  end
+
+  // The response is registered in the setup phase, so every access ends
+  // after its access phase with no wait state.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      prdata_high <= 1'b0;
+      prdata_low  <= 10'd0;
+    end else begin
+      apb_pready  <= setup;
+      apb_pslverr <= setup && !mapped;
+      prdata_high <= setup && !apb_pwrite && read_high;
+      prdata_low  <= (setup && !apb_pwrite) ? read_low : 10'd0;
+    end
+  end
+
+  assign apb_prdata = {prdata_high, 21'd0, prdata_low};
+
+endmodule
