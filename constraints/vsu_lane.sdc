@@ -117,9 +117,12 @@ port_delay input  $main_clock [main_budget 250] [get_ports {cmd_* rst_n lane_id[
 # Chunks to the top flight registers
 port_delay output $main_clock [main_budget 200] [get_ports chk_*]
 
-# Scan chains
-port_delay input  $main_clock [expr {$clock_period / 2}] [get_ports scan_in[*]]
-port_delay output $main_clock [expr {$clock_period / 2}] [get_ports scan_out[*]]
+# Scan chains. The top times its scan ports at half the period in every
+# mode, and a lane's chain ends travel up to 260 um to the west edge (500 +
+# 35 buffer + 156 wire, rounded to 700), so the lane keeps 300 ps for its own
+# first and last stage in func mode.
+port_delay input  $main_clock [main_budget 700] [get_ports scan_in[*]]
+port_delay output $main_clock [main_budget 700] [get_ports scan_out[*]]
 
 if {$timing_mode eq "flow"} {
     port_delay input $main_clock [expr {$clock_period / 2}] [get_ports scan_en]

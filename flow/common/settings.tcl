@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: block-wide floorplan and flow settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Kit grid
+# ----------------------------------------------------------------------------
+set site_name          asap7sc7p5t
+set site_width         0.054
+set row_height         0.270
+set m5_pitch           0.048
+# Lane edges and partition positions stay on this grid, the least common
+# multiple of the site width and the M5 pitch.
+set partition_grid     0.432
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set lane_utilization   0.52
+set top_utilization    0.50
+set aspect_ratio       5.0
+set north_strip        4.0
+set west_strip         4.0
+set channel_max        10.0
+set lane_count         4
+set lane_srams         4
+set top_srams          10
+set slvt_limit         32.0
+set sram_master        fakeregfile_64x64
+set sensor_master      droop_temp_sensor
+
+# Repeaters that each net crossing a neighbouring lane needs in the channel,
+# and the density at which they are placed there.
+set channel_repeaters  2
+set channel_density    0.50
+set repeater_master    BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Macros and keep-outs
+# ----------------------------------------------------------------------------
+set sram_halo          1.0
+set lane_halo          0.5
+set sensor_halo        2.0
+set sensor_reach       25.0
+set sensor_blocked     {M1 M2 M3 M4 M5}
+# Share of the sensor and its keep-out that the blockages must cover; the
+# rest is the open strip at the pin edge.
+set sensor_blocked_share 0.85
+# A macro pin edge faces logic when this much room beyond it is free of
+# other macros and inside the die.
+set pin_probe          2.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25.0
+
+# ----------------------------------------------------------------------------
+# Power grid, rails and M5 straps of both levels
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+set rail_pitch         0.54
+set strap_width        0.12
+set strap_spacing      0.072
+# Each SRAM supply bar on M4 is 8.17 um long; a pitch under half of that
+# crosses every bar with at least two straps of its net.
+set strap_pitch        3.984
+set strap_offset       0.504
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set lane_signal_layers {M2 M5}
+set lane_pin_layers    {M4 M5}
+set top_signal_layers  {M2 M7}
+set top_pin_layers     {M4 M5}
+set top_power_layers   {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_pairs {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_exclude       {*first_stage*}
+# Chains by clock domain, each with the scan_in and scan_out bits it uses
+set lane_chains        {clk {0 1 2 3}}
+set top_chains         {clk {16 17 18 19} apb_clk {20}}
+set lane_chain_ports   {0 15}
+# Longest chain over shortest, in flops
+set chain_balance      1
+# Loads on any one net of the scan enable tree
+set scan_enable_fanout 64
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set utilization_growth 0.12
+set route_adjustment   0.25

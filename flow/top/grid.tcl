@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# grid.tcl: top power grid, M8/M9 mesh and the sensor supply
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD  -pin_pattern {^VDD$} -power
+add_global_connection -net VSS  -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDS -inst_pattern "^[$sensor getName]$" -pin_pattern {^VDDS$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDS
+
+# ----------------------------------------------------------------------------
+# Rails and straps of the top's own rows, mesh over the whole block
+# ----------------------------------------------------------------------------
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing \
+               -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing \
+               -pitch $m6_pitch -offset $m6_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing \
+               -pitch $m7_pitch -offset $m7_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
+               -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
+               -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Lanes: their M5 strap pins join the M6 straps above
+# ----------------------------------------------------------------------------
+define_pdn_grid -name lanes -macro -cells vsu_lane -voltage_domains CORE -halo $lane_halo
+add_pdn_connect -grid lanes -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Queue SRAMs: supply bars on M4 under the M5 straps
+# ----------------------------------------------------------------------------
+define_pdn_grid -name queue_srams -macro -cells $sram_master -voltage_domains CORE -halo $sram_halo
+add_pdn_connect -grid queue_srams -layers {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Sensor supply
+# ----------------------------------------------------------------------------
+# VDDS has one strap on each of M6 to M9, the full length of the block and
+# in the gaps of the VDD and VSS pairs nearest the sensor. The pins drop to
+# them through M5 straps in the open pin strip, VSS beside VDDS.
+proc strap_gap {offset pitch pair target} {
+  set centre [expr {$offset + ($pair + $pitch) / 2.0}]
+  return [expr {$centre + $pitch * round(($target - $centre) / $pitch)}]
+}
+
+set pin_column  [expr {$sensor_x + $sensor_strap_offset}]
+set sensor_mid  [expr {$sensor_y + $sensor_height / 2.0}]
+set vdds_m6 [strap_gap $m6_offset $m6_pitch [expr {2 * $m6_width + $m6_spacing}] $sensor_mid]
+set vdds_m7 [strap_gap $m7_offset $m7_pitch [expr {2 * $m7_width + $m7_spacing}] $pin_column]
+set vdds_m8 [strap_gap $mesh_offset $mesh_pitch [expr {2 * $mesh_width + $mesh_spacing}] $sensor_mid]
+set vdds_m9 [strap_gap $mesh_offset $mesh_pitch [expr {2 * $mesh_width + $mesh_spacing}] $pin_column]
+foreach {layer width centre length} [list M6 $m6_width $vdds_m6 $block_height \
+                                          M7 $m7_width $vdds_m7 $block_width \
+                                          M8 $mesh_width $vdds_m8 $block_height \
+                                          M9 $mesh_width $vdds_m9 $block_width] {
+  add_pdn_stripe -grid top -layer $layer -width $width -pitch [expr {2 * $length}] \
+                 -offset $centre -nets {VDDS}
+}
+
+define_pdn_grid -name sensor_supply -macro -instances "^[$sensor getName]$" -voltage_domains CORE -halo 0
+add_pdn_stripe -grid sensor_supply -layer M5 -width $sensor_strap_width -spacing $sensor_strap_spacing \
+               -pitch [expr {4 * $block_width}] -offset $sensor_strap_offset -nets {VDDS VSS}
+add_pdn_connect -grid sensor_supply -layers {M4 M5}
+add_pdn_connect -grid sensor_supply -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_power_grid -net VDDS

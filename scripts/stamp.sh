@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# stamp.sh: content-hash stamps for flow stages
+# ----------------------------------------------------------------------------
+# stamp.sh check STAMP OUTPUT... -- INPUT...
+#   exit 0 when every output exists and the inputs hash to the stamp
+# stamp.sh write STAMP -- INPUT...
+#   record the hash of the inputs after a stage has run
+# STAMP_SETTINGS (if set) is hashed with the inputs, so a change of an
+# option re-runs the stage as a change of a file does.
+set -euo pipefail
+
+mode=$1
+stamp=$2
+shift 2
+
+outputs=()
+while [[ $# -gt 0 && $1 != "--" ]]; do
+  outputs+=("$1")
+  shift
+done
+[[ ${1:-} == "--" ]] && shift
+
+digest() {
+  {
+    printf 'settings %s\n' "${STAMP_SETTINGS:-}"
+    for input in "$@"; do
+      if [[ -f $input ]]; then
+        printf '%s %s\n' "$input" "$(sha256sum < "$input" | cut -d' ' -f1)"
+      else
+        printf '%s missing\n' "$input"
+      fi
+    done
+  } | sha256sum | cut -d' ' -f1
+}
+
+case $mode in
+  check)
+    [[ -f $stamp ]] || exit 1
+    for output in "${outputs[@]}"; do
+      [[ -f $output ]] || exit 1
+    done
+    [[ $(cat "$stamp") == "$(digest "$@")" ]]
+    ;;
+  write)
+    mkdir -p "$(dirname "$stamp")"
+    digest "$@" > "$stamp"
+    ;;
+  *)
+    echo "stamp.sh: unknown mode $mode" >&2
+    exit 2
+    ;;
+esac
