@@ -69,16 +69,22 @@ set sensor_y [snap_down [expr {$block_height / 2.0 - $sensor_drop - $sensor_heig
 place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] \
             -orientation $sensor_orientation -exact
 $sensor setPlacementStatus FIRM
-set_halo $sensor $sensor_halo
 
 # Routing blockage on M1 to M5 over the sensor and its keep-out. The strip
-# at the pin edge stays open: the pins and the sensor's own open edge.
+# at the pin edge stays open: the pins and the sensor's own open edge. Its
+# north and south edges are moved out to the middle of a row, because an
+# edge near a row boundary trims the rails there and leaves taps beyond it
+# without supply. The keep-out then covers every row that the blockage cuts.
 set pin_edge_open [expr {$sensor_halo + 0.54}]
 set block [ord::get_db_block]
 set x1 [expr {$sensor_x - $sensor_halo}]
-set y1 [expr {$sensor_y - $sensor_halo}]
+set y1 [expr {$row_height * (floor(($sensor_y - $sensor_halo) / $row_height - 0.5) + 0.5)}]
 set x2 [expr {$sensor_x + $sensor_width + $sensor_halo}]
-set y2 [expr {$sensor_y + $sensor_height + $sensor_halo}]
+set y2 [expr {$row_height * (ceil(($sensor_y + $sensor_height + $sensor_halo) / $row_height - 0.5) + 0.5)}]
+set halo_south [expr {$sensor_y - ($y1 - $row_height / 2.0)}]
+set halo_north [expr {($y2 + $row_height / 2.0) - ($sensor_y + $sensor_height)}]
+odb::dbBox_create $sensor [ord::microns_to_dbu $sensor_halo] [ord::microns_to_dbu $halo_south] \
+                          [ord::microns_to_dbu $sensor_halo] [ord::microns_to_dbu $halo_north]
 if {$sensor_orientation eq "R0"} {
   set x1 [expr {$x1 + $pin_edge_open}]
 } else {
