@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# equiv.mk: equivalence of the placed lane netlist with its RTL
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real build folder with its inputs one level below.
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+EQUIV_DIR  = $(LANE_DIR)/equiv
+EQUIV_LIBS = $(CELL_LIBS) $(SRAM_LIB)
+
+.PHONY: equiv-lane
+equiv-lane: place-lane
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	FLOW_HOOKS= NETLIST_DB=$(LANE_DIR)/3_place.odb NETLIST_OUT=$(LANE_DIR)/3_place.v \
+	  $(PNR_RUN) scripts/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	tclsh scripts/drop_ports.tcl $(LANE_DIR)/3_place.v $(EQUIV_DIR)/in/net.v scan_out
+	$(SYNTH) ref --top vsu_lane $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeregfile_64x64 \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v \
+	  $(LANE_RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	{
+	  echo "input_paths:"
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+	  echo "verilog_design1_top: 'vsu_lane'"
+	  echo "verilog_design2_top: 'vsu_lane'"
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"
+	  echo "mode: settled"
+	  echo "golden_x: free"
+	  echo "coarse_cells: true"
+	  echo "clock: ['clk']"
+	  echo "constants: {scan_en: 0}"
+	  echo "budget_wall_s: 900"
+	  echo "threads: $(THREADS)"
+	} > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -n 20 equiv.log; exit 1; }
+	grep -h "Verdict" equiv.log
