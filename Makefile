@@ -226,3 +226,8 @@ pictures: place-lane place-top
 	  PICTURE_PNG=$(LANE_DIR)/vsu_lane.png PICTURE_RESOLUTION=0.08 $(PICTURE_RUN)
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF) $(LANE_LEF)" PICTURE_DEF=$(TOP_DIR)/3_place.def \
 	  PICTURE_PNG=$(TOP_DIR)/vsu_top.png PICTURE_RESOLUTION=0.30 $(PICTURE_RUN)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+include tools/equiv.mk
