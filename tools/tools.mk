@@ -9,6 +9,7 @@ PNR         := laypnr
 SIM         := poppy
 EQUIV       := eqcheck
 VIEWER      := openroad
+TOOLS       := $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(VIEWER)
 
 # ----------------------------------------------------------------------------
 # Synthesis
