@@ -231,3 +231,12 @@ pictures: place-lane place-top
 # Equivalence
 # ----------------------------------------------------------------------------
 include tools/equiv.mk
+
+# ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+.PHONY: check-tools
+check-tools:
+	for tool in $(TOOLS) verilator signoff tclsh; do
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }
+	done
