@@ -237,7 +237,11 @@ APB reset
 0, so no APB transfer completes. The APB registers return to their reset
 values, and the sensor control that the main domain uses takes the reset
 value of ``CTRL`` within 4 ``clk`` cycles after the APB reset's last edge plus
-two ``apb_clk`` cycles. The main domain and its ports are unaffected.
+two ``apb_clk`` cycles. The main domain and its ports are unaffected. While
+the main domain is out of reset, TEMP reads 0 or the current code with VALID
+at 1 for up to 4 ``apb_clk`` cycles after the APB reset's last edge, and the
+current code with VALID at 1 from then on, also when the code has not
+changed.
 
 7. APB registers
 ================
@@ -272,6 +276,9 @@ code may predate the setting of EN.
 
 A CTRL write reaches the sensor's inputs, as one word, within 4 ``clk``
 cycles plus two ``apb_clk`` cycles after the edge that completes the write.
+After a main reset, the APB domain's CTRL is in force again at the sensor
+within the bound of section 6. So a CTRL.EN of 0 holds the code again, and
+TEMP keeps the code that the sensor had then.
 
 8. Sensor macro ``droop_temp_sensor``
 =====================================

@@ -1493,7 +1493,7 @@ module vsu_tb;
   endtask
 
   // APB reset alone in mid-traffic, APB access right after, APB access
-  // during a main reset
+  // during a main reset, then the sensor words after each kind of reset
   task automatic test_apb_reset();
     logic [31:0] rdata;
     logic        slverr;
@@ -1570,6 +1570,50 @@ module vsu_tb;
     apb_expect(12'h000, {1'b1, 21'b0, code});
     apb_expect(12'h008, 32'h0000_0071);
     wait_idle();
+
+    // TEMP after an APB reset with a steady code. The single code change
+    // between the two resets puts the temperature toggle at a different
+    // level for each of them.
+    for (int round = 0; round < 2; round++) begin
+      code            = sensor_stimulus_pkg::temp_level;
+      apb_reset_first = apb_edge + 2;
+      apb_reset_last  = apb_reset_first + 2 * round;
+      while (apb_edge < apb_reset_last) begin
+        @(negedge apb_clk);
+      end
+      apb_cycles(4);
+      apb_expect(12'h000, {1'b1, 21'b0, code});
+
+      if (round == 0) begin
+        @(negedge clk);
+        sensor_stimulus_pkg::temp_level = code ^ 10'h2a5;
+        apb_cycles(8);
+        apb_expect(12'h000, {1'b1, 21'b0, code ^ 10'h2a5});
+      end
+    end
+
+    // CTRL after a main reset, seen through the held TEMP code. The single
+    // CTRL change between the two resets puts the control toggle at a
+    // different level for each of them.
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] control;
+      control = (round == 0) ? 32'h0000_0000 : 32'h0000_0060;
+      code    = sensor_stimulus_pkg::temp_level;
+      apb_write(12'h008, control);
+      apb_cycles(2);
+      schedule_reset(3, 1 + 4 * round);
+      wait_edge(reset_last + RESET_EDGES);
+      apb_cycles(5);
+
+      @(negedge clk);
+      sensor_stimulus_pkg::temp_level = code ^ 10'h1e7;
+      apb_cycles(8);
+      apb_expect(12'h000, {1'b1, 21'b0, code});
+      apb_expect(12'h008, control);
+    end
+    apb_write(12'h008, 32'h0000_0001);
+    apb_cycles(8);
+    apb_expect(12'h000, {1'b1, 21'b0, sensor_stimulus_pkg::temp_level});
   endtask
 
   // Random mix with one reset in the middle
