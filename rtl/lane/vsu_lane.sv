@@ -37,6 +37,7 @@ module vsu_lane #(
 
   localparam int ENTRY_BITS = $clog2(TEMPS);
   localparam int POSITIONS  = TEMPS / (TEMPS % 2 == 0 ? 2 : 1);
+  localparam int WORDS      = 4;
 
   assign scan_out = '0;
 
@@ -89,12 +90,18 @@ module vsu_lane #(
   // Command queue
   // ==========================================================================
 
-  logic        head_valid;
-  logic [1:0]  head_nf;
-  logic [1:0]  head_eew;
-  logic [15:0] head_enables;
-  logic [55:0] head_fields;
-  logic        head_done;
+  logic            head_valid;
+  logic            head_unit;
+  logic [1:0]      head_nf;
+  logic [1:0]      head_eew;
+  logic [15:0]     head_enables;
+  logic [3:0]      pair_split;
+  logic [3:0]      pair_first_bank;
+  logic [3:0][1:0] pair_bank_reads;
+  logic [3:0][5:0] pair_even_addr;
+  logic [3:0][5:0] pair_odd_addr;
+  logic [3:0][5:0] pair_second_addr;
+  logic            head_done;
 
   vsu_lane_cmd_queue #(
     .CMD_DEPTH (8)
@@ -108,13 +115,19 @@ module vsu_lane #(
     .cmd_eew      (cmd_eew),
     .cmd_vl       (cmd_vl),
     .cmd_mask     (cmd_mask),
-    .cmd_fields   (cmd_fields),
-    .head_valid   (head_valid),
-    .head_nf      (head_nf),
-    .head_eew     (head_eew),
-    .head_enables (head_enables),
-    .head_fields  (head_fields),
-    .head_done    (head_done)
+    .cmd_fields       (cmd_fields),
+    .head_valid       (head_valid),
+    .head_unit        (head_unit),
+    .head_nf          (head_nf),
+    .head_eew         (head_eew),
+    .head_enables     (head_enables),
+    .pair_split       (pair_split),
+    .pair_first_bank  (pair_first_bank),
+    .pair_bank_reads  (pair_bank_reads),
+    .pair_even_addr   (pair_even_addr),
+    .pair_odd_addr    (pair_odd_addr),
+    .pair_second_addr (pair_second_addr),
+    .head_done        (head_done)
   );
 
   // ==========================================================================
@@ -145,10 +158,16 @@ module vsu_lane #(
     .clk               (clk),
     .reset             (reset),
     .head_valid        (head_valid),
+    .head_unit         (head_unit),
     .head_nf           (head_nf),
     .head_eew          (head_eew),
     .head_enables      (head_enables),
-    .head_fields       (head_fields),
+    .pair_split        (pair_split),
+    .pair_first_bank   (pair_first_bank),
+    .pair_bank_reads   (pair_bank_reads),
+    .pair_even_addr    (pair_even_addr),
+    .pair_odd_addr     (pair_odd_addr),
+    .pair_second_addr  (pair_second_addr),
     .head_done         (head_done),
     .release_valid     (release_valid),
     .release_count     (release_count),
@@ -226,8 +245,8 @@ module vsu_lane #(
   logic [ENTRY_BITS-1:0] temp_entry;
   logic [127:0]          temp_data;
   logic                  group_written;
-  logic [POSITIONS-1:0]  group_base;
-  logic [3:0][127:0]     slot_data;
+  logic [3:0][WORDS-1:0][POSITIONS-1:0] slot_base;
+  logic [3:0][127:0]                    slot_data;
 
   vsu_lane_zip1 #(
     .TEMPS (TEMPS)
@@ -254,14 +273,15 @@ module vsu_lane #(
   );
 
   vsu_lane_temps #(
-    .TEMPS (TEMPS)
+    .TEMPS (TEMPS),
+    .WORDS (WORDS)
   ) u_temps (
     .clk         (clk),
     .scan_en     (scan_en),
     .write       (temp_write),
     .write_entry (temp_entry),
     .write_data  (temp_data),
-    .group_base  (group_base),
+    .slot_base   (slot_base),
     .slot_data   (slot_data)
   );
 
@@ -269,16 +289,19 @@ module vsu_lane #(
   // Emission
   // ==========================================================================
 
-  logic        emit_valid;
-  logic [1:0]  emit_nf;
-  logic [1:0]  emit_eew;
-  logic [15:0] emit_enables;
-  logic [1:0]  emit_chunk;
-  logic [2:0]  emit_lane_chunk;
+  logic         emit_valid;
+  logic [1:0]   emit_nf;
+  logic [1:0]   emit_eew;
+  logic [15:0]  emit_enables;
+  logic [2:0]   emit_lane_chunk;
+  logic [1:0]   next_nf;
+  logic [1:0]   next_eew;
+  logic [1:0]   next_chunk;
   logic [127:0] zip_data;
 
   vsu_lane_emit_control #(
-    .TEMPS (TEMPS)
+    .TEMPS (TEMPS),
+    .WORDS (WORDS)
   ) u_emit_control (
     .clk             (clk),
     .reset           (reset),
@@ -296,16 +319,19 @@ module vsu_lane #(
     .emit_nf         (emit_nf),
     .emit_eew        (emit_eew),
     .emit_enables    (emit_enables),
-    .emit_chunk      (emit_chunk),
     .emit_lane_chunk (emit_lane_chunk),
-    .group_base      (group_base)
+    .next_nf         (next_nf),
+    .next_eew        (next_eew),
+    .next_chunk      (next_chunk),
+    .slot_base       (slot_base)
   );
 
   vsu_lane_zip23 u_zip23 (
+    .clk        (clk),
+    .next_nf    (next_nf),
+    .next_eew   (next_eew),
+    .next_chunk (next_chunk),
     .slot_data  (slot_data),
-    .nf         (emit_nf),
-    .eew        (emit_eew),
-    .chunk      (emit_chunk),
     .chunk_data (zip_data)
   );
 

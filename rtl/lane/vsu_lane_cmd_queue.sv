@@ -1,39 +1,47 @@
 // ----------------------------------------------------------------------------
-// vsu_lane_cmd_queue.sv: command flight register and queue
+// vsu_lane_cmd_queue.sv: command head register and queue
 // ----------------------------------------------------------------------------
 module vsu_lane_cmd_queue #(
   parameter int CMD_DEPTH = 8
 ) (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        scan_en,
-  input  logic [1:0]  lane_id,
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            scan_en,
+  input  logic [1:0]      lane_id,
 
-  input  logic        cmd_valid,
-  input  logic [1:0]  cmd_nf,
-  input  logic [1:0]  cmd_eew,
-  input  logic [6:0]  cmd_vl,
-  input  logic [63:0] cmd_mask,
-  input  logic [55:0] cmd_fields,
+  input  logic            cmd_valid,
+  input  logic [1:0]      cmd_nf,
+  input  logic [1:0]      cmd_eew,
+  input  logic [6:0]      cmd_vl,
+  input  logic [63:0]     cmd_mask,
+  input  logic [55:0]     cmd_fields,
 
-  output logic        head_valid,
-  output logic [1:0]  head_nf,
-  output logic [1:0]  head_eew,
-  output logic [15:0] head_enables,
-  output logic [55:0] head_fields,
-  input  logic        head_done
+  output logic            head_valid,
+  output logic            head_unit,
+  output logic [1:0]      head_nf,
+  output logic [1:0]      head_eew,
+  output logic [15:0]     head_enables,
+  output logic [3:0]      pair_split,
+  output logic [3:0]      pair_first_bank,
+  output logic [3:0][1:0] pair_bank_reads,
+  output logic [3:0][5:0] pair_even_addr,
+  output logic [3:0][5:0] pair_odd_addr,
+  output logic [3:0][5:0] pair_second_addr,
+  input  logic            head_done
 );
 
-  localparam int COUNT_BITS  = $clog2(CMD_DEPTH + 1);
+  // The head register holds one command, so the queue behind it needs one
+  // entry less than the commands that the top may have outstanding.
+  localparam int QUEUE_DEPTH = CMD_DEPTH - 1;
+  localparam int COUNT_BITS  = $clog2(QUEUE_DEPTH + 1);
   localparam int ENTRY_WIDTH = 76;
 
   // ==========================================================================
   // Element enables of the lane slice
   // ==========================================================================
 
-  // Only the lane's own elements are kept, 16 >> eew of them, so the flight
-  // register and the queue hold 16 enable bits instead of the mask and the
-  // vector length.
+  // Only the lane's own elements are kept, 16 >> eew of them, so the queue
+  // holds 16 enable bits instead of the mask and the vector length.
   logic [63:0] live;
   logic [15:0] enables;
 
@@ -69,72 +77,49 @@ module vsu_lane_cmd_queue #(
     endcase
   end
 
-  // ==========================================================================
-  // Flight register
-  // ==========================================================================
+  logic [ENTRY_WIDTH-1:0] incoming;
 
-  logic                   flight_valid;
-  logic                   flight_clk;
-  logic [ENTRY_WIDTH-1:0] flight_entry;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      flight_valid <= 1'b0;
-    end else begin
-      flight_valid <= cmd_valid;
-    end
-  end
-
-  vsu_clock_gate u_flight_gate (
-    .clk         (clk),
-    .enable      (cmd_valid),
-    .test_enable (scan_en),
-    .gated_clk   (flight_clk)
-  );
-
-  always_ff @(posedge flight_clk) begin
-    flight_entry <= {cmd_nf, cmd_eew, enables, cmd_fields};
-  end
+  assign incoming = {cmd_nf, cmd_eew, enables, cmd_fields};
 
   // ==========================================================================
   // Queue
   // ==========================================================================
 
-  // Pointers are one-hot, which keeps the head select short on the path
-  // from the flight register to the SRAM read address.
-  logic [ENTRY_WIDTH-1:0] entry [CMD_DEPTH];
-  logic [ENTRY_WIDTH-1:0] head_entry;
-  logic [CMD_DEPTH-1:0]   entry_clk;
-  logic [CMD_DEPTH-1:0]   write_pointer;
-  logic [CMD_DEPTH-1:0]   read_pointer;
+  logic [ENTRY_WIDTH-1:0] entry [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] queue_head;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+  logic [QUEUE_DEPTH-1:0] write_pointer;
+  logic [QUEUE_DEPTH-1:0] read_pointer;
   logic [COUNT_BITS-1:0]  count;
   logic                   empty;
+  logic                   head_free;
   logic                   push;
   logic                   pop;
 
-  assign empty = count == '0;
+  assign empty     = count == '0;
+  assign head_free = !head_valid || head_done;
 
-  // A command that the sequencer finishes in its flight cycle is never queued
-  assign push = flight_valid && !(empty && head_done);
-  assign pop  = !empty && head_done;
+  // A command goes straight to the head register when nothing waits for it
+  assign push = cmd_valid && !(head_free && empty);
+  assign pop  = head_free && !empty;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= CMD_DEPTH'(1);
-      read_pointer  <= CMD_DEPTH'(1);
+      write_pointer <= QUEUE_DEPTH'(1);
+      read_pointer  <= QUEUE_DEPTH'(1);
       count         <= '0;
     end else begin
       if (push) begin
-        write_pointer <= {write_pointer[CMD_DEPTH-2:0], write_pointer[CMD_DEPTH-1]};
+        write_pointer <= {write_pointer[QUEUE_DEPTH-2:0], write_pointer[QUEUE_DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= {read_pointer[CMD_DEPTH-2:0], read_pointer[CMD_DEPTH-1]};
+        read_pointer <= {read_pointer[QUEUE_DEPTH-2:0], read_pointer[QUEUE_DEPTH-1]};
       end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
-  for (genvar i = 0; i < CMD_DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic [ENTRY_WIDTH-1:0] stored;
 
     vsu_clock_gate u_entry_gate (
@@ -145,7 +130,7 @@ module vsu_lane_cmd_queue #(
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      stored <= flight_entry;
+      stored <= incoming;
     end
 
     assign entry[i] = stored;
@@ -153,26 +138,101 @@ module vsu_lane_cmd_queue #(
 
   // Overflow check
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(push && !pop && count == COUNT_BITS'(CMD_DEPTH)));
+    !(push && !pop && count == COUNT_BITS'(QUEUE_DEPTH)));
 
-  // Head or flight bypass
   always_comb begin
-    head_entry = '0;
-    for (int i = 0; i < CMD_DEPTH; i++) begin
+    queue_head = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (read_pointer[i]) begin
-        head_entry = head_entry | entry[i];
+        queue_head = queue_head | entry[i];
       end
-    end
-    if (empty) begin
-      head_entry = flight_entry;
     end
   end
 
-  assign head_valid = !empty || flight_valid;
+  // ==========================================================================
+  // Pair decode
+  // ==========================================================================
 
-  assign head_nf      = head_entry[75:74];
-  assign head_eew     = head_entry[73:72];
-  assign head_enables = head_entry[71:56];
-  assign head_fields  = head_entry[55:0];
+  // Each field pair is decoded into its SRAM reads as the command enters the
+  // head register, so the read addresses leave registers through a short
+  // pair select. A unit-stride command reads field 0 from both halves of its
+  // bank, and a pair with both fields in one bank is split over two reads.
+  logic [ENTRY_WIDTH-1:0] load_entry;
+  logic [55:0]            load_fields;
+  logic                   load_unit;
+  logic [3:0]             load_split;
+  logic [3:0]             load_first_bank;
+  logic [3:0][1:0]        load_bank_reads;
+  logic [3:0][5:0]        load_even_addr;
+  logic [3:0][5:0]        load_odd_addr;
+  logic [3:0][5:0]        load_second_addr;
+
+  assign load_entry  = empty ? incoming : queue_head;
+  assign load_fields = load_entry[55:0];
+  assign load_unit   = load_entry[75:74] == 2'd0;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [6:0] first_reg;
+      logic [6:0] second_reg;
+      logic       single;
+
+      first_reg  = load_fields[14 * j +: 7];
+      second_reg = load_fields[14 * j + 7 +: 7];
+      single     = load_unit || first_reg[0] == second_reg[0];
+
+      load_split[j]       = !load_unit && first_reg[0] == second_reg[0];
+      load_first_bank[j]  = first_reg[0];
+      load_bank_reads[j]  = single ? {first_reg[0], !first_reg[0]} : 2'b11;
+      load_second_addr[j] = second_reg[6:1];
+      if (single) begin
+        load_even_addr[j] = first_reg[6:1];
+        load_odd_addr[j]  = first_reg[6:1];
+      end else if (first_reg[0]) begin
+        load_even_addr[j] = second_reg[6:1];
+        load_odd_addr[j]  = first_reg[6:1];
+      end else begin
+        load_even_addr[j] = first_reg[6:1];
+        load_odd_addr[j]  = second_reg[6:1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Head register
+  // ==========================================================================
+
+  logic head_load;
+  logic head_clk;
+
+  assign head_load = head_free && (cmd_valid || !empty);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= cmd_valid || !empty;
+    end
+  end
+
+  vsu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_unit        <= load_unit;
+    head_nf          <= load_entry[75:74];
+    head_eew         <= load_entry[73:72];
+    head_enables     <= load_entry[71:56];
+    pair_split       <= load_split;
+    pair_first_bank  <= load_first_bank;
+    pair_bank_reads  <= load_bank_reads;
+    pair_even_addr   <= load_even_addr;
+    pair_odd_addr    <= load_odd_addr;
+    pair_second_addr <= load_second_addr;
+  end
 
 endmodule

@@ -8,10 +8,16 @@ module vsu_lane_read_seq #(
   input  logic                     reset,
 
   input  logic                     head_valid,
+  input  logic                     head_unit,
   input  logic [1:0]               head_nf,
   input  logic [1:0]               head_eew,
   input  logic [15:0]              head_enables,
-  input  logic [55:0]              head_fields,
+  input  logic [3:0]               pair_split,
+  input  logic [3:0]               pair_first_bank,
+  input  logic [3:0][1:0]          pair_bank_reads,
+  input  logic [3:0][5:0]          pair_even_addr,
+  input  logic [3:0][5:0]          pair_odd_addr,
+  input  logic [3:0][5:0]          pair_second_addr,
   output logic                     head_done,
 
   input  logic                     release_valid,
@@ -55,14 +61,11 @@ module vsu_lane_read_seq #(
   // command for NF=2 and NF=4) form one group of temporaries.
   logic [2:0]            item;
   logic                  split_pending;
-  logic                  unit;
+  logic [3:0]            pair_select;
   logic                  half;
-  logic [1:0]            pair;
+  logic                  unit;
   logic                  last_item;
   logic [2:0]            group_size;
-  logic [6:0]            first_reg;
-  logic [6:0]            second_reg;
-  logic [5:0]            single_entry;
   logic                  conflict;
   logic                  item_done;
   logic                  group_first;
@@ -71,35 +74,26 @@ module vsu_lane_read_seq #(
   logic                  stall;
   logic                  go;
 
+  assign unit = head_unit;
+
   always_comb begin
-    unit = head_nf == 2'd0;
     case (head_nf)
       2'd1: begin
-        half       = item[0];
-        pair       = 2'd0;
         last_item  = item == 3'd1;
         group_size = 3'd2;
       end
       2'd2: begin
-        half       = item[1];
-        pair       = {1'b0, item[0]};
         last_item  = item == 3'd3;
         group_size = 3'd4;
       end
       default: begin
-        half       = item[2];
-        pair       = item[1:0];
         last_item  = item == 3'd7;
         group_size = 3'd4;
       end
     endcase
   end
 
-  assign first_reg  = head_fields[14 * pair +: 7];
-  assign second_reg = head_fields[14 * pair + 7 +: 7];
-  assign single_entry = split_pending ? second_reg[6:1] : first_reg[6:1];
-
-  assign conflict     = !unit && first_reg[0] == second_reg[0];
+  assign conflict     = |(pair_select & pair_split);
   assign item_done    = !conflict || split_pending;
   assign group_first  = !unit && item[1:0] == 2'd0 && !split_pending;
   assign group_end    = !unit && item_done && (last_item || item[1:0] == 2'd3);
@@ -175,28 +169,43 @@ module vsu_lane_read_seq #(
   // SRAM reads
   // ==========================================================================
 
-  // SRAM index is {bank, half}: even_lo, even_hi, odd_lo, odd_hi
+  // SRAM index is {bank, half}: even_lo, even_hi, odd_lo, odd_hi. The
+  // addresses and banks of every pair come decoded from the head register,
+  // so only the one-hot pair select lies between them and the SRAMs.
   logic [5:0] even_addr;
   logic [5:0] odd_addr;
-
-  assign even_addr = (unit || conflict) ? single_entry : (first_reg[0] ? second_reg[6:1] : first_reg[6:1]);
-  assign odd_addr  = (unit || conflict) ? single_entry : (first_reg[0] ? first_reg[6:1] : second_reg[6:1]);
-
-  assign read_addr[0] = even_addr;
-  assign read_addr[1] = even_addr;
-  assign read_addr[2] = odd_addr;
-  assign read_addr[3] = odd_addr;
+  logic [5:0] second_addr;
+  logic       first_bank;
+  logic [1:0] bank_reads;
+  logic [1:0] half_reads;
 
   always_comb begin
-    read_en = '0;
-    if (go) begin
-      if (unit) begin
-        read_en[{first_reg[0], 1'b0}] = 1'b1;
-        read_en[{first_reg[0], 1'b1}] = 1'b1;
-      end else begin
-        read_en[{first_reg[0], half}]  = 1'b1;
-        read_en[{second_reg[0], half}] = 1'b1;
+    even_addr   = '0;
+    odd_addr    = '0;
+    second_addr = '0;
+    first_bank  = 1'b0;
+    bank_reads  = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (pair_select[j]) begin
+        even_addr   = even_addr | pair_even_addr[j];
+        odd_addr    = odd_addr | pair_odd_addr[j];
+        second_addr = second_addr | pair_second_addr[j];
+        first_bank  = first_bank | pair_first_bank[j];
+        bank_reads  = bank_reads | pair_bank_reads[j];
       end
+    end
+  end
+
+  assign read_addr[0] = split_pending ? second_addr : even_addr;
+  assign read_addr[1] = split_pending ? second_addr : even_addr;
+  assign read_addr[2] = split_pending ? second_addr : odd_addr;
+  assign read_addr[3] = split_pending ? second_addr : odd_addr;
+
+  assign half_reads = unit ? 2'b11 : {half, !half};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      read_en[k] = go && bank_reads[k / 2] && half_reads[k % 2];
     end
   end
 
@@ -204,22 +213,53 @@ module vsu_lane_read_seq #(
   // State
   // ==========================================================================
 
+  // Pair and half of the next item
+  logic [2:0] item_next;
+  logic [1:0] pair_next;
+  logic       half_next;
+
+  always_comb begin
+    item_next = item;
+    if (go && command_done) begin
+      item_next = '0;
+    end else if (go && item_done) begin
+      item_next = item + 1'b1;
+    end
+  end
+
+  always_comb begin
+    case (head_nf)
+      2'd1: begin
+        half_next = item_next[0];
+        pair_next = 2'd0;
+      end
+      2'd2: begin
+        half_next = item_next[1];
+        pair_next = {1'b0, item_next[0]};
+      end
+      default: begin
+        half_next = item_next[2];
+        pair_next = item_next[1:0];
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       item          <= '0;
+      pair_select   <= 4'b0001;
+      half          <= 1'b0;
       split_pending <= 1'b0;
       alloc_pointer <= '0;
       group_base    <= '0;
       free_count    <= FREE_BITS'(TEMPS);
       booked        <= '0;
     end else begin
+      item        <= item_next;
+      pair_select <= 4'b0001 << pair_next;
+      half        <= half_next;
       if (go) begin
         split_pending <= conflict && !split_pending;
-        if (command_done) begin
-          item <= '0;
-        end else if (item_done) begin
-          item <= item + 1'b1;
-        end
       end
       if (group_push) begin
         group_base    <= alloc_pointer;
@@ -256,7 +296,7 @@ module vsu_lane_read_seq #(
 
   always_ff @(posedge clk) begin
     read_half    <= half;
-    read_bank    <= first_reg[0];
+    read_bank    <= first_bank;
     read_eew     <= head_eew;
     read_enables <= head_enables;
     read_entry   <= item_entry;
