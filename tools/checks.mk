@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# checks.mk: four-state reset and scan shift simulations
+# ----------------------------------------------------------------------------
+
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+XCHECK_DIR    = $(BUILD)/xcheck
+XCHECK_MODELS = views/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+                tb/sensor_stimulus_pkg.sv views/droop_temp_sensor.sv
+XCHECK_BENCH  = tests/xcheck/vsu_reset_xcheck_tb.sv --top vsu_reset_xcheck_tb
+XCHECK_BUG    = tests/cases/xcheck_command_count_no_reset.patch
+
+.PHONY: xcheck xcheck-fails
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(SIM_RUN) $(TOP_RTL) $(XCHECK_MODELS) $(XCHECK_BENCH) > $(XCHECK_DIR)/xcheck.log 2>&1 \
+	  || { grep -v warning $(XCHECK_DIR)/xcheck.log | tail -n 20; exit 1; }
+	grep -h "^xcheck:" $(XCHECK_DIR)/xcheck.log
+
+# The patched copy must fail on an unknown output, not on anything else.
+xcheck-fails:
+	rm -rf $(XCHECK_DIR)/bug
+	mkdir -p $(XCHECK_DIR)/bug
+	cp -r rtl $(XCHECK_DIR)/bug/
+	patch -s -d $(XCHECK_DIR)/bug -p1 < $(XCHECK_BUG)
+	if $(SIM_RUN) $(addprefix $(XCHECK_DIR)/bug/,$(TOP_RTL)) $(XCHECK_MODELS) $(XCHECK_BENCH) \
+	    > $(XCHECK_DIR)/bug.log 2>&1; then
+	  echo "xcheck-fails: $(XCHECK_BUG) passed the check"
+	  exit 1
+	fi
+	grep -m 3 "is unknown at edge" $(XCHECK_DIR)/bug.log \
+	  || { echo "xcheck-fails: the run failed without an unknown output"; tail -n 20 $(XCHECK_DIR)/bug.log; exit 1; }
+	echo "xcheck-fails: $(XCHECK_BUG) rejected as it must be"
+
+# ----------------------------------------------------------------------------
+# Scan shift on the placed netlists
+# ----------------------------------------------------------------------------
+SCAN_DIR    = $(BUILD)/scan
+SCAN_CELLS  = $(SCAN_DIR)/asap7_cells.v
+SCAN_MODELS = $(SCAN_CELLS) tb/cells/ICGx1_ASAP7_75t_R.sv views/fakeregfile_64x64.sv
+SCAN_BENCH  = tests/scan/vsu_scan_shift_tb.sv --top vsu_scan_shift_tb
+SCAN_TRACE  = python3 scripts/scan_chains.py
+SCAN_SIM    = $(SIM_RUN) -nospecify
+
+# Cell models come from the Liberty views at run time. The clock gate has
+# no function there, so the project's own model stands in for it.
+$(SCAN_CELLS): $(CELL_LIBS)
+	mkdir -p $(SCAN_DIR)
+	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# $(call scan_netlist,DB,NETLIST)
+scan_netlist = mkdir -p $(dir $(2)) && FLOW_HOOKS= NETLIST_DB=$(1) NETLIST_OUT=$(2) \
+               $(PNR_RUN) scripts/write_netlist.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-fails
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane: place-lane $(SCAN_CELLS)
+	$(call scan_netlist,$(LANE_DIR)/3_place.odb,$(SCAN_DIR)/vsu_lane/netlist.v)
+	$(SCAN_TRACE) trace $(SCAN_DIR)/vsu_lane/netlist.v vsu_lane $(SCAN_DIR)/vsu_lane/scan_chains.svh \
+	  --models $(SCAN_MODELS)
+	$(SCAN_SIM) +incdir+$(SCAN_DIR)/vsu_lane $(SCAN_MODELS) $(SCAN_DIR)/vsu_lane/netlist.v $(SCAN_BENCH) \
+	  > $(SCAN_DIR)/vsu_lane/shift.log 2>&1 || { grep -v warning $(SCAN_DIR)/vsu_lane/shift.log | tail -n 30; exit 1; }
+	grep -h -A 6 "^chain *flops" $(SCAN_DIR)/vsu_lane/shift.log
+
+# The lanes are their placed netlist, and each lane chain counts as one
+# segment of the top chain that passes through it.
+SCAN_TOP_MODELS = $(SCAN_MODELS) tb/sensor_stimulus_pkg.sv views/droop_temp_sensor.sv
+
+scan-shift-top: scan-shift-lane place-top
+	$(call scan_netlist,$(TOP_DIR)/3_place.odb,$(SCAN_DIR)/vsu_top/netlist.v)
+	$(SCAN_TRACE) trace $(SCAN_DIR)/vsu_top/netlist.v vsu_top $(SCAN_DIR)/vsu_top/scan_chains.svh \
+	  --models $(SCAN_TOP_MODELS) $(SCAN_DIR)/vsu_lane/netlist.v \
+	  --segments vsu_lane=$(SCAN_DIR)/vsu_lane/scan_chains.svh
+	$(SCAN_SIM) +incdir+$(SCAN_DIR)/vsu_top +define+SCAN_TOP $(SCAN_TOP_MODELS) \
+	  $(SCAN_DIR)/vsu_lane/netlist.v $(SCAN_DIR)/vsu_top/netlist.v $(SCAN_BENCH) \
+	  > $(SCAN_DIR)/vsu_top/shift.log 2>&1 || { grep -v warning $(SCAN_DIR)/vsu_top/shift.log | tail -n 30; exit 1; }
+	grep -h -A 23 "^chain *flops" $(SCAN_DIR)/vsu_top/shift.log
+
+# A copy of the lane netlist with one link of chain 1 left open. Both the
+# trace and the simulation must reject it.
+SCAN_BROKEN = $(SCAN_DIR)/broken
+
+scan-shift-fails: scan-shift-lane
+	mkdir -p $(SCAN_BROKEN)
+	$(SCAN_TRACE) break $(SCAN_DIR)/vsu_lane/netlist.v vsu_lane $(SCAN_BROKEN)/netlist.v \
+	  --models $(SCAN_MODELS) --chain 1
+	if $(SCAN_TRACE) trace $(SCAN_BROKEN)/netlist.v vsu_lane $(SCAN_BROKEN)/scan_chains.svh \
+	    --models $(SCAN_MODELS) > $(SCAN_BROKEN)/trace.log 2>&1; then
+	  echo "scan-shift-fails: the trace passed the broken chain"
+	  exit 1
+	fi
+	grep -h "broken," $(SCAN_BROKEN)/trace.log
+	if $(SCAN_SIM) +incdir+$(SCAN_BROKEN) $(SCAN_MODELS) $(SCAN_BROKEN)/netlist.v $(SCAN_BENCH) \
+	    > $(SCAN_BROKEN)/shift.log 2>&1; then
+	  echo "scan-shift-fails: the simulation passed the broken chain"
+	  exit 1
+	fi
+	grep -q "chain 1 does not shift" $(SCAN_BROKEN)/shift.log \
+	  || { echo "scan-shift-fails: the simulation failed elsewhere"; tail -n 20 $(SCAN_BROKEN)/shift.log; exit 1; }
+	grep -h -A 6 "^chain *flops" $(SCAN_BROKEN)/shift.log | grep -v ERROR | grep -v Time
+	echo "scan-shift-fails: broken chain rejected by trace and simulation"
