@@ -1,0 +1,145 @@
+.. ============================================================================
+.. design_review.rst: review findings and their resolution
+.. ============================================================================
+
+=======================================
+Baghlan-VSU design review
+=======================================
+
+The plan was reviewed before design work by reading concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. A second
+reading of the plan added cases D1 to D3. Each row gives the failing case, its
+severity, the fix, and the test or run that covers it. Run names are the
+testbench runs listed in the verification section of the specification.
+
+1. Findings
+===========
+
+The following table lists every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 4-field store of 32-bit elements with ``vl`` = 8 is two lines, but
+       lanes 2 and 3 still emit chunks for lines 2 and 3, which belong to the
+       next store.
+     - Serious
+     - Issue control reserves only the store's own lines. The crossbar drops
+       every chunk whose data line lies past the store's last data line.
+     - Run ``short_vl``: short lengths and masks for ``NF`` 1, 2, 4 and 8,
+       each followed at once by another store, against the model.
+   * - R2
+     - A writeback to a field register of a queued store lands before the
+       store has read it, so memory receives new bytes among old data.
+     - Serious
+     - ``iss_read_done`` pulses once a store, in issue order, after its last
+       field read. The core writes those registers only from the pulse on.
+       A read and a write of one SRAM word at one edge return the old word.
+     - Run ``read_done``: writebacks in the cycle of each pulse and the cycle
+       after, old data expected. The bench asserts that its core model never
+       writes a field register early.
+   * - R3
+     - A short ``rst_n`` restores the full credit count while lines are
+       still held in the L1 buffer, which then overflows.
+     - Serious
+     - ``rst_n`` resets both ends of the store link. The credit count
+       restarts at 16.
+     - Run ``main_reset``: the L1 model is reset by ``rst_n``, and an
+       assertion checks that outstanding lines never exceed the credits.
+   * - R4
+     - Writebacks during a mid-traffic reset, or in the first cycle after
+       it, are lost silently and a later store sends stale data.
+     - Serious
+     - Writebacks are ignored up to the seventh edge after the last low edge
+       of ``rst_n`` and taken from the eighth. The register copy is undefined
+       until each register is written again.
+     - Run ``main_reset``: a writeback at the first accepted edge and a store
+       of that register.
+   * - R5
+     - A reset throttle register holds ``throttle`` low through a long
+       reset, so a droop in mid-reset reaches the port 12 cycles late.
+     - Serious
+     - The throttle register has no reset and samples the droop flag every
+       cycle.
+     - Run ``droop``: the flag is raised during reset and right after, and
+       ``droop_cycles`` is printed.
+   * - R6
+     - The first outline (475 x 95 um) gives 31 to 36% utilization in the
+       top's own area.
+     - Serious
+     - The outline is derived from the first synthesis: four lane areas at
+       52% plus the top's own area at 50%.
+     - The floorplan check script, which reports each level's utilization
+       over its own area.
+   * - R7
+     - No full bus fits over the sensor: its blockage leaves about 281 M6 and
+       211 M7 tracks after straps against 290 chunk signals and over 600
+       queue and store-line signals.
+     - Minor
+     - The wide buses pass beside the sensor. At most about 200 signals
+       cross it.
+     - The placed floorplan's congestion map and the global-route overflow
+       of the top (later run).
+   * - R8
+     - About 2,000 SRAM input paths need 35 to 40 ps more hold at FF, which
+       the estimates leave out.
+     - Minor
+     - SRAM clock pins hang on the register tree about 40 ps ahead of their
+       input registers. Hold cells are counted in the area.
+     - The fast-corner hold report and the cell count after repair (clock
+       tree run, later).
+   * - R9
+     - An unaligned unit-stride stream gives two partial lines a store, so
+       half the byte rate.
+     - Minor
+     - The target counts line writes. Stores are not merged. The unaligned
+       rate is stated.
+     - Run ``rates``: prints the unaligned stream's lines and bytes a cycle.
+   * - R10
+     - A 2- or 4-field store after an 8-field store waits for the other
+       group of temporaries, about 0.86 lines a cycle for an 8,4 stream.
+     - Minor
+     - The specification states the mixed rate.
+     - Run ``rates``: prints the mixed stream's lines a cycle.
+   * - R11
+     - Sign-off's port-skew check at the top leaves out lane and SRAM clock
+       pins, so it does not see the lane boundary.
+     - Minor
+     - The flat timing script reports the clock arrival at every register on
+       both sides of each lane boundary.
+     - The flat timing run (later, with routed parasitics).
+   * - D1
+     - The top-level IR-drop run loads the M8 and M9 mesh with the top's
+       cells, SRAMs and sensor only. Without the lanes' current it misses
+       about 16 SRAMs and 88,000 cells.
+     - Serious
+     - Each lane instance is loaded at its supply pins with its own measured
+       power from the sustained workload. The run fails when a lane has no
+       power value.
+     - The top-level IR run (later). The sign-off command loads a hardened
+       block with its own run's power.
+   * - D2
+     - An unaligned 8-byte store at 0xFC8 ends inside line 0xFC0, yet one
+       more line write goes to 0x1000, in the next page.
+     - Serious
+     - Memory lines are ``ceil((addr mod 64 + LEN) / 64)``. The carry line
+       is sent only when that exceeds the data lines.
+     - Run ``short_vl`` and run ``rates``: the short unaligned store writes
+       exactly one line.
+   * - D3
+     - A one-cycle ``rst_n`` clears the top at once but the lanes two edges
+       later, so old chunks complete lines in the cleared queue.
+     - Serious
+     - The top stretches the reset for seven edges after the last low edge.
+       The lanes' reset ends before the first command after it, and no chunk
+       of an earlier store reaches the queue.
+     - Run ``main_reset``: a one-cycle ``rst_n`` in a running unit-stride
+       stream, then a store in the first accepted cycle.

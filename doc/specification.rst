@@ -1,0 +1,464 @@
+.. ============================================================================
+.. specification.rst: Baghlan-VSU datasheet and implementation plan
+.. ============================================================================
+
+=======================================
+Baghlan-VSU specification
+=======================================
+
+1. Design
+=========
+
+Baghlan-VSU is the vector segment-store unit of one core of a 96-core server
+CPU. It keeps a store-side copy of the 128-entry vector register file (VLEN
+512 bits), interleaves the 2, 4 or 8 field registers of a segmented store into
+memory order, and writes the result to the L1 data cache as masked 64-byte
+lines. A unit-stride store is the case of one field. The droop and thermal
+sensor sits inside the block. Its temperature code is read over APB, and its
+droop flag drives the ``throttle`` output.
+
+The block is built in ASAP7 at 1.0 GHz. It has two levels. The lane partition
+``vsu_lane`` is hardened once and placed four times (``u_lane0`` to
+``u_lane3``). The top level ``vsu_top`` holds the issue logic, the crossbar,
+the store queue, the byte rotator, the sensor interface and the APB registers.
+Everything seen at the ports and registers is specified in the interface
+document (Baghlan-VSU interface), which this specification does not repeat.
+
+The main figures are given below. Measured figures name the run that made
+them.
+
+==========================================  ==========================  ================
+Item                                        Target                      Plan
+==========================================  ==========================  ================
+Main clock ``clk``                          1.0 GHz at SS, 0.63 V, 100 C  1.0 GHz
+APB clock ``apb_clk``                       100 MHz, asynchronous       100 MHz
+Unit-stride rate                            1 line a cycle              1 line a cycle
+8-field rate (fields alternate banks)       1 line a cycle              1 line a cycle
+Issue-to-store latency, unit stride         at most 14 cycles           section 4.2
+Droop flag to ``throttle`` receiver         at most 2 cycles            2 cycles
+Cells                                       22,000 a lane, 17,000 top   section 12
+SRAMs                                       26 (16 in lanes, 10 top)    26
+==========================================  ==========================  ================
+
+2. Function
+===========
+
+A segmented store with ``NF`` fields of ``EB``-byte elements and vector length
+``vl`` writes ``vl * NF * EB`` bytes. Memory holds element 0 of every field,
+then element 1 of every field, and so on, so field ``f`` of element ``i`` lies
+at byte ``(i * NF + f) * EB`` of the store. Element ``i`` is written when its
+mask bit is set. The interface document gives the descriptor, the byte
+numbering and the line rules exactly.
+
+Each lane holds bytes ``16L`` to ``16L+15`` of every register (lane ``L``), so
+lane ``L`` produces store bytes ``16*L*NF`` to ``16*(L+1)*NF - 1``. That is
+``NF`` chunks of 16 bytes. The top steers each chunk to its data line and
+column, assembles the lines in the store queue, rotates them to the store's
+byte offset and sends them to the L1 data cache.
+
+3. Lane partition
+=================
+
+Each lane holds bytes ``16L`` to ``16L+15`` of every register. The even
+registers are in the even bank and the odd registers in the odd bank, at entry
+``register / 2``. Each bank is two 64x64 SRAMs, ``lo`` (bytes 0 to 7 of the
+lane's slice) and ``hi`` (bytes 8 to 15), so a lane has four SRAMs
+(``u_even_lo``, ``u_even_hi``, ``u_odd_lo``, ``u_odd_hi``) with four
+independent read addresses.
+
+3.1 Units
+---------
+
+The lane contains the units below.
+
+==========================  ===========================================================
+Unit                        Function
+==========================  ===========================================================
+Writeback registers         Register each bus at the lane's north edge, then write both
+                            SRAMs of the bank in the next cycle
+Command queue               Eight entries. The flight register reduces the mask and
+                            ``vl`` to the 16 element enables of the lane's slice.
+Read sequencer              Reads the fields as pairs, lo halves first, and splits a
+                            pair whose fields share a bank over two cycles
+Zip stage 1                 Interleaves the two fields of a pair at element width into
+                            one 128-bit zipped half, in field order
+Temporaries                 A ring of ``TEMPS`` 128-bit registers, each behind its own
+                            clock gate
+Zip stages 2 and 3          Interleave the temporaries of a group at two and four times
+                            the element width and select one 128-bit chunk
+Byte-enable expansion       Expands the element enables to the 16 byte enables of the
+                            chunk for ``NF`` and the element width
+Output register             ``chk_valid``, ``chk_data`` and ``chk_be`` to the top
+==========================  ===========================================================
+
+3.2 Schedule
+------------
+
+A unit-stride command (``NF`` = 1) reads the ``lo`` and ``hi`` SRAMs of one bank
+together, and the data goes through the bank multiplexer straight into the
+output register. The chunk leaves two edges after the lane's flight register
+takes the command.
+
+For ``NF`` of 2 or more, the sequencer reads one pair half a cycle. Pair ``p``
+holds fields ``2p`` and ``2p+1``. Where both lie in one bank, the pair takes two
+cycles and the first word is held in a 64-bit register. The SRAM data is
+registered, zip stage 1 restores the field order, and the zipped half is
+written into the next free temporary.
+
+Temporaries are taken in order from the ring, in groups. An ``NF`` = 2 store
+uses one group of two entries. An ``NF`` = 4 store uses one group of four,
+since lane 1 emits chunks 1, 2, 3 and 0, which mixes the lo and hi halves.
+An ``NF`` = 8 store uses two groups of four, the lo halves and then the hi
+halves. A group is emitted without gaps once its last pair is written, and
+its entries are freed at its first chunk. An ``NF`` = 1 read waits, where
+needed, until the output register is free at the edge after its read, so
+chunks leave in command order. Every timing decision depends on the command
+alone, never on ``lane_id``, so the four lanes stay in lockstep.
+
+``chk_read_done`` is set at the edge at which the SRAMs take the command's last
+read address. The command's queue slot is free from that edge. A writeback
+taken at lane edge W is seen by every command taken at W+1 or later.
+
+3.3 Rates
+---------
+
+The table gives the sustained lane rate in chunks a cycle, measured by a lane
+simulation for each ``TEMPS``. One chunk a lane a cycle is one line a cycle at
+the store port.
+
+=========  ======  ======  ======  ========================  ===================
+TEMPS      NF=1    NF=2    NF=4    NF=8, alternating banks   NF=8, one bank
+=========  ======  ======  ======  ========================  ===================
+4 or 5     1.0     0.80    0.571   0.571                     0.363
+6 or 7     1.0     1.0     0.571   0.571                     0.363
+8 to 12    1.0     1.0     1.0     1.0                       0.50
+=========  ======  ======  ======  ========================  ===================
+
+An odd ``TEMPS`` performs as the even value below it, because every group has
+an even size. ``TEMPS`` is set to 12 (section 12).
+
+4. Top level
+============
+
+The top contains the units below, in data-flow order.
+
+==========================  ===========================================================
+Unit                        Function
+==========================  ===========================================================
+Issue port                  Issue register at the north edge
+Issue control               Decodes the descriptor, reserves the store's data lines,
+                            and broadcasts the command
+Read release                Registers ``u_lane1``'s ``chk_read_done`` as
+                            ``iss_read_done``. The lanes are in lockstep, so the other
+                            lanes' strobes are left unconnected.
+Crossbar                    Flight register for the four chunks, then the 4x4 steering
+                            by ``(L * NF + k)`` to column and data line. It drops every
+                            chunk whose data line lies past the store's last data line.
+Store queue                 64 lines in ten SRAMs: four data columns of two SRAMs, one
+                            byte-enable row and one address row a line
+Line assembly               Gathers each line's byte enables and writes its
+                            byte-enable and address rows when its last chunk arrives,
+                            one line a cycle. An ``NF`` = 8 store completes four lines
+                            in one slot, which a four-entry queue absorbs.
+Byte rotator                Rotates data and byte enables by ``addr[5:0]``. The carry
+                            register merges each data line with the rest of the
+                            previous one.
+Store port                  Output register, credit counter (16 after reset)
+Sensor interface            Registers the sensor's inputs and ``temp_code``, and the
+                            droop flag once, as ``throttle``
+APB registers               TEMP, DROOP and CTRL in the ``apb_clk`` domain
+Reset control               Stretches ``rst_n`` and drives the lanes' reset register
+==========================  ===========================================================
+
+4.1 Lines and credits
+---------------------
+
+A store of ``LEN`` bytes reserves ``ceil(LEN / 64)`` data lines in the queue.
+Its memory lines are ``ceil((addr mod 64 + LEN) / 64)``, so it needs a carry
+line only when that number exceeds its data lines. A short unaligned store whose
+bytes end inside its first memory line therefore writes one line. The carry
+line needs no queue row, since the rotator sits after the queue, and it is
+flagged in the address row of the store's last data line. Rows are freed as
+they are read.
+
+``iss_ready`` is a register. It stays high only while eight lines, one lane
+command slot and one store record remain free for each store that could still
+arrive. Lane command slots (eight) are freed by the registered
+``iss_read_done``, and store records (twelve) when a store's last slot passes
+the crossbar. ``st_valid`` rises only while a credit is held.
+
+4.2 Pipeline
+------------
+
+The following table gives the unit-stride pipeline, counted from the edge E0
+that accepts the issue. The testbench measures 10 cycles against the limit
+of 14, which leaves four registers for flight stages that routing may call
+for.
+
+======  ==============================================================
+Edge    Stage
+======  ==============================================================
+E0      Issue register
+E1      Decode, line reservation, command register, store record
+E2      Lane flight register
+E3      Lane SRAM read
+E4      Lane output register
+E5      Crossbar flight register
+E6      Crossbar column register, byte enables gathered
+E7      Queue column write, byte-enable and address rows written
+E8      Queue read
+E9      Line register after the SRAMs
+E10     Rotation and carry merge into the output register (``st_*``)
+======  ==============================================================
+
+4.3 Crossings
+-------------
+
+The temperature code crosses from ``clk`` to ``apb_clk`` as a held word with a
+toggle handshake. The main side captures a new code when the code changes, and
+again after either reset. CTRL crosses the other way as a held word with its own
+toggle. The droop flag reaches the DROOP register through a two-stage
+synchronizer from the throttle register. A main reset lasts only a few APB
+cycles, so the main side raises a level that holds until a new CTRL word
+arrives, and the APB side sends CTRL again while it sees that level.
+
+5. Sensor integration
+=====================
+
+The sensor ``droop_temp_sensor`` (instance ``u_sensor``) is a black box of
+14 x 20 um with its signal and supply pins on M4 along one short edge. Its
+views are written by the project from the figures of the requirements.
+
+=================================  ==============================================
+View                               Content
+=================================  ==============================================
+LEF                                Outline, M4 pins on one short edge, supplies
+                                   VDDS and VSS, obstructions on M1 to M5
+Liberty SS                         60 ps setup and 15 ps hold on inputs, outputs
+                                   valid 280 ps after the clock edge
+Liberty TT and FF                  Derived from SS, marked as estimates
+Model                              Registers the levels that the testbench sets
+                                   in a package on each clock edge
+=================================  ==============================================
+
+The sensor is placed within 25 um of the block's centre, beside the rotator,
+with its pin edge toward the logic. A 2 um keep-out holds cells away from it,
+and a routing blockage on M1 to M5 covers the sensor and its keep-out except
+at the pin edge, so only M6 and M7 cross it. The wide buses (lane chunks,
+queue read and store line) pass beside it.
+
+The droop flag is registered once, in a register without reset placed next to
+the sensor, and that register drives ``throttle``. The flag is valid 280 ps
+after the launching edge at SS, is captured at the next edge, and reaches the
+port's receiver at the edge after, so the droop path is two cycles in every
+state of the block, reset included.
+
+6. Resets
+=========
+
+``rst_n`` is synchronous to ``clk``. It may be low for a single edge. The top
+stretches it with a counter, so the main domain stays in reset for seven edges
+after the last low edge R of ``rst_n`` and accepts issues and writebacks from
+edge R+8. The lanes take their reset from a top register and register it once
+more. The stretch is longer than that pipeline and than the flight registers
+between the lanes and the store queue, so no chunk of a store accepted before
+the reset reaches the queue after the top leaves reset, and the lanes are out
+of reset before the first command after it arrives. ``rst_n`` also resets the
+L1 data cache's line receiver, so the credit count restarts at 16 with no
+line outstanding.
+
+``apb_rst_n`` resets the APB domain alone. During it, ``apb_pready`` stays low,
+so no APB transfer completes. The sensor control returns to its reset value
+through the same handshake as a write. A main reset leaves the APB domain
+running, and a TEMP read during it completes with the last code or 0, as the
+interface document states.
+
+The throttle register is never reset.
+
+7. Clocking
+===========
+
+``clk`` enters at the north edge of the centre region. The lane's tree is
+built first with a bounded skew. The top's tree balances the four lane clock
+pins, the sensor's clock pin, the queue SRAMs and the top registers, allowing
+for the lane's insertion delay as its timing views give it. SRAM clock pins
+are taken off the macro tree and hung on the register tree about 40 ps ahead
+of their input registers, since their read paths have slack and their 50 ps
+hold would otherwise need several delay cells on each input.
+
+``apb_clk`` has its own small tree in the APB block. All crossings between
+``clk`` and ``apb_clk`` are two-stage synchronizers or held words qualified by
+a synchronized toggle. Their paths are bounded by a maximum delay of 1.0 ns,
+without hold checks.
+
+Clock gates are ICG cells behind the wrapper ``vsu_clock_gate``, with their
+test enable on ``scan_en``.
+
+8. Floorplan
+============
+
+The block is a 5:1 rectangle between the vector execution cluster (north) and
+the L1 data cache (south). Its outline is derived from the synthesis of both
+levels by the floorplan scripts, as follows.
+
+======================  ===========================================================
+Quantity                Rule
+======================  ===========================================================
+Lane area               (lane cell area + scan-flop growth + 4 SRAMs) / 0.52
+Top's own area          (top cell area + scan-flop growth + 10 SRAMs + sensor)
+                        / 0.50
+Block area              4 lane areas + the top's own area
+Block height            sqrt(block area / 5), lanes at full height below a north
+                        port strip of about 4 um
+Lane width              lane area / lane height, on a 0.432 um grid
+Channel width           crossing lane bits x 2 repeaters x BUFx4 area / (0.5 x
+                        lane height) + two halos, at most 10 um
+Centre region           block width - west strip - 4 lanes - 2 channels
+======================  ===========================================================
+
+The scan-flop growth is counted because the flops are swapped for larger scan
+flops after the floorplan. The table gives the outline of the run recorded in
+runs/ (section 12 names the commit).
+
+======================  ==================
+Item                    Size
+======================  ==================
+Block                   OUTLINE_BLOCK
+Lane (each)             OUTLINE_LANE
+West port strip         OUTLINE_WEST
+North port strip        OUTLINE_NORTH
+Channels                OUTLINE_CHANNEL
+Centre region           OUTLINE_CENTRE
+======================  ==================
+
+From west to east the block holds the west port strip, ``u_lane0``, a channel,
+``u_lane1``, the centre region, ``u_lane2``, a channel and ``u_lane3``.
+``u_lane2`` and ``u_lane3`` are mirrored about the vertical axis, so every
+lane's top-level pins face the centre. The channels hold the repeaters of the
+lane buses that cross a neighbouring lane. Each lane keeps its edges on a grid
+offset by half a step, so the mirrored copies keep their M5 pins on the top's
+tracks.
+
+Lane writeback pins lie on the lane's north edge. Command, chunk, clock, reset
+and scan pins lie on the inner edge, in bands at the height of the logic they
+serve. The four lane SRAMs form a 2 by 2 block in two columns whose pin edges
+face each other across the read registers and zip stage 1. The block sits
+with half of the free height above it, because a block close to the north
+edge crowded the passage above it (136% of its tracks at global route).
+
+In the centre region the issue logic lies at the north edge and the crossbar
+in the middle. The ten queue SRAMs stand in three columns on each side of the
+crossbar, their pin edges toward it. The rotator and the store-port registers
+lie at the south edge. The sensor lies within 25 um of the block's centre on
+the rotator band, with its pin edge (west) toward the logic. Its 2 um keep-out
+is widened to the row boundaries, and its routing blockage on M1 to M5 ends in
+the middle of a row, so that the rails beside it stay whole.
+
+Top-level pins follow the requirements: writeback, issue, throttle, clock
+and reset on the north edge, the store port on the south edge, and APB and
+scan on the west edge. Every top-level port has a buffer in top-level rows.
+
+Utilization is counted over each level's own area by the floorplan check
+script. The sign-off figure counts the hardened lanes as macros of the top, so
+it does not measure this target.
+
+9. Power
+========
+
+VDD and VSS use a grid of M1 and M2 rails and M5 straps in the lane. The M5
+straps are the lane's supply pins, and they cross the SRAMs' M4 supply pins.
+The top adds straps for its own rows, and an M8 and M9 mesh joins the lanes'
+M5 pins by via stacks. VDDS is a separate net at core voltage, with its own
+M8 and M9 straps and via stacks down to the sensor's M4 pins, fed from two
+bump points of its own.
+
+The 3% static IR-drop limit on VDD and VSS is shared as 1% in the lane and 2%
+at the top, and VDDS is held to 2%. Each SRAM counts 1.5 mW, and the sensor
+draws 2 mA. In the top-level analysis each lane instance is a load at its
+supply pins with its own measured power from the sustained workload, and the
+analysis fails when a lane has no power value.
+
+The VDD and VSS feed points are an assumption for integration: bumps at a
+pitch of 50 um over the block, one source point a bump on the top straps.
+
+10. Scan
+========
+
+Every register is on a chain except the synchronizers' first stages. The
+flops are swapped for SDFH scan flops after the floorplan and stitched by
+location after global placement. Each lane has four balanced chains on its own
+ports. The top has four chains of its own on ``clk`` and one on ``apb_clk``.
+No chain crosses a clock domain or a partition boundary. The chain ports are
+listed in the interface document.
+
+11. Verification
+================
+
+The reference model (``model/vsu_model_pkg.sv``) is written from the interface
+document. It keeps a mirror of the register copy and turns every accepted store
+into its exact list of store-port lines. The top-level testbench drives the
+ports from the specification alone and compares every line, in order, with
+the model: address, byte enables and the data of every enabled byte. It also
+counts ``iss_read_done`` pulses, models the L1 receiver with its credits, and
+checks ``throttle`` against the sensor's flag two edges earlier. The lane is
+verified where it stands, by this testbench.
+
+The testbench has the runs below. Each run prints ``BENCH PASS`` last when all
+its checks hold.
+
+==========================  ================================================================
+Run                         Content
+==========================  ================================================================
+``seg8_workload``           Sustained 8-field, 512-byte stores, fields alternating banks,
+                            with writebacks alongside. Prints ``seg8_lines_per_cycle``.
+                            It is also the power workload.
+``unit_stream``             Latency at each element width, then a sustained aligned
+                            unit-stride stream. Prints ``unit_latency_cycles`` and
+                            ``unit_lines_per_cycle``.
+``bank_conflict``           ``NF`` 2, 4 and 8 with every pairing of banks, at each width
+``short_vl``                Short lengths and masks for ``NF`` 1, 2, 4 and 8, each followed
+                            at once by a full store
+``read_done``               Writebacks in the cycle of each ``iss_read_done`` pulse and the
+                            cycle after, and deliberate early writebacks
+``main_reset``              A one-cycle ``rst_n`` in a running stream, a writeback and store
+                            at the first accepted edge, a reset with the link full
+``droop``                   Droop during reset, right after it and under traffic. Prints
+                            ``droop_cycles``.
+``credit_starve``           Slow, withheld and bursty credits, and a 14-cycle round trip
+``rate_mix``                Unaligned and mixed streams with their rates, short unaligned
+                            stores such as 8 bytes at 0xFC8
+``apb_regs``                Every register, unmapped addresses, TEMP latency
+``apb_reset``               APB reset alone in mid-traffic and a main reset under APB access
+``random``                  800 random stores, writebacks and credits, one mid-traffic reset
+==========================  ================================================================
+
+The figures of the runs are given below, with the run that made them.
+
+==============================  ========  ==========  ==============================
+Figure                          Target    Measured    Run
+==============================  ========  ==========  ==============================
+``unit_lines_per_cycle``        >= 1.0    1.000       ``unit_stream``
+``seg8_lines_per_cycle``        >= 1.0    1.000       ``seg8_workload``
+``unit_latency_cycles``         <= 14     10          ``unit_stream``
+``droop_cycles``                <= 2      2           ``droop``
+Unaligned lines a cycle         none      1.000       ``rate_mix``
+Unaligned bytes a cycle         none      31.95       ``rate_mix``
+Mixed 8,4 lines a cycle         none      1.000       ``rate_mix``
+Mixed 1,2,4,8 lines a cycle     none      0.750       ``rate_mix``
+==============================  ========  ==========  ==============================
+
+An unaligned unit-stride stream gives one line a cycle at half the bytes,
+because each store's partial lines are written separately. The rates were
+measured at ``TEMPS`` = 12. A stream that alternates 8-field and 4-field
+stores keeps one line a cycle, because the ring holds the next store's group
+while an 8-field store's hi group is emitted. A stream of 1, 2, 4 and 8 fields
+in turn gives 0.75. A 4-field store's first chunk waits for both of its
+halves (section 3.2), and the cause of the rest of the loss was not analysed.
+
+The sign-off command also draws mutants of the RTL and measures coverage from
+the same runs. Survivors and their tests are listed in runs/.
+
+12. Sizes
+=========
+
+.. SIZES-DETAIL

@@ -1,0 +1,64 @@
+.. ============================================================================
+.. mutants.rst: mutant survivors and the tests that answer them
+.. ============================================================================
+
+=======================================
+Mutant survivors
+=======================================
+
+The sign-off command's mutant check was run on ``vsu_top`` with
+``--only mutants,coverage``. The first run caught 28 of 30 mutants over all
+modules and 16 of 20 in control logic, so six survived. Two of them were
+answered by new checks in the ``apb_reset`` run. The run after that change
+reads as follows.
+
+==============================  ===========  ============
+Item                            First run    After
+==============================  ===========  ============
+All modules                     28 of 30     28 of 30
+Control logic                   16 of 20     18 of 20
+Coverage (lines, branches)      passed       100%, 100%
+==============================  ===========  ============
+
+The survivors and what became of them are listed below. Each mutant was also
+applied by hand to a copy of the RTL and run through all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Mutant
+     - Result
+     - Reason
+   * - ``u_sensor_if.u_apb_reset_sync`` output stuck at 0
+     - Caught
+     - ``apb_reset`` now holds the code steady through two APB resets and
+       expects TEMP valid with that code after each.
+   * - ``u_apb`` main-reset synchronizer output stuck at 0 (now
+       ``u_ctrl_stale_sync``)
+     - Caught
+     - ``apb_reset`` sets EN to 0 before two main resets and checks that the
+       code holds after each.
+   * - ``vsu_lane_temps``: bit 105 of ``slot_data[p] | entry[e]`` stuck at 0
+     - Not observable
+     - ``group_base`` is one-hot from the lane reset on and only rotates, so
+       for each slot at most one entry passes the select. The A input of
+       every OR of the chain is 0 whenever its output is used.
+   * - ``vsu_sensor_if``: ``!temp_send`` stuck at 0 in the resend term
+     - Not observable
+     - It drops a resend after a main reset only while a handshake is in
+       flight, and that handshake delivers the same word. A changed code is
+       sent by another term. TEMP takes the same values.
+   * - ``vsu_crossbar``: ``column_write`` set during reset
+     - Not observable
+     - The extra writes land at edges R+2 to R+8. A store accepted after the
+       reset writes every row it reads before the row is read, and the data
+       of disabled bytes is not specified.
+   * - ``vsu_lane_zip1``: ``hold_load`` stuck at 1
+     - Not observable
+     - The hold word is read only in the cycle of a split pair's second read,
+       which always follows the first at once, so the extra loads are never
+       read.
+
+The four unobservable mutants stay as survivors. They are within the
+sign-off bars.
