@@ -240,3 +240,8 @@ check-tools:
 	for tool in $(TOOLS) verilator signoff tclsh; do
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }
 	done
+
+# ----------------------------------------------------------------------------
+# Four-state reset and scan shift checks
+# ----------------------------------------------------------------------------
+include tools/checks.mk
