@@ -102,13 +102,13 @@ The following table lists every finding.
      - Minor
      - The target counts line writes. Stores are not merged. The unaligned
        rate is stated.
-     - Run ``rates``: prints the unaligned stream's lines and bytes a cycle.
+     - Run ``rate_mix``: prints the unaligned stream's lines and bytes a cycle.
    * - R10
      - A 2- or 4-field store after an 8-field store waits for the other
        group of temporaries, about 0.86 lines a cycle for an 8,4 stream.
      - Minor
      - The specification states the mixed rate.
-     - Run ``rates``: prints the mixed stream's lines a cycle.
+     - Run ``rate_mix``: prints the mixed stream's lines a cycle.
    * - R11
      - Sign-off's port-skew check at the top leaves out lane and SRAM clock
        pins, so it does not see the lane boundary.
@@ -132,7 +132,7 @@ The following table lists every finding.
      - Serious
      - Memory lines are ``ceil((addr mod 64 + LEN) / 64)``. The carry line
        is sent only when that exceeds the data lines.
-     - Run ``short_vl`` and run ``rates``: the short unaligned store writes
+     - Run ``short_vl`` and run ``rate_mix``: the short unaligned store writes
        exactly one line.
    * - D3
      - A one-cycle ``rst_n`` clears the top at once but the lanes two edges

@@ -185,6 +185,9 @@ The block keeps its own copy of the 128 vector registers, written only by the
 writeback ports. A store reads the copy as it stands after every writeback
 presented at or before the edge that accepts the store.
 
+Inside the copy, a writeback and a read of one entry at the same edge return
+the old contents to the read. The ordering rules below follow from this.
+
 ``iss_read_done`` is high for one cycle for each accepted store, in issue
 order, once the block has read all of that store's field registers. From the
 cycle in which the pulse is high, the core may write back to those registers,
