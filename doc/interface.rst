@@ -201,6 +201,9 @@ issue order, at most one a cycle.
 6. Resets
 =========
 
+After power-up the block's outputs are not specified until ``rst_n`` has been
+sampled low at least once.
+
 Main reset
 ----------
 
@@ -355,7 +358,8 @@ gap required between slots. In slot ``s`` lane L presents chunk:
 4, 8     ``4*(s div 4) + ((s + L) mod 4)``
 =======  ==========================================
 
-So the four chunks of one slot always go to four different columns. Every
+So the four chunks of one slot always go to four different columns. While
+``chk_valid`` is low, ``chk_be`` is 0 and ``chk_data`` is not specified. Every
 slot is presented, also for a short ``vl``, with byte enables 0 where no
 enabled element lies. The byte enables follow section 3: a byte is enabled
 when its element index is below ``cmd_vl`` and its mask bit is 1.

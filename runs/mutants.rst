@@ -6,6 +6,9 @@
 Mutant survivors
 =======================================
 
+1. Top level
+============
+
 The sign-off command's mutant check was run on ``vsu_top`` with
 ``--only mutants,coverage``. The first run caught 28 of 30 mutants over all
 modules and 16 of 20 in control logic, so six survived. Two of them were
@@ -62,3 +65,37 @@ applied by hand to a copy of the RTL and run through all twelve runs.
 
 The four unobservable mutants stay as survivors. They are within the
 sign-off bars.
+
+2. Lane
+=======
+
+The lane's configuration runs the same testbench, with the lane tested where
+it stands. After the lane's select paths were registered (run 04), its mutant
+check caught 30 of 30 mutants over all modules and 17 of 20 in control logic.
+None of the three survivors changes an output that the top passes on after a
+reset, so no test can catch them. They stay as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Mutant
+     - Result
+     - Reason
+   * - ``vsu_lane_read_seq``: ``group_first`` inverted in the stall term
+     - Not observable
+     - The term ``free_count < group_size`` is never true after a reset.
+       At most 8 of the 12 temporaries are ever taken, because a group is
+       freed at its first chunk. A lane simulation of all twelve runs saw a
+       lowest free count of 4 against a largest group of 4. The proof found
+       its difference only from an all-zero state without reset.
+   * - ``vsu_lane_read_seq``: ``!unit`` stuck at 1 in ``read_pair``
+     - Not observable
+     - A unit-stride read also writes a temporary that no waiting group
+       uses. Every later group writes that entry before it emits it. The
+       other difference is ``chk_data`` while ``chk_valid`` is low, which the
+       top never stores.
+   * - ``vsu_lane_emit_control``: ``head_next`` reloaded during emission
+     - Not observable
+     - During emission the head copy equals the queue head, which the RTL's
+       own assertion checks in every run, so the state never diverges.
