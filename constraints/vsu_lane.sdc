@@ -124,6 +124,5 @@ port_delay output $main_clock [main_budget 200] [get_ports chk_*]
 port_delay input  $main_clock [main_budget 700] [get_ports scan_in[*]]
 port_delay output $main_clock [main_budget 700] [get_ports scan_out[*]]
 
-if {$timing_mode eq "flow"} {
-    port_delay input $main_clock [expr {$clock_period / 2}] [get_ports scan_en]
-}
+# scan_en is held by case analysis in both sign-off modes and is left free
+# and untimed in the flow, as at the top.

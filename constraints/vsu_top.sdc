@@ -122,12 +122,10 @@ port_delay output $main_clock [expr {$clock_period / 2}] [get_ports $main_scan_o
 port_delay input  $apb_clock  [expr {$apb_period / 2}]   [get_ports {scan_in[20]}]
 port_delay output $apb_clock  [expr {$apb_period / 2}]   [get_ports {scan_out[20]}]
 
-# scan_en is held by case analysis in both sign-off modes. The flow leaves it
-# free on clk alone, since an apb_clk delay on it would put every scan mux of
-# the main domain under the 1 ns crossing bound.
-if {$timing_mode eq "flow"} {
-    port_delay input $main_clock [expr {$clock_period / 2}] [get_ports scan_en]
-}
+# scan_en is held by case analysis in both sign-off modes, and changes only
+# while the clock runs at the shift period. The flow leaves it free and
+# untimed, so that both the functional and the shift paths get hold repair
+# and no repair is spent on a 1 GHz path from scan_en that no mode has.
 
 # ============================================================================
 # Crossings between clk and apb_clk
