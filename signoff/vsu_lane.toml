@@ -82,6 +82,8 @@ model = ["views/fakeregfile_64x64.sv"]
 # Instantiated by the top's RTL, which the bench around this lane builds.
 [[macro]]
 name  = "droop_temp_sensor"
+lef   = "views/droop_temp_sensor.lef"
+lib   = { slow = "views/droop_temp_sensor_ss.lib", typical = "views/droop_temp_sensor_tt.lib", fast = "views/droop_temp_sensor_ff.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "views/droop_temp_sensor.sv"]
 
 # ============================================================================

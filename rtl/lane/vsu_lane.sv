@@ -374,8 +374,20 @@ module vsu_lane #(
   assign chk_read_done = read_done;
   assign chunk_valid = read_unit || emit_valid;
 
+`ifndef SYNTHESIS
+  // Checks start after the first reset, because a random power-up state
+  // means nothing before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Output sources never collide
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_unit && emit_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(read_unit && emit_valid));
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin

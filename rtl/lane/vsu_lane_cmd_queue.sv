@@ -136,9 +136,21 @@ module vsu_lane_cmd_queue #(
     assign entry[i] = stored;
   end
 
+`ifndef SYNTHESIS
+  // Checks start after the first reset, because a random power-up state
+  // means nothing before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Overflow check
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(push && !pop && count == COUNT_BITS'(QUEUE_DEPTH)));
+`endif
 
   always_comb begin
     queue_head = '0;

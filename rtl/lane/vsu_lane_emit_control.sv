@@ -120,9 +120,21 @@ module vsu_lane_emit_control #(
   assign emit_enables = head[16:1];
   assign head_index   = head[0];
 
+`ifndef SYNTHESIS
+  // Checks start after the first reset, because a random power-up state
+  // means nothing before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Head copy check
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     emit_valid |-> head == queue_head);
+`endif
 
   // ==========================================================================
   // Emission

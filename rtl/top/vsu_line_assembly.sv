@@ -133,9 +133,21 @@ module vsu_line_assembly (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start after the first reset, because a random power-up state
+  // means nothing before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Queue bound
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !reset_seen)
                    ({1'b0, pending} + {1'b0, complete_count} - 4'(line_write) <= 4'd4));
+`endif
 
   // ==========================================================================
   // Row write

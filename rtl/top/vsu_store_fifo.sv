@@ -40,9 +40,21 @@ module vsu_store_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start after the first reset, because a random power-up state
+  // means nothing before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No overflow or underflow
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !reset_seen)
                    !(push && !pop && (count == COUNT_BITS'(DEPTH))) && !(pop && (count == '0)));
+`endif
 
   // Storage
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
