@@ -36,7 +36,7 @@ Unit-stride rate                            1 line a cycle              1 line a
 8-field rate (fields alternate banks)       1 line a cycle              1 line a cycle
 Issue-to-store latency, unit stride         at most 14 cycles           section 4.2
 Droop flag to ``throttle`` receiver         at most 2 cycles            2 cycles
-Cells                                       22,000 a lane, 17,000 top   section 12
+Cells                                       22,000 a lane, 17,000 top   8,683 and 16,570
 SRAMs                                       26 (16 in lanes, 10 top)    26
 ==========================================  ==========================  ================
 
@@ -318,17 +318,17 @@ Centre region           block width - west strip - 4 lanes - 2 channels
 
 The scan-flop growth is counted because the flops are swapped for larger scan
 flops after the floorplan. The table gives the outline of the run recorded in
-runs/ (section 12 names the commit).
+runs/, from the synthesis of commit 3cf23b4.
 
 ======================  ==================
 Item                    Size
 ======================  ==================
-Block                   OUTLINE_BLOCK
-Lane (each)             OUTLINE_LANE
-West port strip         OUTLINE_WEST
-North port strip        OUTLINE_NORTH
-Channels                OUTLINE_CHANNEL
-Centre region           OUTLINE_CENTRE
+Block                   404.568 x 80.730 um
+Lane (each)             70.200 x 76.680 um
+West port strip         4.320 um
+North port strip        4.050 um
+Channels                2.808 um (291 crossing bits)
+Centre region           113.832 um
 ======================  ==================
 
 From west to east the block holds the west port strip, ``u_lane0``, a channel,
@@ -461,4 +461,20 @@ the same runs. Survivors and their tests are listed in runs/.
 12. Sizes
 =========
 
-.. SIZES-DETAIL
+The table compares the synthesized cell counts at the SS corner (commit
+3cf23b4, registers kept, before scan swap) with the plan's estimates.
+
+=========  ===========  ==========  ==============  ==========
+Level      Estimate     Cells       Cell area       Share
+=========  ===========  ==========  ==============  ==========
+Lane       22,000       8,683       1,616 um2       39%
+Top        17,000       16,570      2,577 um2       97%
+Block      105,000      51,302                      49%
+=========  ===========  ==========  ==============  ==========
+
+``TEMPS`` is set to 12, the largest value accepted, because every value gives
+a lane far below its estimate (run 01). The planned size of the block is
+corrected to about 51,000 cells. Nothing was added to reach the estimate.
+SLVT cells are 0.3% of the lane and 0.5% of the top after synthesis.
+
+The block is not signed off. The RTL is not frozen.

@@ -88,3 +88,17 @@ something are linked in the last column.
      - –
      - 2,533 (synthesis)
      - 04-lane-select-paths
+   * - 05
+     - lane
+     - routed, ECO, whole sign-off
+     - +84
+     - 0
+     - -3.6
+     - 0
+     - 0
+     - 2,184
+     - 05-lane-first-signoff
+
+The pictures ``vsu_lane.png`` and ``vsu_top.png`` beside this table are
+written by ``make pictures`` (``scripts/picture.tcl``) from the placed lane of
+run 04 and the placed top of run 03.

@@ -14,8 +14,9 @@ The block is **not signed off**. The status of every check is in
 
 ## Targets and measured figures
 
-The figures below come from commit STATUS_COMMIT, through global placement
-(the layout has not been routed in a recorded run yet).
+The testbench figures and the cell counts come from commit 3cf23b4. Layout figures
+are from placement and global routing (runs 04 and 02b in runs/table.rst); the
+one routed run of the lane is run 05, whose misses stand in signoff/pending.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -23,13 +24,13 @@ The figures below come from commit STATUS_COMMIT, through global placement
 | 8-field rate (fields alternate banks) | >= 1.0 line a cycle | 1.000 | testbench run `seg8_workload` |
 | Unit-stride latency | <= 14 cycles | 10 | testbench run `unit_stream` |
 | Droop flag to `throttle` | <= 2 cycles | 2 | testbench run `droop` |
-| Clock at SS, 5% OCV, 30 ps | 1.0 GHz | STATUS_TIMING | runs/table.rst |
-| Utilization, lane / top own area | 52% / 50% | STATUS_UTIL | floorplan check |
-| Channels | <= 10 um | STATUS_CHANNEL | floorplan check |
-| Sensor from block centre | <= 25 um | STATUS_SENSOR | floorplan check |
-| SLVT share, lane / top | <= 32% | STATUS_SLVT | floorplan check |
-| Cells, lane / top | estimates 22,000 / 17,000 | STATUS_CELLS | synthesis |
-| Static IR drop | 1% lane, 2% top, 2% VDDS | not run yet | |
+| Clock at SS, 5% OCV, 30 ps | 1.0 GHz | lane +113 ps placed, +95 ps global route (run 04); top -7.7 ps placed, -50 ps global route, before the lane's retiming | runs/table.rst |
+| Utilization, lane / top own area | 52% / 50% | 54.2% / 59.6% placed (floorplan 52% / 50%) | floorplan check |
+| Channels | <= 10 um | 2.808 um | floorplan check |
+| Sensor from block centre | <= 25 um | 14.0 um | floorplan check |
+| SLVT share, lane / top | <= 32% | 0.3% / 0.5% synthesized | floorplan check |
+| Cells, lane / top | estimates 22,000 / 17,000 | 8,683 / 16,570 | synthesis |
+| Static IR drop | 1% lane, 2% top, 2% VDDS | lane VSS 1.96% (miss), top not run | run 05 |
 | Layers | lane M1-M5, top M1-M7, M8/M9 power | checked on placed layouts | floorplan check |
 
 ## Using it
