@@ -44,6 +44,9 @@ SCAN_MODELS = $(SCAN_CELLS) tb/cells/ICGx1_ASAP7_75t_R.sv views/fakeregfile_64x6
 SCAN_BENCH  = tests/scan/vsu_scan_shift_tb.sv --top vsu_scan_shift_tb
 SCAN_TRACE  = python3 scripts/scan_chains.py
 SCAN_SIM    = $(SIM_RUN) -nospecify
+# Placed databases by default; the whole sign-off passes the routed ones.
+SCAN_LANE_DB ?= $(LANE_DIR)/3_place.odb
+SCAN_TOP_DB  ?= $(TOP_DIR)/3_place.odb
 
 # Cell models come from the Liberty views at run time. The clock gate has
 # no function there, so the project's own model stands in for it.
@@ -59,7 +62,7 @@ scan_netlist = mkdir -p $(dir $(2)) && FLOW_HOOKS= NETLIST_DB=$(1) NETLIST_OUT=$
 scan-shift: scan-shift-lane scan-shift-top
 
 scan-shift-lane: place-lane $(SCAN_CELLS)
-	$(call scan_netlist,$(LANE_DIR)/3_place.odb,$(SCAN_DIR)/vsu_lane/netlist.v)
+	$(call scan_netlist,$(SCAN_LANE_DB),$(SCAN_DIR)/vsu_lane/netlist.v)
 	$(SCAN_TRACE) trace $(SCAN_DIR)/vsu_lane/netlist.v vsu_lane $(SCAN_DIR)/vsu_lane/scan_chains.svh \
 	  --models $(SCAN_MODELS)
 	$(SCAN_SIM) +incdir+$(SCAN_DIR)/vsu_lane $(SCAN_MODELS) $(SCAN_DIR)/vsu_lane/netlist.v $(SCAN_BENCH) \
@@ -71,7 +74,7 @@ scan-shift-lane: place-lane $(SCAN_CELLS)
 SCAN_TOP_MODELS = $(SCAN_MODELS) tb/sensor_stimulus_pkg.sv views/droop_temp_sensor.sv
 
 scan-shift-top: scan-shift-lane place-top
-	$(call scan_netlist,$(TOP_DIR)/3_place.odb,$(SCAN_DIR)/vsu_top/netlist.v)
+	$(call scan_netlist,$(SCAN_TOP_DB),$(SCAN_DIR)/vsu_top/netlist.v)
 	$(SCAN_TRACE) trace $(SCAN_DIR)/vsu_top/netlist.v vsu_top $(SCAN_DIR)/vsu_top/scan_chains.svh \
 	  --models $(SCAN_TOP_MODELS) $(SCAN_DIR)/vsu_lane/netlist.v \
 	  --segments vsu_lane=$(SCAN_DIR)/vsu_lane/scan_chains.svh
