@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile: synthesis, floorplan and placement of both levels
+# Makefile: synthesis, layout and views of both levels
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -29,11 +29,15 @@ corner_libs   = $(foreach vt,$(VTS), \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 CELL_LIBS    := $(call corner_libs,SS)
 SRAM_LIB     := $(LIB_DIR)/fakeregfile_64x64.lib
+# The SRAM has a typical view only, which serves the fast corner too.
+FAST_LIBS    := $(call corner_libs,FF) $(SRAM_LIB)
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEF     := $(LEF_DIR)/fakeregfile_64x64.lef
 SENSOR_LEF   := views/droop_temp_sensor.lef
 SENSOR_LIB   := views/droop_temp_sensor_ss.lib
+SENSOR_FAST  := views/droop_temp_sensor_ff.lib
 LANE_LEF     := $(LANE_DIR)/vsu_lane.lef
 LANE_LIB     := $(LANE_DIR)/vsu_lane_ss.lib
 LANE_VIEWS   := $(foreach corner,ss tt ff,$(LANE_DIR)/vsu_lane_$(corner).lib)
@@ -84,6 +88,7 @@ READ_SCRIPTS := flow/common/read_design.tcl flow/common/settings.tcl $(HOOKS)
 FLOORPLAN_SCRIPTS := $(READ_SCRIPTS) flow/common/outline.tcl flow/common/query.tcl \
                      flow/common/taps.tcl flow/common/scan_swap.tcl
 PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
+CLOSE_SCRIPTS := $(READ_SCRIPTS) flow/common/report_stage.tcl flow/common/extract.tcl
 
 FLOW_ENV = FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(wildcard $(SENSOR_LIB))" \
            FLOW_DONT_USE="$(DONT_USE)" \
@@ -142,13 +147,59 @@ place-lane: floorplan-lane
 	  $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/2_floorplan.odb $(PNR_RUN) flow/lane/place.tcl, \
 	  $(DONT_USE))
 
-# One session a corner, so that each view keeps its own clock-to-output.
-ABSTRACT = $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/3_place.odb FLOW_CORNER=$(1) \
+# ----------------------------------------------------------------------------
+# Lane clock tree, routing and ECO
+# ----------------------------------------------------------------------------
+LANE_CLOSE_ENV = $(LANE_ENV) FLOW_FAST_LIBS="$(FAST_LIBS)"
+LANE_CLOSE     := $(CLOSE_SCRIPTS) flow/lane/settings.tcl
+
+.PHONY: cts-lane groute-lane route-lane eco-lane final-lane
+cts-lane: place-lane
+	$(call stage,$(LANE_DIR)/4_cts,$(LANE_DIR)/4_cts.odb, \
+	  $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/cts.tcl flow/lane/cts.tcl, \
+	  $(LANE_CLOSE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/3_place.odb $(PNR_RUN) flow/lane/cts.tcl, \
+	  $(DONT_USE) $(FAST_LIBS))
+
+groute-lane: cts-lane
+	$(call stage,$(LANE_DIR)/5_groute,$(LANE_DIR)/5_groute.odb, \
+	  $(LANE_DIR)/4_cts.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/groute.tcl flow/lane/groute.tcl, \
+	  $(LANE_CLOSE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/4_cts.odb $(PNR_RUN) flow/lane/groute.tcl, \
+	  $(DONT_USE) $(FAST_LIBS))
+
+route-lane: groute-lane
+	$(call stage,$(LANE_DIR)/6_route,$(LANE_DIR)/6_route.odb, \
+	  $(LANE_DIR)/5_groute.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/route.tcl flow/lane/route.tcl, \
+	  $(LANE_CLOSE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/5_groute.odb $(PNR_RUN) flow/lane/route.tcl, \
+	  $(DONT_USE) $(FAST_LIBS))
+
+eco-lane: route-lane
+	$(call stage,$(LANE_DIR)/7_eco,$(LANE_DIR)/7_eco.odb, \
+	  $(LANE_DIR)/6_route.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/eco.tcl flow/lane/eco.tcl, \
+	  $(LANE_CLOSE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/6_route.odb $(PNR_RUN) flow/lane/eco.tcl, \
+	  $(DONT_USE) $(FAST_LIBS))
+
+# GDS merge in KLayout
+GDS_RUN       = klayout -zz -r
+
+LANE_GDS_ENV = GDS_DEF=$(LANE_DIR)/final.def GDS_OUT=$(LANE_DIR)/final.gds \
+               GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" GDS_CELLS="$(CELL_GDS)"
+
+final-lane: eco-lane
+	$(call stage,$(LANE_DIR)/8_final,$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.gds, \
+	  $(LANE_DIR)/7_eco.odb $(READ_SCRIPTS) flow/common/final.tcl scripts/gds_merge.py, \
+	  $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/7_eco.odb $(PNR_RUN) flow/common/final.tcl && \
+	  $(LANE_GDS_ENV) $(GDS_RUN) scripts/gds_merge.py, \
+	  $(CELL_GDS))
+
+# Views of the routed lane, one session a corner, so that each view keeps its
+# own clock-to-output.
+ABSTRACT = $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/7_eco.odb FLOW_CORNER=$(1) \
            FLOW_LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" $(PNR_RUN) flow/lane/abstract.tcl
 
-abstract-lane: place-lane
-	$(call stage,$(LANE_DIR)/4_abstract,$(LANE_LEF) $(LANE_VIEWS), \
-	  $(LANE_DIR)/3_place.odb $(LANE_SDC) $(READ_SCRIPTS) flow/lane/abstract.tcl, \
+abstract-lane: final-lane
+	$(call stage,$(LANE_DIR)/9_abstract,$(LANE_LEF) $(LANE_VIEWS), \
+	  $(LANE_DIR)/7_eco.odb $(LANE_SDC) $(READ_SCRIPTS) flow/common/settings.tcl flow/lane/settings.tcl \
+	  flow/common/extract.tcl flow/lane/abstract.tcl, \
 	  $(call ABSTRACT,ss,SS) && $(call ABSTRACT,tt,TT) && $(call ABSTRACT,ff,FF), \
 	  $(DONT_USE))
 
@@ -176,6 +227,48 @@ place-top: floorplan-top
 	  $(DONT_USE))
 
 # ----------------------------------------------------------------------------
+# Top clock tree, routing and ECO
+# ----------------------------------------------------------------------------
+TOP_CLOSE_ENV = $(TOP_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(SENSOR_FAST) $(LANE_DIR)/vsu_lane_ff.lib"
+TOP_CLOSE    := $(CLOSE_SCRIPTS) flow/top/settings.tcl $(LANE_LIB) $(LANE_DIR)/vsu_lane_ff.lib
+
+.PHONY: cts-top groute-top route-top eco-top final-top
+cts-top: place-top
+	$(call stage,$(TOP_DIR)/4_cts,$(TOP_DIR)/4_cts.odb, \
+	  $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/cts.tcl flow/top/cts.tcl, \
+	  $(TOP_CLOSE_ENV) FLOW_INPUT_DB=$(TOP_DIR)/3_place.odb $(PNR_RUN) flow/top/cts.tcl, \
+	  $(DONT_USE) $(FAST_LIBS))
+
+groute-top: cts-top
+	$(call stage,$(TOP_DIR)/5_groute,$(TOP_DIR)/5_groute.odb, \
+	  $(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/groute.tcl flow/top/groute.tcl, \
+	  $(TOP_CLOSE_ENV) FLOW_INPUT_DB=$(TOP_DIR)/4_cts.odb $(PNR_RUN) flow/top/groute.tcl, \
+	  $(DONT_USE) $(FAST_LIBS))
+
+route-top: groute-top
+	$(call stage,$(TOP_DIR)/6_route,$(TOP_DIR)/6_route.odb, \
+	  $(TOP_DIR)/5_groute.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/route.tcl flow/top/route.tcl, \
+	  $(TOP_CLOSE_ENV) FLOW_INPUT_DB=$(TOP_DIR)/5_groute.odb $(PNR_RUN) flow/top/route.tcl, \
+	  $(DONT_USE) $(FAST_LIBS))
+
+eco-top: route-top
+	$(call stage,$(TOP_DIR)/7_eco,$(TOP_DIR)/7_eco.odb, \
+	  $(TOP_DIR)/6_route.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/eco.tcl flow/top/eco.tcl, \
+	  $(TOP_CLOSE_ENV) FLOW_INPUT_DB=$(TOP_DIR)/6_route.odb $(PNR_RUN) flow/top/eco.tcl, \
+	  $(DONT_USE) $(FAST_LIBS))
+
+TOP_GDS_ENV = GDS_DEF=$(TOP_DIR)/final.def GDS_OUT=$(TOP_DIR)/final.gds \
+              GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF) $(LANE_LEF)" \
+              GDS_CELLS="$(CELL_GDS) $(LANE_DIR)/final.gds"
+
+final-top: eco-top final-lane
+	$(call stage,$(TOP_DIR)/8_final,$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds, \
+	  $(TOP_DIR)/7_eco.odb $(LANE_DIR)/final.gds $(READ_SCRIPTS) flow/common/final.tcl scripts/gds_merge.py, \
+	  $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/7_eco.odb $(PNR_RUN) flow/common/final.tcl && \
+	  $(TOP_GDS_ENV) $(GDS_RUN) scripts/gds_merge.py, \
+	  $(CELL_GDS))
+
+# ----------------------------------------------------------------------------
 # Placed timing in the sign-off modes
 # ----------------------------------------------------------------------------
 MODE_RUN = $(PNR_RUN) flow/common/report_modes.tcl
@@ -200,11 +293,15 @@ BAD_CASE  := tests/cases/bad_lane_floorplan.def
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-fails
 check-floorplan: check-floorplan-lane check-floorplan-top
 
+# Placed databases by default; the whole sign-off passes the routed ones.
+CHECK_LANE_DB ?= $(LANE_DIR)/3_place.odb
+CHECK_TOP_DB  ?= $(TOP_DIR)/3_place.odb
+
 check-floorplan-lane: place-lane
-	CHECK_LEVEL=vsu_lane CHECK_DB=$(LANE_DIR)/3_place.odb $(CHECK_RUN)
+	CHECK_LEVEL=vsu_lane CHECK_DB=$(CHECK_LANE_DB) $(CHECK_RUN)
 
 check-floorplan-top: place-top
-	CHECK_LEVEL=vsu_top CHECK_DB=$(TOP_DIR)/3_place.odb $(CHECK_RUN)
+	CHECK_LEVEL=vsu_top CHECK_DB=$(CHECK_TOP_DB) $(CHECK_RUN)
 
 # The check must reject a layout that breaks the floorplan and scan rules.
 check-floorplan-fails:
@@ -214,6 +311,51 @@ check-floorplan-fails:
 	  exit 1
 	fi
 	echo "check-floorplan-fails: $(BAD_CASE) rejected as it must be"
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+# One session a corner, each with its own views. Both corners read the same
+# extraction, since one set of RC rules serves them.
+FLAT_DIR = $(BUILD)/flat
+FLAT_ENV = FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(TOP_SDC) \
+           FLAT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF)" \
+           FLAT_LANE_NETLIST=$(LANE_DIR)/final.v FLAT_TOP_NETLIST=$(TOP_DIR)/final.v \
+           FLAT_LANE_SPEF=$(LANE_DIR)/7_eco.spef FLAT_TOP_SPEF=$(TOP_DIR)/7_eco.spef
+FLAT_RUN = $(PNR_RUN) scripts/flat_timing.tcl
+
+.PHONY: flat-timing
+flat-timing: final-top
+	mkdir -p $(FLAT_DIR)
+	status=0
+	$(FLAT_ENV) FLAT_CORNER=ss FLAT_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB)" \
+	  $(FLAT_RUN) > $(FLAT_DIR)/ss.log 2>&1 || status=1
+	$(FLAT_ENV) FLAT_CORNER=ff FLAT_LIBS="$(FAST_LIBS) $(SENSOR_FAST)" \
+	  $(FLAT_RUN) > $(FLAT_DIR)/ff.log 2>&1 || status=1
+	grep -h "^flat" $(FLAT_DIR)/ss.log $(FLAT_DIR)/ff.log
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the project's own checks on the routed design, then
+# the sign-off command on the lane and on the top, each recorded. Every step
+# runs; the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff: final-top
+	status=0
+	failed=""
+	run() { echo "=== $$1"; shift; "$$@" || { status=1; failed="$$failed $$step"; }; }
+	step=flat-timing;     run $$step $(MAKE) flat-timing
+	step=check-floorplan; run $$step $(MAKE) check-floorplan CHECK_LANE_DB=$(LANE_DIR)/7_eco.odb CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb
+	step=scan-shift;      run $$step $(MAKE) scan-shift SCAN_LANE_DB=$(LANE_DIR)/7_eco.odb SCAN_TOP_DB=$(TOP_DIR)/7_eco.odb
+	step=xcheck;          run $$step $(MAKE) xcheck
+	step=signoff-lane;    run $$step signoff run signoff/vsu_lane.toml --record -j $(SIGNOFF_JOBS)
+	step=signoff-top;     run $$step signoff run signoff/vsu_top.toml --record -j $(SIGNOFF_JOBS)
+	[ $$status -eq 0 ] || echo "signoff: failed:$$failed"
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -60,12 +60,19 @@ puts $table "lane\tport\tside\tregister\tclock_arrival_ps"
 set spread_min  1e9
 set spread_max -1e9
 set rows 0
+set lane_pins 0
 foreach lane $lanes {
-  foreach port {cmd_valid cmd_nf[0] rst_n wb_even_valid wb_odd_data[0] chk_valid chk_read_done chk_data[0] chk_data[127] chk_be[0]} {
-    set lane_pin [get_pins $lane/$port]
-    if {[llength $lane_pin] != 1} {
-      error "flat timing: no pin $lane/$port"
+  set pins [get_pins $lane/*]
+  if {[llength $pins] == 0} {
+    error "flat timing: no pins on $lane"
+  }
+  foreach lane_pin $pins {
+    set port [get_property $lane_pin lib_pin_name]
+    # The clock pin has no data registers of its own.
+    if {$port eq "clk"} {
+      continue
     }
+    incr lane_pins
     if {[get_property $lane_pin direction] eq "input"} {
       set outside [get_fanin -to $lane_pin -startpoints_only -flat]
       set inside  [get_fanout -from $lane_pin -endpoints_only -flat]
@@ -99,7 +106,8 @@ if {$rows == 0} {
 
 puts [format "flat %s: worst %s slack %.1f ps, total %.1f ps" $corner $delay \
         [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
-puts [format "flat %s: boundary clock arrivals %.1f to %.1f ps" $corner $spread_min $spread_max]
+puts [format "flat %s: boundary clock arrivals %.1f to %.1f ps over %d registers at %d lane pins" \
+        $corner $spread_min $spread_max $rows $lane_pins]
 
 if {$worst < 0} {
   puts "flat $corner: FAIL, negative $delay slack"

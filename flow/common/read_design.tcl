@@ -27,8 +27,19 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
     read_lef $lef
   }
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# Stages after placement repair the slow and fast corners together.
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 if {![info exists ::env(FLOW_INPUT_DB)]} {
   read_verilog $::env(FLOW_NETLIST)

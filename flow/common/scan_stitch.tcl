@@ -7,6 +7,41 @@
 
 set block [ord::get_db_block]
 
+# The RTL ties each scan output low, and synthesis may buffer the tie. Once
+# the port moves to the chain's end, that net drives nothing: its net and
+# the cells that only fed it are removed, back to the tie, so that no net
+# is left with the port's name and a second driver.
+proc remove_dead_logic {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return
+    }
+  }
+  foreach inst [lsort -unique $drivers] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_logic $input
+  }
+}
+
 proc clock_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -111,19 +146,9 @@ foreach {domain bits} $chains {
     }
 
     set out_port [$block findBTerm "scan_out\[$bit\]"]
-    set tie_net [$out_port getNet]
+    set old_net [$out_port getNet]
     $out_port disconnect
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-      foreach iterm [$tie_net getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      if {[llength [$tie_net getITerms]] == 0} {
-        odb::dbNet_destroy $tie_net
-      }
-    }
+    remove_dead_logic $old_net
     $out_port connect $previous
     lappend chain_report [list $domain $bit [llength $order]]
   }

@@ -39,6 +39,8 @@ set repeater_master    BUFx4_ASAP7_75t_R
 # Macros and keep-outs
 # ----------------------------------------------------------------------------
 set sram_halo          1.0
+# M4 spacing to wide metal, kept between stacked SRAMs
+set sram_row_gap       0.072
 set lane_halo          0.5
 set sensor_halo        2.0
 set sensor_reach       25.0
@@ -100,3 +102,46 @@ set scan_enable_fanout 64
 # ----------------------------------------------------------------------------
 set utilization_growth 0.12
 set route_adjustment   0.25
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Times in ps. The slew aim is at SS, which leaves the typical corner under
+# the kit's 60 ps at the register pins.
+set clock_max_skew     30
+set clock_max_slew     60
+# Macro clock pins hung on the register tree: master, pins and how far they
+# lead the macro's input registers. The SRAM lead covers most of its 50 ps
+# hold without delay cells on every input.
+set hung_clocks        {fakeregfile_64x64 {rclk wclk} 40}
+# Buffers that trim a hung pin's arrival between two tree levels. BUFx2
+# drove an SRAM's two clock pins at 380 ps, over the kit's 320 ps limit.
+set hung_clock_cells   {BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set lane_clock_layers  {M4 M5}
+set top_clock_layers   {M4 M7}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_margin       10
+# Slew, load and fanout repair on routed wires
+set routed_design_repair 1
+# Hold in a lane reads 4 to 6 ps worse in the flat run than alone.
+set hold_margin        10
+# The ECO keeps only part of the margin, because every hold cell it adds
+# costs another pass of the router.
+set eco_hold_margin    5
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set route_iterations   64
+# Each threshold flavour needs its own fillers, since a gap takes the implant
+# of its neighbours.
+set fill_masters       {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+set extraction_rules   $::env(PLATFORM_DIR)/rcx_patterns.rules

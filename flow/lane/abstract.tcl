@@ -5,10 +5,87 @@
 # The view is written without port drivers, which would be counted into
 # every arc of the cell.
 set ::env(PORT_DRIVERS) 0
+set ::clock_tree_built 1
 source flow/common/read_design.tcl
+source flow/common/settings.tcl
+source flow/lane/settings.tcl
+source flow/common/extract.tcl
 
 set corner $::env(FLOW_CORNER)
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $results/vsu_lane.lef
+load_extraction $results/vsu_lane_$corner.spef
 write_timing_model -library_name vsu_lane_$corner -cell_name vsu_lane $results/vsu_lane_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Abstract with notches at the north pins
+# ----------------------------------------------------------------------------
+# The abstract blocks the whole of M5, pins included, and every top wire that
+# landed on a writeback pin shorted with it (1,081 router markers). The M5
+# obstruction is cut back along the north edge and kept there only between
+# the pins, so a top wire can reach each pin and no other lane wire.
+set lef $results/vsu_lane.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+set block    [ord::get_db_block]
+set north    [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set cut_y    [expr {$north - $pin_notch_depth}]
+set notches  {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] == [[$block getDieArea] yMax]} {
+        lappend notches [list [expr {[ord::dbu_to_microns [$box xMin]] - $pin_notch_clearance}] \
+                              [expr {[ord::dbu_to_microns [$box xMax]] + $pin_notch_clearance}]]
+      }
+    }
+  }
+}
+set notches [lsort -real -index 0 $notches]
+set merged {}
+foreach notch $notches {
+  lassign $notch left right
+  if {[llength $merged] && $left <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+  } else {
+    lappend merged $notch
+  }
+}
+set notches $merged
+
+set stream [open $lef]
+set lines [split [read $stream] \n]
+close $stream
+set written {}
+set in_obs 0
+set layer ""
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+  } elseif {$in_obs && $layer eq "M5" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2] && $y2 > $cut_y} {
+    if {$y1 < $cut_y} {
+      lappend written [format "     RECT  %.3f %.3f %.3f %.3f ;" $x1 $y1 $x2 $cut_y]
+    }
+    set low [expr {max($y1, $cut_y)}]
+    set start $x1
+    foreach notch $notches {
+      lassign $notch left right
+      if {$left > $start && $left < $x2} {
+        lappend written [format "     RECT  %.3f %.3f %.3f %.3f ;" $start $low $left $y2]
+      }
+      set start [expr {max($start, $right)}]
+    }
+    if {$start < $x2} {
+      lappend written [format "     RECT  %.3f %.3f %.3f %.3f ;" $start $low $x2 $y2]
+    }
+    continue
+  }
+  lappend written $line
+}
+set stream [open $lef w]
+puts -nonewline $stream [join $written \n]
+close $stream
+puts "abstract: [llength $notches] openings cut into the M5 obstruction at the north pins"

@@ -27,7 +27,12 @@ set gap_nets [expr {[dict get $lane_synth::ports wb_even_data] + [dict get $lane
 set tech [[ord::get_db] getTech]
 set tracks_per_um [expr {1.0 / [microns [[$tech findLayer M3] getPitch]] + 1.0 / [microns [[$tech findLayer M5] getPitch]]}]
 set route_need   [expr {$gap_nets / ($zip_track_share * $tracks_per_um)}]
-set zip_gap      [snap_up [expr {max($zip_need, $route_need)}] $partition_grid]
+# The whole datapath, from the read registers to the output register, lies
+# between the columns, so that only the chunk output and the control cross
+# the passages round the odd column. The gap takes a set share of the width
+# that the columns leave, and at least what the read bits need.
+set free_width   [expr {$lane_width - 2 * $sram_width}]
+set zip_gap      [snap_up [expr {max($zip_need, $route_need, $datapath_share * $free_width)}] $partition_grid]
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -46,13 +51,35 @@ set lane_srams_placed {
   u_odd_hi  odd  1 R0
   u_odd_lo  odd  0 R0
 }
+# The SRAM is 28 um tall, off the M4 pitch. The upper row moves up to the
+# next pitch step past the wide-metal spacing, which keeps its pins on
+# tracks and its M4 obstruction clear of the lower row.
+set row_step     [snap_up [expr {$sram_height + $sram_row_gap}] $pin_pitch]
 foreach {name column row orientation} $lane_srams_placed {
   set inst [find_instance $sram_master *${name}*]
   set x [dict get $column_x $column]
-  set y [expr {$stack_bottom + $row * $sram_height}]
+  set y [expr {$stack_bottom + $row * $row_step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   set_halo $inst $sram_halo
+}
+
+# ----------------------------------------------------------------------------
+# Passages round the odd column
+# ----------------------------------------------------------------------------
+# Every M2 and M4 wire out of the zip gap passes above or below the odd
+# column. Cells packed at its ends used up the tracks there and left the
+# global route short, so the global placer keeps clear of those ends. The
+# blockages are soft, because taps stand in them and the legalizer may
+# still use the room.
+set odd_x   [dict get $column_x odd]
+set block   [ord::get_db_block]
+set x1      [ord::microns_to_dbu [expr {$odd_x - $passage_reach}]]
+set x2      [ord::microns_to_dbu [expr {$odd_x + $sram_width + $passage_reach}]]
+set stack_end [expr {$stack_bottom + $row_step + $sram_height}]
+foreach {low high} [list 0.0 $stack_bottom $stack_end $lane_height] {
+  set blockage [odb::dbBlockage_create $block $x1 [ord::microns_to_dbu $low] $x2 [ord::microns_to_dbu $high]]
+  $blockage setSoft
 }
 
 puts [format "lane macros: zip gap %.3f um (logic %.2f, %d nets %.2f), stack %.2f to %.2f um" \

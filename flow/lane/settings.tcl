@@ -17,6 +17,13 @@ set zip_cell_area      0.2
 # so the block takes this share of the free height above it. A share of 0.4
 # crowded the north passage (136% of its tracks at global route).
 set north_passage      0.5
+# Share of the width beside the SRAM columns that lies between them. Judged
+# at placement's global route: a gap of 28 um (share 0.52) left 490
+# congested gcells in the passages, 36 um (0.67) left 4 and 44 um (0.82) 1.
+set datapath_share     0.75
+# Soft placement blockages cover the passages at both ends of the odd
+# column, over its width and this far on either side.
+set passage_reach      4.0
 
 # Pin bands on the inner (east) edge, as shares of the lane height. Chunks
 # leave at the height of the crossbar, commands arrive from the issue logic
@@ -30,3 +37,12 @@ set scan_band          {0.03 0.10}
 # Placement
 # ----------------------------------------------------------------------------
 set lane_place_density 0.62
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Depth and side clearance of the openings left in the M5 obstruction at the
+# north pins. The router takes an obstruction for wide metal, which keeps
+# 0.072 um, so the openings of neighbouring pins merge into one.
+set pin_notch_depth     0.3
+set pin_notch_clearance 0.072

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# grid.tcl: top power grid, M8/M9 mesh and the sensor supply
+# grid.tcl: top power grid, bump straps and the sensor supply
 # ----------------------------------------------------------------------------
 
 add_global_connection -net VDD  -pin_pattern {^VDD$} -power
@@ -22,8 +22,18 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing \
                -pitch $m7_pitch -offset $m7_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
                -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
-               -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
+
+# M9 straps run under the bump columns, so that every feed point lies on a
+# strap of its own net. A column past the east edge has no strap. pdngen
+# takes the offset to a strap's centre line.
+set column $bump_first
+foreach net $bump_nets {
+  if {$column + $bump_strap_width / 2.0 < $block_width} {
+    add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch [expr {2 * $block_width}] \
+                   -offset $column -nets [list $net]
+  }
+  set column [expr {$column + $bump_pitch}]
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -46,9 +56,10 @@ add_pdn_connect -grid queue_srams -layers {M4 M5}
 # ----------------------------------------------------------------------------
 # Sensor supply
 # ----------------------------------------------------------------------------
-# VDDS has one strap on each of M6 to M9, the full length of the block and
-# in the gaps of the VDD and VSS pairs nearest the sensor. The pins drop to
-# them through M5 straps in the open pin strip, VSS beside VDDS.
+# VDDS has one strap on each of M6 to M8, the full length of the block and
+# in the gaps of the VDD and VSS pairs nearest the sensor, and its M9 strap
+# under its bump column above. The pins drop to them through M5 straps in
+# the open pin strip, VSS beside VDDS.
 proc strap_gap {offset pitch pair target} {
   set centre [expr {$offset + ($pair + $pitch) / 2.0}]
   return [expr {$centre + $pitch * round(($target - $centre) / $pitch)}]
@@ -59,11 +70,9 @@ set sensor_mid  [expr {$sensor_y + $sensor_height / 2.0}]
 set vdds_m6 [strap_gap $m6_offset $m6_pitch [expr {2 * $m6_width + $m6_spacing}] $sensor_mid]
 set vdds_m7 [strap_gap $m7_offset $m7_pitch [expr {2 * $m7_width + $m7_spacing}] $pin_column]
 set vdds_m8 [strap_gap $mesh_offset $mesh_pitch [expr {2 * $mesh_width + $mesh_spacing}] $sensor_mid]
-set vdds_m9 [strap_gap $mesh_offset $mesh_pitch [expr {2 * $mesh_width + $mesh_spacing}] $pin_column]
 foreach {layer width centre length} [list M6 $m6_width $vdds_m6 $block_height \
                                           M7 $m7_width $vdds_m7 $block_width \
-                                          M8 $mesh_width $vdds_m8 $block_height \
-                                          M9 $mesh_width $vdds_m9 $block_width] {
+                                          M8 $mesh_width $vdds_m8 $block_height] {
   add_pdn_stripe -grid top -layer $layer -width $width -pitch [expr {2 * $length}] \
                  -offset $centre -nets {VDDS}
 }

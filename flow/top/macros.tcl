@@ -47,7 +47,7 @@ foreach {side outer direction orientation} [list west $west_outer 1 MY east $eas
     set x [snap_down [expr {$outer + $direction * ($columns - 1 - $column) * $column_step}] $site_width]
     set y $stack_top
     foreach name [lindex $column_list $column] {
-      set y [snap_down [expr {$y - $sram_height}] $m5_pitch]
+      set y [snap_down [expr {$y - $sram_height - $sram_row_gap}] $m5_pitch]
       set inst [find_instance $sram_master *$name*]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
       $inst setPlacementStatus FIRM

@@ -36,7 +36,10 @@ set pin_pitch_tracks   3
 set m6_width           0.288
 set m6_spacing         0.096
 set m6_pitch           5.4
-set m6_offset          0.513
+# No M6 strap runs along the lanes' north edge (75.6 um), where 1,024
+# writeback nets drop onto the lane pins, so that the via arrays of a pair
+# stay out of that band. An offset of 0.513 put one pair right above it.
+set m6_offset          2.913
 set m7_width           0.544
 set m7_spacing         0.192
 set m7_pitch           10.8
@@ -48,6 +51,12 @@ set mesh_offset        4.0
 # pdngen's default cut arrays break the via spacing rules of V6 and V8.
 set m6_m7_cut_pitch    0.078
 set m8_m9_cut_pitch    0.114
+# Bump columns, west to east, from the assumed bump pattern: 50 um apart,
+# each a row of feed points of one net, VDDS in the middle
+set bump_first         12.5
+set bump_pitch         50.0
+set bump_nets          {VDD VSS VDD VSS VDDS VDD VSS VDD VSS}
+set bump_strap_width   8.0
 # VDDS and VSS straps on M5 over the sensor's pin column, one each, on M5
 # tracks inside the 0.43 um pin shapes
 set sensor_strap_width   0.12
@@ -59,3 +68,18 @@ set sensor_strap_offset  0.048
 # Placement
 # ----------------------------------------------------------------------------
 set top_place_density  0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The sensor's clock pin is timed against the top registers, with no lead,
+# since its inputs need only 15 ps of hold.
+lappend hung_clocks droop_temp_sensor {clk} 0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# No slew repair on global routes or in the ECO. On the routes over the
+# lanes it buffered some 5,900 nets for sharper edges that no limit asks
+# for (9,761 buffers), where placement and the tree had left none open.
+set routed_design_repair 0

@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------------
+# cts.tcl: clock tree, macro clocks and two-corner repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Mean of early and late arrival of the rising clock edge at a pin
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+# Left on the clock net, SRAMs and the sensor get a macro tree of their own
+# that runs far ahead of their registers. They are joined to the register
+# tree below.
+set hung {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach {hung_master pins lead} $hung_clocks {
+    if {$master ne $hung_master} {
+      continue
+    }
+    foreach name $pins {
+      [$inst findITerm $name] disconnect
+    }
+    lappend hung [list $inst $pins $lead]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# ----------------------------------------------------------------------------
+# Each macro gets a buffer of the tree's leaf cell, fed from the branch of
+# its nearest input register. Hung on a leaf net, the two pins of an SRAM
+# slowed that leaf by over 100 ps, so the buffer climbs the branch instead,
+# one level at a time, until the pins reach the registers' mean arrival less
+# the lead.
+set hung_index 0
+foreach entry $hung {
+  lassign $entry macro pins lead
+  set name [$macro getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+
+  # Start points also hold ports and the SRAM's own tied inputs.
+  set registers {}
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      lappend registers $pin
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "cts: no input registers found for $name"
+  }
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  set mean   [expr {$total / [llength $registers]}]
+  set target [expr {$mean - $lead}]
+
+  set first_pin [$macro findITerm [lindex $pins 0]]
+  lassign [pin_location $first_pin] x y
+  set nearest ""
+  set best_distance Inf
+  foreach pin $registers {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lassign [pin_location $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $iterm
+    }
+  }
+
+  # Tree nets from that register up to the root, leaving out those behind a
+  # clock gate, since the macro clocks must never stop.
+  set branch {}
+  set leaf_master ""
+  set net [$nearest getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[regexp {^ICG} [[$cell getMaster] getName]]} {
+      set branch {}
+    } else {
+      lappend branch $net
+      if {$leaf_master eq ""} {
+        set leaf_master [$cell getMaster]
+      }
+    }
+    # Clock gates pass the clock from CLK, buffers and inverters from A.
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {[llength $branch] == 0} {
+    error "cts: no free tree net above the registers of $name"
+  }
+
+  set buffer [odb::dbInst_create $block $leaf_master macro_clock_buffer_$hung_index]
+  set buffered [odb::dbNet_create $block macro_clock_$hung_index]
+  $buffered setSigType CLOCK
+  [$buffer findITerm Y] connect $buffered
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $buffered
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr hung_index
+
+  # Tree levels are some 30 ps apart, so the buffer size trims the rest.
+  set chosen ""
+  set chosen_error Inf
+  foreach net $branch {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    set earliest Inf
+    foreach cell [concat [$leaf_master getName] $hung_clock_cells] {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set arrival [clock_arrival [get_pins "$name/[lindex $pins 0]"]]
+      set earliest [expr {min($earliest, $arrival)}]
+      if {abs($arrival - $target) < $chosen_error} {
+        set chosen [list $net $cell $arrival]
+        set chosen_error [expr {abs($arrival - $target)}]
+      }
+    }
+    if {$earliest < $target} {
+      break
+    }
+  }
+  lassign $chosen net cell arrival
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  puts [format "cts: %s clocks from %s through %s, registers at %.1f ps, macro at %.1f ps" \
+          $name [$net getName] $cell $mean $arrival]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+foreach entry $hung {
+  lassign $entry macro pins lead
+  foreach name $pins {
+    set pin [get_pins "[$macro getName]/$name"]
+    puts [format "cts: %s/%s arrives at %.1f ps" [$macro getName] $name [clock_arrival $pin]]
+  }
+}
+report_stage cts_built -1 -1
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement

@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# eco.tcl: repair on extracted wires and incremental route
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Net name to its pins, with each pin's cell, place and orientation, so that
+# a net whose pins changed or moved can be found after the repair.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                         [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+load_extraction $results/6_route.spef
+report_stage eco_before 0 [drc_markers $results/6_route_drc.rpt]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set before [net_signatures]
+remove_fillers
+global_route -start_incremental
+if {$routed_design_repair} {
+  repair_design
+}
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Hold again in each sign-off mode. Their case analysis on scan_en changes
+# the scan flops' hold checks, and paths from scan_in read 15 ps worse there
+# than in the flow mode.
+foreach mode {func shift} {
+  set ::env(TIMING_MODE) $mode
+  read_sdc $::env(FLOW_SDC)
+  repair_timing -hold -hold_margin $eco_hold_margin
+  unset_case_analysis [get_ports scan_en]
+}
+unset ::env(TIMING_MODE)
+read_sdc $::env(FLOW_SDC)
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+# The router keeps wires whose pins stand still, so the wires of every net
+# with a new, resized or moved pin are removed first.
+set changed 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
+               -top_routing_layer [lindex $signal_layers end] \
+               -droute_end_iter $route_iterations \
+               -output_drc $results/7_eco_drc.rpt \
+               -verbose 1
+run_hook after_eco_route
+
+filler_placement $fill_masters
+global_connect
+check_placement
+write_db $results/7_eco.odb
+load_extraction $results/7_eco.spef
+
+# ----------------------------------------------------------------------------
+# Sign-off modes
+# ----------------------------------------------------------------------------
+foreach mode {func shift} {
+  set ::env(TIMING_MODE) $mode
+  read_sdc $::env(FLOW_SDC)
+  report_stage eco_$mode 0 -1
+  unset_case_analysis [get_ports scan_en]
+}
+unset ::env(TIMING_MODE)
+read_sdc $::env(FLOW_SDC)
