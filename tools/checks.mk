@@ -8,7 +8,7 @@ SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 # Four-state reset check
 # ----------------------------------------------------------------------------
 XCHECK_DIR    = $(BUILD)/xcheck
-XCHECK_MODELS = views/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+XCHECK_MODELS = views/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICG_ASAP7_75t.sv \
                 tb/sensor_stimulus_pkg.sv views/droop_temp_sensor.sv
 XCHECK_BENCH  = tests/xcheck/vsu_reset_xcheck_tb.sv --top vsu_reset_xcheck_tb
 XCHECK_BUG    = tests/cases/xcheck_command_count_no_reset.patch
@@ -40,7 +40,7 @@ xcheck-fails:
 # ----------------------------------------------------------------------------
 SCAN_DIR    = $(BUILD)/scan
 SCAN_CELLS  = $(SCAN_DIR)/asap7_cells.v
-SCAN_MODELS = $(SCAN_CELLS) tb/cells/ICGx1_ASAP7_75t_R.sv views/fakeregfile_64x64.sv
+SCAN_MODELS = $(SCAN_CELLS) tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICG_ASAP7_75t.sv views/fakeregfile_64x64.sv
 SCAN_BENCH  = tests/scan/vsu_scan_shift_tb.sv --top vsu_scan_shift_tb
 SCAN_TRACE  = python3 scripts/scan_chains.py
 SCAN_SIM    = $(SIM_RUN) -nospecify
