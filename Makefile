@@ -335,6 +335,23 @@ flat-timing: final-top
 	grep -h "^flat" $(FLAT_DIR)/ss.log $(FLAT_DIR)/ff.log
 	exit $$status
 
+# The script must reject the routed design with the main clock at half its
+# period.
+FLAT_BAD_SDC := tests/cases/flat_short_period.sdc
+
+.PHONY: flat-timing-fails
+flat-timing-fails: final-top
+	mkdir -p $(FLAT_DIR)/bad
+	if $(FLAT_ENV) FLAT_OUT=$(FLAT_DIR)/bad FLAT_SDC=$(FLAT_BAD_SDC) FLAT_CORNER=ss \
+	    FLAT_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB)" $(FLAT_RUN) > $(FLAT_DIR)/bad/ss.log 2>&1; then
+	  echo "flat-timing-fails: $(FLAT_BAD_SDC) passed the check"
+	  exit 1
+	fi
+	grep -q "FAIL, negative max slack" $(FLAT_DIR)/bad/ss.log \
+	  || { echo "flat-timing-fails: the run failed elsewhere"; tail -n 20 $(FLAT_DIR)/bad/ss.log; exit 1; }
+	grep -h "^flat" $(FLAT_DIR)/bad/ss.log
+	echo "flat-timing-fails: $(FLAT_BAD_SDC) rejected as it must be"
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -349,6 +366,7 @@ signoff: final-top
 	failed=""
 	run() { echo "=== $$1"; shift; "$$@" || { status=1; failed="$$failed $$step"; }; }
 	step=flat-timing;     run $$step $(MAKE) flat-timing
+	step=flat-timing-fails; run $$step $(MAKE) flat-timing-fails
 	step=check-floorplan; run $$step $(MAKE) check-floorplan CHECK_LANE_DB=$(LANE_DIR)/7_eco.odb CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb
 	step=scan-shift;      run $$step $(MAKE) scan-shift SCAN_LANE_DB=$(LANE_DIR)/7_eco.odb SCAN_TOP_DB=$(TOP_DIR)/7_eco.odb
 	step=xcheck;          run $$step $(MAKE) xcheck

@@ -342,9 +342,19 @@ tracks.
 Lane writeback pins lie on the lane's north edge. Command, chunk, clock, reset
 and scan pins lie on the inner edge, in bands at the height of the logic they
 serve. The four lane SRAMs form a 2 by 2 block in two columns whose pin edges
-face each other across the read registers and zip stage 1. The block sits
-with half of the free height above it, because a block close to the north
-edge crowded the passage above it (136% of its tracks at global route).
+face each other. The even column stands on the outer edge. The whole
+datapath, from the read registers through zip stage 1, the temporaries and
+zip stages 2 and 3 to the output register, lies between the columns, and
+the odd column stands east of it with the command queue and the emit
+control beyond. Only the chunk output and the control signals then cross
+the passages above and below the odd column. The gap takes 0.75 of the
+width that the columns leave (40.176 um): at placement's global route a gap
+of 28 um left 490 congested gcells in those passages, 36 um left 4 and
+44 um left 1. The block sits with half of the free height above it,
+because a block close to the north edge crowded the passage above it (136%
+of its tracks at global route). The M5 straps stop short of the north edge
+under the north pins, so the top row is kept free of cells along those
+spans, where its VSS rail has no via to them.
 
 In the centre region the issue logic lies at the north edge and the crossbar
 in the middle. The ten queue SRAMs stand in three columns on each side of the

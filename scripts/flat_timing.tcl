@@ -23,13 +23,16 @@ link_design -hier vsu_top
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
-set ::env(TIMING_MODE) func
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+# Parasitics first, so that the port budgets of the SDC count from the
+# registers' mean clock arrival through the built trees.
 read_spef $::env(FLAT_TOP_SPEF)
 foreach lane $lanes {
   read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
+set ::env(TIMING_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Slack

@@ -73,5 +73,8 @@ if top.name != os.environ.get("GDS_TOP", top.name):
 # ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
-layout.write(out_file)
+# No time stamps, so that the same layout always gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"gds_merge: {out_file}, {len(top.called_cells())} cells under {top.name}, left empty: {', '.join(sorted(empty)) or 'none'}")

@@ -49,6 +49,14 @@ foreach mode {func shift} {
   repair_timing -hold -hold_margin $eco_hold_margin
   unset_case_analysis [get_ports scan_en]
 }
+# Setup once more in mode func, since the hold cells on input ports took
+# some of it (2.7 ps short at the top on iss_mask, behind seven hold cells).
+# With no margin this pass saw no violation before the wires were routed
+# again, so it keeps the placement stages' margin.
+set ::env(TIMING_MODE) func
+read_sdc $::env(FLOW_SDC)
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 unset ::env(TIMING_MODE)
 read_sdc $::env(FLOW_SDC)
 detailed_placement

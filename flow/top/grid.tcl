@@ -23,16 +23,25 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing \
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
                -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
 
-# M9 straps run under the bump columns, so that every feed point lies on a
-# strap of its own net. A column past the east edge has no strap. pdngen
-# takes the offset to a strap's centre line.
-set column $bump_first
-foreach net $bump_nets {
-  if {$column + $bump_strap_width / 2.0 < $block_width} {
-    add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch [expr {2 * $block_width}] \
-                   -offset $column -nets [list $net]
+# M9 straps run under the bump columns, three under each pad, so that every
+# feed point lies on a strap of its own net. pdngen takes the offset to a
+# strap's centre line.
+for {set index 0} {$index < $bump_columns} {incr index} {
+  set column [expr {$bump_first + $index * $bump_pitch}]
+  if {$index == $vdds_bump_column} {
+    set net VDDS
+  } elseif {$index % 2 == 0} {
+    set net VDD
+  } else {
+    set net VSS
   }
-  set column [expr {$column + $bump_pitch}]
+  for {set strap 0} {$strap < $bump_straps} {incr strap} {
+    set centre [expr {$column + ($strap - ($bump_straps - 1) / 2.0) * $bump_strap_pitch}]
+    if {$centre + $bump_strap_width / 2.0 < $block_width} {
+      add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch [expr {2 * $block_width}] \
+                     -offset $centre -nets [list $net]
+    }
+  }
 }
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -56,9 +65,9 @@ add_pdn_connect -grid queue_srams -layers {M4 M5}
 # ----------------------------------------------------------------------------
 # Sensor supply
 # ----------------------------------------------------------------------------
-# VDDS has one strap on each of M6 to M8, the full length of the block and
-# in the gaps of the VDD and VSS pairs nearest the sensor, and its M9 strap
-# under its bump column above. The pins drop to them through M5 straps in
+# VDDS has straps on M6 to M8 the full length of the block, in the gaps of
+# the VDD and VSS pairs nearest the sensor, and its M9 strap under its bump
+# column beside the sensor. The pins drop to them through M5 straps in
 # the open pin strip, VSS beside VDDS.
 proc strap_gap {offset pitch pair target} {
   set centre [expr {$offset + ($pair + $pitch) / 2.0}]
@@ -67,13 +76,22 @@ proc strap_gap {offset pitch pair target} {
 
 set pin_column  [expr {$sensor_x + $sensor_strap_offset}]
 set sensor_mid  [expr {$sensor_y + $sensor_height / 2.0}]
-set vdds_m6 [strap_gap $m6_offset $m6_pitch [expr {2 * $m6_width + $m6_spacing}] $sensor_mid]
 set vdds_m7 [strap_gap $m7_offset $m7_pitch [expr {2 * $m7_width + $m7_spacing}] $pin_column]
 set vdds_m8 [strap_gap $mesh_offset $mesh_pitch [expr {2 * $mesh_width + $mesh_spacing}] $sensor_mid]
-foreach {layer width centre length} [list M6 $m6_width $vdds_m6 $block_height \
-                                          M7 $m7_width $vdds_m7 $block_width \
-                                          M8 $mesh_width $vdds_m8 $block_height] {
-  add_pdn_stripe -grid top -layer $layer -width $width -pitch [expr {2 * $length}] \
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch [expr {2 * $block_width}] \
+               -offset $vdds_m7 -nets {VDDS}
+add_pdn_stripe -grid top -layer M8 -width $vdds_mesh_width -pitch [expr {2 * $block_height}] \
+               -offset $vdds_m8 -nets {VDDS}
+# One M6 strap in every gap of the VDD and VSS pairs over the sensor, so
+# that the 2 mA of the sensor pass several via stacks to its M5 strap: with
+# one M6 strap, the vias of the single crossing dropped most of 5.6%.
+set m6_pair [expr {2 * $m6_width + $m6_spacing}]
+set first_m6 [strap_gap $m6_offset $m6_pitch $m6_pair $sensor_y]
+for {set centre $first_m6} {$centre < $sensor_y + $sensor_height} {set centre [expr {$centre + $m6_pitch}]} {
+  if {$centre - $m6_width / 2.0 < $sensor_y} {
+    continue
+  }
+  add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch [expr {2 * $block_height}] \
                  -offset $centre -nets {VDDS}
 }
 

@@ -44,19 +44,31 @@ set m7_width           0.544
 set m7_spacing         0.192
 set m7_pitch           10.8
 set m7_offset          2.0
-set mesh_width         1.6
+# M8 and M9 carry no signals, so the M8 mesh is dense: it spreads the
+# current between the bump columns. At 1.6 um on a 21.6 um pitch, with bump
+# columns of each net 100 um apart, VDD dropped 15.2% at a queue SRAM. The
+# deck allows M8 and M9 up to 2 um wide, 1 um apart.
+set mesh_width         1.8
 set mesh_spacing       1.0
-set mesh_pitch         21.6
-set mesh_offset        4.0
+set mesh_pitch         8.0
+set mesh_offset        1.0
+# VDDS straps on M8 in the gaps of the mesh pairs
+set vdds_mesh_width    1.2
 # pdngen's default cut arrays break the via spacing rules of V6 and V8.
 set m6_m7_cut_pitch    0.078
 set m8_m9_cut_pitch    0.114
-# Bump columns, west to east, from the assumed bump pattern: 50 um apart,
-# each a row of feed points of one net, VDDS in the middle
+# Bump columns, west to east, from the assumed bump pattern: columns 25 um
+# apart, each with feed points of one net in two rows, VDD and VSS
+# alternating, so that each net has a column every 50 um. The column beside
+# the sensor's pin edge is VDDS.
 set bump_first         12.5
-set bump_pitch         50.0
-set bump_nets          {VDD VSS VDD VSS VDDS VDD VSS VDD VSS}
-set bump_strap_width   8.0
+set bump_pitch         25.0
+set bump_columns       16
+set vdds_bump_column   7
+# Each bump pad sits over three M9 straps of its net
+set bump_strap_width   1.8
+set bump_strap_pitch   3.8
+set bump_straps        3
 # VDDS and VSS straps on M5 over the sensor's pin column, one each, on M5
 # tracks inside the 0.43 um pin shapes
 set sensor_strap_width   0.12
