@@ -381,10 +381,10 @@ signoff: final-top
 PICTURE_RUN = $(VIEW_RUN) scripts/picture.tcl
 
 .PHONY: pictures
-pictures: place-lane place-top
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" PICTURE_DEF=$(LANE_DIR)/3_place.def \
+pictures: final-top
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" PICTURE_DEF=$(LANE_DIR)/final.def \
 	  PICTURE_PNG=$(LANE_DIR)/vsu_lane.png PICTURE_RESOLUTION=0.08 $(PICTURE_RUN)
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF) $(LANE_LEF)" PICTURE_DEF=$(TOP_DIR)/3_place.def \
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF) $(LANE_LEF)" PICTURE_DEF=$(TOP_DIR)/final.def \
 	  PICTURE_PNG=$(TOP_DIR)/vsu_top.png PICTURE_RESOLUTION=0.30 $(PICTURE_RUN)
 
 # ----------------------------------------------------------------------------

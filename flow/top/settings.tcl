@@ -47,13 +47,14 @@ set m7_offset          2.0
 # M8 and M9 carry no signals, so the M8 mesh is dense: it spreads the
 # current between the bump columns. At 1.6 um on a 21.6 um pitch, with bump
 # columns of each net 100 um apart, VDD dropped 15.2% at a queue SRAM. The
-# deck allows M8 and M9 up to 2 um wide, 1 um apart.
-set mesh_width         1.8
+# deck allows M8 and M9 up to 2 um wide, 1 um apart; pdngen left out M9
+# straps of 1.8 um and more at most offsets, and keeps those of 1.6 um.
+set mesh_width         1.6
 set mesh_spacing       1.0
 set mesh_pitch         8.0
 set mesh_offset        1.0
 # VDDS straps on M8 in the gaps of the mesh pairs
-set vdds_mesh_width    1.2
+set vdds_mesh_width    1.6
 # pdngen's default cut arrays break the via spacing rules of V6 and V8.
 set m6_m7_cut_pitch    0.078
 set m8_m9_cut_pitch    0.114
@@ -66,7 +67,7 @@ set bump_pitch         25.0
 set bump_columns       16
 set vdds_bump_column   7
 # Each bump pad sits over three M9 straps of its net
-set bump_strap_width   1.8
+set bump_strap_width   1.6
 set bump_strap_pitch   3.8
 set bump_straps        3
 # VDDS and VSS straps on M5 over the sensor's pin column, one each, on M5
