@@ -126,46 +126,62 @@ reason = "reset state of each domain: the core side's stale flag, a level set by
 workload = "test=seg8_workload"
 
 # Feed points, an assumption for integration stated in the specification:
-# bump columns 25 um apart from x = 12.5 um, VDD and VSS alternating, so
-# each net has a column every 50 um, with bumps in two rows (y = 17.5 and
-# 67.5 um). The column at x = 187.5 um, beside the sensor's pin edge, is
-# VDDS, which has these two bumps alone. Each bump is a pad over three M9
-# straps of its net, given as five points on them.
+# a bump array on a 25 um pitch, columns from x = 12.5 um and rows at
+# y = 15, 40 and 65 um, VDD and VSS in a checkerboard. The column at
+# x = 187.5 um, beside the sensor's pin edge, has VDDS in its two lower
+# rows, which are VDDS's only bumps. Each bump lands on the three M9 straps
+# of its net under its column, and is given as five points on them.
 sources.VDD = [
-    ["M9", 12.5, 17.5], ["M9", 8.7, 11.5], ["M9", 16.3, 11.5], ["M9", 8.7, 23.5], ["M9", 16.3, 23.5],
-    ["M9", 12.5, 67.5], ["M9", 8.7, 61.5], ["M9", 16.3, 61.5], ["M9", 8.7, 73.5], ["M9", 16.3, 73.5],
-    ["M9", 62.5, 17.5], ["M9", 58.7, 11.5], ["M9", 66.3, 11.5], ["M9", 58.7, 23.5], ["M9", 66.3, 23.5],
-    ["M9", 62.5, 67.5], ["M9", 58.7, 61.5], ["M9", 66.3, 61.5], ["M9", 58.7, 73.5], ["M9", 66.3, 73.5],
-    ["M9", 112.5, 17.5], ["M9", 108.7, 11.5], ["M9", 116.3, 11.5], ["M9", 108.7, 23.5], ["M9", 116.3, 23.5],
-    ["M9", 112.5, 67.5], ["M9", 108.7, 61.5], ["M9", 116.3, 61.5], ["M9", 108.7, 73.5], ["M9", 116.3, 73.5],
-    ["M9", 162.5, 17.5], ["M9", 158.7, 11.5], ["M9", 166.3, 11.5], ["M9", 158.7, 23.5], ["M9", 166.3, 23.5],
-    ["M9", 162.5, 67.5], ["M9", 158.7, 61.5], ["M9", 166.3, 61.5], ["M9", 158.7, 73.5], ["M9", 166.3, 73.5],
-    ["M9", 212.5, 17.5], ["M9", 208.7, 11.5], ["M9", 216.3, 11.5], ["M9", 208.7, 23.5], ["M9", 216.3, 23.5],
-    ["M9", 212.5, 67.5], ["M9", 208.7, 61.5], ["M9", 216.3, 61.5], ["M9", 208.7, 73.5], ["M9", 216.3, 73.5],
-    ["M9", 262.5, 17.5], ["M9", 258.7, 11.5], ["M9", 266.3, 11.5], ["M9", 258.7, 23.5], ["M9", 266.3, 23.5],
-    ["M9", 262.5, 67.5], ["M9", 258.7, 61.5], ["M9", 266.3, 61.5], ["M9", 258.7, 73.5], ["M9", 266.3, 73.5],
-    ["M9", 312.5, 17.5], ["M9", 308.7, 11.5], ["M9", 316.3, 11.5], ["M9", 308.7, 23.5], ["M9", 316.3, 23.5],
-    ["M9", 312.5, 67.5], ["M9", 308.7, 61.5], ["M9", 316.3, 61.5], ["M9", 308.7, 73.5], ["M9", 316.3, 73.5],
-    ["M9", 362.5, 17.5], ["M9", 358.7, 11.5], ["M9", 366.3, 11.5], ["M9", 358.7, 23.5], ["M9", 366.3, 23.5],
-    ["M9", 362.5, 67.5], ["M9", 358.7, 61.5], ["M9", 366.3, 61.5], ["M9", 358.7, 73.5], ["M9", 366.3, 73.5],
+    ["M9", 3.0, 10.0], ["M9", 3.0, 20.0], ["M9", 18.2, 10.0], ["M9", 18.2, 20.0], ["M9", 10.6, 15.0],
+    ["M9", 3.0, 60.0], ["M9", 3.0, 70.0], ["M9", 18.2, 60.0], ["M9", 18.2, 70.0], ["M9", 10.6, 65.0],
+    ["M9", 28.0, 35.0], ["M9", 28.0, 45.0], ["M9", 43.2, 35.0], ["M9", 43.2, 45.0], ["M9", 35.6, 40.0],
+    ["M9", 53.0, 10.0], ["M9", 53.0, 20.0], ["M9", 68.2, 10.0], ["M9", 68.2, 20.0], ["M9", 60.6, 15.0],
+    ["M9", 53.0, 60.0], ["M9", 53.0, 70.0], ["M9", 68.2, 60.0], ["M9", 68.2, 70.0], ["M9", 60.6, 65.0],
+    ["M9", 78.0, 35.0], ["M9", 78.0, 45.0], ["M9", 93.2, 35.0], ["M9", 93.2, 45.0], ["M9", 85.6, 40.0],
+    ["M9", 103.0, 10.0], ["M9", 103.0, 20.0], ["M9", 118.2, 10.0], ["M9", 118.2, 20.0], ["M9", 110.6, 15.0],
+    ["M9", 103.0, 60.0], ["M9", 103.0, 70.0], ["M9", 118.2, 60.0], ["M9", 118.2, 70.0], ["M9", 110.6, 65.0],
+    ["M9", 128.0, 35.0], ["M9", 128.0, 45.0], ["M9", 143.2, 35.0], ["M9", 143.2, 45.0], ["M9", 135.6, 40.0],
+    ["M9", 153.0, 10.0], ["M9", 153.0, 20.0], ["M9", 168.2, 10.0], ["M9", 168.2, 20.0], ["M9", 160.6, 15.0],
+    ["M9", 153.0, 60.0], ["M9", 153.0, 70.0], ["M9", 168.2, 60.0], ["M9", 168.2, 70.0], ["M9", 160.6, 65.0],
+    ["M9", 203.0, 10.0], ["M9", 203.0, 20.0], ["M9", 218.2, 10.0], ["M9", 218.2, 20.0], ["M9", 210.6, 15.0],
+    ["M9", 203.0, 60.0], ["M9", 203.0, 70.0], ["M9", 218.2, 60.0], ["M9", 218.2, 70.0], ["M9", 210.6, 65.0],
+    ["M9", 228.0, 35.0], ["M9", 228.0, 45.0], ["M9", 243.2, 35.0], ["M9", 243.2, 45.0], ["M9", 235.6, 40.0],
+    ["M9", 253.0, 10.0], ["M9", 253.0, 20.0], ["M9", 268.2, 10.0], ["M9", 268.2, 20.0], ["M9", 260.6, 15.0],
+    ["M9", 253.0, 60.0], ["M9", 253.0, 70.0], ["M9", 268.2, 60.0], ["M9", 268.2, 70.0], ["M9", 260.6, 65.0],
+    ["M9", 278.0, 35.0], ["M9", 278.0, 45.0], ["M9", 293.2, 35.0], ["M9", 293.2, 45.0], ["M9", 285.6, 40.0],
+    ["M9", 303.0, 10.0], ["M9", 303.0, 20.0], ["M9", 318.2, 10.0], ["M9", 318.2, 20.0], ["M9", 310.6, 15.0],
+    ["M9", 303.0, 60.0], ["M9", 303.0, 70.0], ["M9", 318.2, 60.0], ["M9", 318.2, 70.0], ["M9", 310.6, 65.0],
+    ["M9", 328.0, 35.0], ["M9", 328.0, 45.0], ["M9", 343.2, 35.0], ["M9", 343.2, 45.0], ["M9", 335.6, 40.0],
+    ["M9", 353.0, 10.0], ["M9", 353.0, 20.0], ["M9", 368.2, 10.0], ["M9", 368.2, 20.0], ["M9", 360.6, 15.0],
+    ["M9", 353.0, 60.0], ["M9", 353.0, 70.0], ["M9", 368.2, 60.0], ["M9", 368.2, 70.0], ["M9", 360.6, 65.0],
+    ["M9", 378.0, 35.0], ["M9", 378.0, 45.0], ["M9", 393.2, 35.0], ["M9", 393.2, 45.0], ["M9", 385.6, 40.0],
 ]
 sources.VSS = [
-    ["M9", 37.5, 17.5], ["M9", 33.7, 11.5], ["M9", 41.3, 11.5], ["M9", 33.7, 23.5], ["M9", 41.3, 23.5],
-    ["M9", 37.5, 67.5], ["M9", 33.7, 61.5], ["M9", 41.3, 61.5], ["M9", 33.7, 73.5], ["M9", 41.3, 73.5],
-    ["M9", 87.5, 17.5], ["M9", 83.7, 11.5], ["M9", 91.3, 11.5], ["M9", 83.7, 23.5], ["M9", 91.3, 23.5],
-    ["M9", 87.5, 67.5], ["M9", 83.7, 61.5], ["M9", 91.3, 61.5], ["M9", 83.7, 73.5], ["M9", 91.3, 73.5],
-    ["M9", 137.5, 17.5], ["M9", 133.7, 11.5], ["M9", 141.3, 11.5], ["M9", 133.7, 23.5], ["M9", 141.3, 23.5],
-    ["M9", 137.5, 67.5], ["M9", 133.7, 61.5], ["M9", 141.3, 61.5], ["M9", 133.7, 73.5], ["M9", 141.3, 73.5],
-    ["M9", 237.5, 17.5], ["M9", 233.7, 11.5], ["M9", 241.3, 11.5], ["M9", 233.7, 23.5], ["M9", 241.3, 23.5],
-    ["M9", 237.5, 67.5], ["M9", 233.7, 61.5], ["M9", 241.3, 61.5], ["M9", 233.7, 73.5], ["M9", 241.3, 73.5],
-    ["M9", 287.5, 17.5], ["M9", 283.7, 11.5], ["M9", 291.3, 11.5], ["M9", 283.7, 23.5], ["M9", 291.3, 23.5],
-    ["M9", 287.5, 67.5], ["M9", 283.7, 61.5], ["M9", 291.3, 61.5], ["M9", 283.7, 73.5], ["M9", 291.3, 73.5],
-    ["M9", 337.5, 17.5], ["M9", 333.7, 11.5], ["M9", 341.3, 11.5], ["M9", 333.7, 23.5], ["M9", 341.3, 23.5],
-    ["M9", 337.5, 67.5], ["M9", 333.7, 61.5], ["M9", 341.3, 61.5], ["M9", 333.7, 73.5], ["M9", 341.3, 73.5],
-    ["M9", 387.5, 17.5], ["M9", 383.7, 11.5], ["M9", 391.3, 11.5], ["M9", 383.7, 23.5], ["M9", 391.3, 23.5],
-    ["M9", 387.5, 67.5], ["M9", 383.7, 61.5], ["M9", 391.3, 61.5], ["M9", 383.7, 73.5], ["M9", 391.3, 73.5],
+    ["M9", 6.8, 35.0], ["M9", 6.8, 45.0], ["M9", 22.0, 35.0], ["M9", 22.0, 45.0], ["M9", 14.4, 40.0],
+    ["M9", 31.8, 10.0], ["M9", 31.8, 20.0], ["M9", 47.0, 10.0], ["M9", 47.0, 20.0], ["M9", 39.4, 15.0],
+    ["M9", 31.8, 60.0], ["M9", 31.8, 70.0], ["M9", 47.0, 60.0], ["M9", 47.0, 70.0], ["M9", 39.4, 65.0],
+    ["M9", 56.8, 35.0], ["M9", 56.8, 45.0], ["M9", 72.0, 35.0], ["M9", 72.0, 45.0], ["M9", 64.4, 40.0],
+    ["M9", 81.8, 10.0], ["M9", 81.8, 20.0], ["M9", 97.0, 10.0], ["M9", 97.0, 20.0], ["M9", 89.4, 15.0],
+    ["M9", 81.8, 60.0], ["M9", 81.8, 70.0], ["M9", 97.0, 60.0], ["M9", 97.0, 70.0], ["M9", 89.4, 65.0],
+    ["M9", 106.8, 35.0], ["M9", 106.8, 45.0], ["M9", 122.0, 35.0], ["M9", 122.0, 45.0], ["M9", 114.4, 40.0],
+    ["M9", 131.8, 10.0], ["M9", 131.8, 20.0], ["M9", 147.0, 10.0], ["M9", 147.0, 20.0], ["M9", 139.4, 15.0],
+    ["M9", 131.8, 60.0], ["M9", 131.8, 70.0], ["M9", 147.0, 60.0], ["M9", 147.0, 70.0], ["M9", 139.4, 65.0],
+    ["M9", 156.8, 35.0], ["M9", 156.8, 45.0], ["M9", 172.0, 35.0], ["M9", 172.0, 45.0], ["M9", 164.4, 40.0],
+    ["M9", 181.8, 60.0], ["M9", 181.8, 70.0], ["M9", 197.0, 60.0], ["M9", 197.0, 70.0], ["M9", 189.4, 65.0],
+    ["M9", 206.8, 35.0], ["M9", 206.8, 45.0], ["M9", 222.0, 35.0], ["M9", 222.0, 45.0], ["M9", 214.4, 40.0],
+    ["M9", 231.8, 10.0], ["M9", 231.8, 20.0], ["M9", 247.0, 10.0], ["M9", 247.0, 20.0], ["M9", 239.4, 15.0],
+    ["M9", 231.8, 60.0], ["M9", 231.8, 70.0], ["M9", 247.0, 60.0], ["M9", 247.0, 70.0], ["M9", 239.4, 65.0],
+    ["M9", 256.8, 35.0], ["M9", 256.8, 45.0], ["M9", 272.0, 35.0], ["M9", 272.0, 45.0], ["M9", 264.4, 40.0],
+    ["M9", 281.8, 10.0], ["M9", 281.8, 20.0], ["M9", 297.0, 10.0], ["M9", 297.0, 20.0], ["M9", 289.4, 15.0],
+    ["M9", 281.8, 60.0], ["M9", 281.8, 70.0], ["M9", 297.0, 60.0], ["M9", 297.0, 70.0], ["M9", 289.4, 65.0],
+    ["M9", 306.8, 35.0], ["M9", 306.8, 45.0], ["M9", 322.0, 35.0], ["M9", 322.0, 45.0], ["M9", 314.4, 40.0],
+    ["M9", 331.8, 10.0], ["M9", 331.8, 20.0], ["M9", 347.0, 10.0], ["M9", 347.0, 20.0], ["M9", 339.4, 15.0],
+    ["M9", 331.8, 60.0], ["M9", 331.8, 70.0], ["M9", 347.0, 60.0], ["M9", 347.0, 70.0], ["M9", 339.4, 65.0],
+    ["M9", 356.8, 35.0], ["M9", 356.8, 45.0], ["M9", 372.0, 35.0], ["M9", 372.0, 45.0], ["M9", 364.4, 40.0],
+    ["M9", 381.8, 10.0], ["M9", 381.8, 20.0], ["M9", 397.0, 10.0], ["M9", 397.0, 20.0], ["M9", 389.4, 15.0],
+    ["M9", 381.8, 60.0], ["M9", 381.8, 70.0], ["M9", 397.0, 60.0], ["M9", 397.0, 70.0], ["M9", 389.4, 65.0],
 ]
 sources.VDDS = [
-    ["M9", 187.5, 17.5], ["M9", 183.7, 11.5], ["M9", 191.3, 11.5], ["M9", 183.7, 23.5], ["M9", 191.3, 23.5],
-    ["M9", 187.5, 67.5], ["M9", 183.7, 61.5], ["M9", 191.3, 61.5], ["M9", 183.7, 73.5], ["M9", 191.3, 73.5],
+    ["M9", 178.0, 10.0], ["M9", 178.0, 20.0], ["M9", 193.2, 10.0], ["M9", 193.2, 20.0], ["M9", 185.6, 15.0],
+    ["M9", 178.0, 35.0], ["M9", 178.0, 45.0], ["M9", 193.2, 35.0], ["M9", 193.2, 45.0], ["M9", 185.6, 40.0],
 ]

@@ -20,26 +20,28 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing \
                -pitch $m6_pitch -offset $m6_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing \
                -pitch $m7_pitch -offset $m7_offset -nets {VDD VSS}
+# M8 straps in groups of four, VDD and VSS alternating, with the VDDS strap
+# in the gap between two groups nearest the sensor's middle: pdngen drops a
+# VDDS strap in a gap narrower than about 6 um.
+set group_width [expr {4 * $mesh_width + 3 * $mesh_spacing}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
-               -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
+               -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS VDD VSS}
+set sensor_mid  [expr {$sensor_y + $sensor_height / 2.0}]
+set gap_centre  [expr {$mesh_offset - $mesh_width / 2.0 + ($group_width + $mesh_pitch) / 2.0}]
+set vdds_m8     [expr {$gap_centre + $mesh_pitch * round(($sensor_mid - $gap_centre) / $mesh_pitch)}]
 
-# M9 straps run under the bump columns, three under each pad, so that every
-# feed point lies on a strap of its own net. pdngen takes the offset to a
-# strap's centre line.
+# M9 straps run under the bump columns, four under each column, the two
+# nets alternating, so that every bump of the checkerboard lands on two
+# straps of its own net. The VDDS column has VDDS where the others have VDD.
+# pdngen takes the offset to a strap's centre line.
 for {set index 0} {$index < $bump_columns} {incr index} {
   set column [expr {$bump_first + $index * $bump_pitch}]
-  if {$index == $vdds_bump_column} {
-    set net VDDS
-  } elseif {$index % 2 == 0} {
-    set net VDD
-  } else {
-    set net VSS
-  }
+  set nets [expr {$index == $vdds_bump_column ? {VDDS VSS} : {VDD VSS}}]
   for {set strap 0} {$strap < $bump_straps} {incr strap} {
     set centre [expr {$column + ($strap - ($bump_straps - 1) / 2.0) * $bump_strap_pitch}]
     if {$centre + $bump_strap_width / 2.0 < $block_width} {
       add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch [expr {2 * $block_width}] \
-                     -offset $centre -nets [list $net]
+                     -offset $centre -nets [list [lindex $nets [expr {$strap % 2}]]]
     }
   }
 }
@@ -60,7 +62,12 @@ add_pdn_connect -grid lanes -layers {M5 M6}
 # Queue SRAMs: supply bars on M4 under the M5 straps
 # ----------------------------------------------------------------------------
 define_pdn_grid -name queue_srams -macro -cells $sram_master -voltage_domains CORE -halo $sram_halo
+# M5 straps over each SRAM at half the core pitch, so that its M4 bars are
+# fed every 2 um rather than every 4 (6.4 mV along one bar at 0.35 mA)
+add_pdn_stripe -grid queue_srams -layer M5 -width $strap_width -spacing $strap_spacing \
+               -pitch [expr {$strap_pitch / 2.0}] -offset $strap_offset
 add_pdn_connect -grid queue_srams -layers {M4 M5}
+add_pdn_connect -grid queue_srams -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
 # Sensor supply
@@ -69,28 +76,50 @@ add_pdn_connect -grid queue_srams -layers {M4 M5}
 # the VDD and VSS pairs nearest the sensor, and its M9 strap under its bump
 # column beside the sensor. The pins drop to them through M5 straps in
 # the open pin strip, VSS beside VDDS.
-proc strap_gap {offset pitch pair target} {
-  set centre [expr {$offset + ($pair + $pitch) / 2.0}]
+# Centre of the gap between two VDD and VSS pairs nearest the target. pdngen
+# takes a pair's offset to the centre line of its first strap.
+proc strap_gap {offset width spacing pitch target} {
+  set pair   [expr {2 * $width + $spacing}]
+  set centre [expr {$offset - $width / 2.0 + ($pair + $pitch) / 2.0}]
   return [expr {$centre + $pitch * round(($target - $centre) / $pitch)}]
 }
 
 set pin_column  [expr {$sensor_x + $sensor_strap_offset}]
 set sensor_mid  [expr {$sensor_y + $sensor_height / 2.0}]
-set vdds_m7 [strap_gap $m7_offset $m7_pitch [expr {2 * $m7_width + $m7_spacing}] $pin_column]
-set vdds_m8 [strap_gap $mesh_offset $mesh_pitch [expr {2 * $mesh_width + $mesh_spacing}] $sensor_mid]
+set vdds_m7 [strap_gap $m7_offset $m7_width $m7_spacing $m7_pitch $pin_column]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch [expr {2 * $block_width}] \
                -offset $vdds_m7 -nets {VDDS}
 add_pdn_stripe -grid top -layer M8 -width $vdds_mesh_width -pitch [expr {2 * $block_height}] \
                -offset $vdds_m8 -nets {VDDS}
-# One M6 strap in every gap of the VDD and VSS pairs over the sensor, so
-# that the 2 mA of the sensor pass several via stacks to its M5 strap: with
-# one M6 strap, the vias of the single crossing dropped most of 5.6%.
-set m6_pair [expr {2 * $m6_width + $m6_spacing}]
-set first_m6 [strap_gap $m6_offset $m6_pitch $m6_pair $sensor_y]
-for {set centre $first_m6} {$centre < $sensor_y + $sensor_height} {set centre [expr {$centre + $m6_pitch}]} {
-  if {$centre - $m6_width / 2.0 < $sensor_y} {
+# VDDS straps on M6 across the sensor's VDDS pins, and one in every other
+# gap of the VDD and VSS pairs over the sensor, so that the 2 mA of the
+# sensor pass several via stacks to its M5 strap and reach the pins with
+# little M5 between. With straps in the gaps only, 0.8 mA ran 2.5 um along
+# the 0.12 um M5 strap to a pin (7.8 mV).
+set vdds_m6 {}
+foreach mterm [[$sensor getMaster] getMTerms] {
+  if {[$mterm getName] ne "VDDS"} {
     continue
   }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend vdds_m6 [expr {$sensor_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+  }
+}
+set first_m6 [strap_gap $m6_offset $m6_width $m6_spacing $m6_pitch $sensor_y]
+for {set centre $first_m6} {$centre < $sensor_y + $sensor_height} {set centre [expr {$centre + $m6_pitch}]} {
+  set near 0
+  foreach pin_y $vdds_m6 {
+    if {abs($pin_y - $centre) < $m6_pitch / 2.0} {
+      set near 1
+    }
+  }
+  if {!$near && $centre - $m6_width / 2.0 >= $sensor_y} {
+    lappend vdds_m6 $centre
+  }
+}
+foreach centre $vdds_m6 {
   add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch [expr {2 * $block_height}] \
                  -offset $centre -nets {VDDS}
 }
@@ -105,3 +134,86 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_power_grid -net VDDS
+
+# ----------------------------------------------------------------------------
+# Edge rows under the north and south pins
+# ----------------------------------------------------------------------------
+# The M5 straps stop short of the north and south edges where the port pins
+# stand, so the rail on each edge has no via to them there. Store-port
+# registers in the bottom row drew their ground current along that rail
+# (45 mV of VSS drop at the south edge). As in the lane, the edge rows are
+# kept free of cells along those spans, taps and row ends apart.
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set row_dy [ord::microns_to_dbu $row_height]
+set reach  [ord::microns_to_dbu $strap_pitch]
+foreach {edge row_low row_high} [list north [expr {[$die yMax] - $row_dy}] [$die yMax] \
+                                      south [$die yMin] [expr {[$die yMin] + $row_dy}]] {
+  # Lowest and highest end of the M5 straps at each x, over all their pieces
+  array unset strap_low
+  array unset strap_high
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        if {![info exists strap_low($x)]} {
+          set strap_low($x)  [$wire yMin]
+          set strap_high($x) [$wire yMax]
+        }
+        set strap_low($x)  [expr {min($strap_low($x), [$wire yMin])}]
+        set strap_high($x) [expr {max($strap_high($x), [$wire yMax])}]
+      }
+    }
+  }
+  set short_x {}
+  foreach x [array names strap_low] {
+    # Only straps that run most of the block's height
+    if {$strap_high($x) - $strap_low($x) < [$die dy] / 2} {
+      continue
+    }
+    if {$edge eq "north" ? $strap_high($x) < [$die yMax] : $strap_low($x) > [$die yMin]} {
+      lappend short_x $x
+    }
+  }
+  set spans {}
+  foreach x [lsort -integer -unique $short_x] {
+    if {[llength $spans] && $x - [lindex $spans end 1] <= $reach} {
+      lset spans end 1 $x
+    } else {
+      lappend spans [list $x $x]
+    }
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] < $row_high && [$box yMax] > $row_low} {
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+  set fixed [lsort -integer -index 0 $fixed]
+  foreach span $spans {
+    lassign $span low high
+    set x1 [expr {max([$die xMin], $low - $reach / 2)}]
+    set x2 [expr {min([$die xMax], $high + $reach / 2)}]
+    set start $x1
+    foreach cell [concat $fixed [list [list $x2 $x2]]] {
+      lassign $cell cell_low cell_high
+      if {$cell_high <= $start} {
+        continue
+      }
+      set end [expr {min($cell_low, $x2)}]
+      if {$end > $start} {
+        odb::dbBlockage_create $block $start $row_low $end $row_high
+      }
+      set start [expr {max($start, $cell_high)}]
+      if {$start >= $x2} {
+        break
+      }
+    }
+    puts [format "top grid: %s row kept free from %.3f to %.3f um, taps apart" $edge \
+            [ord::dbu_to_microns $x1] [ord::dbu_to_microns $x2]]
+  }
+}

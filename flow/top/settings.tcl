@@ -35,41 +35,51 @@ set pin_pitch_tracks   3
 # ----------------------------------------------------------------------------
 set m6_width           0.288
 set m6_spacing         0.096
-set m6_pitch           5.4
+# A VDD strap crosses the lanes at their mid height (38.34 um). The IR
+# analysis takes each lane's current in at the middle of its M5 pin straps;
+# with the nearest crossing 2.4 um away on a 5.4 um pitch, 1.9 mA on a
+# 0.12 um strap dropped 17.8 mV there. The pitch also leaves the sensor's
+# two VDDS pin heights in gaps of the pairs, where VDDS straps cross them.
 # No M6 strap runs along the lanes' north edge (75.6 um), where 1,024
 # writeback nets drop onto the lane pins, so that the via arrays of a pair
-# stay out of that band. An offset of 0.513 put one pair right above it.
-set m6_offset          2.913
+# stay out of that band: the top pair on this pitch ends at 72.6 um.
+set m6_pitch           5.6
+set m6_offset          4.74
 set m7_width           0.544
 set m7_spacing         0.192
 set m7_pitch           10.8
 set m7_offset          2.0
-# M8 and M9 carry no signals, so the M8 mesh is dense: it spreads the
-# current between the bump columns. At 1.6 um on a 21.6 um pitch, with bump
-# columns of each net 100 um apart, VDD dropped 15.2% at a queue SRAM. The
+# M8 and M9 carry no signals, so the M8 mesh spreads the current between
+# the bump columns. At 1.6 um on a 21.6 um pitch, with bump columns of each
+# net 100 um apart, VDD dropped 15.2% at a queue SRAM; on a 10.8 um pitch
+# M8 still carried 3.6 mA over 9 um (8.8 mV) beside the centre bumps. The
 # deck allows M8 and M9 up to 2 um wide, 1 um apart; pdngen left out M9
-# straps of 1.8 um and more at most offsets, and keeps those of 1.6 um.
+# straps of 1.8 um and more at most offsets, and any strap of its own
+# definition less than about 2.5 um from another, so the mesh runs in groups
+# of four straps, 2 VDD and 2 VSS per 16 um (3.2 um of each net, against
+# 1.6 per 10.8 um before).
 set mesh_width         1.6
 set mesh_spacing       1.0
-set mesh_pitch         8.0
+set mesh_pitch         16.0
 set mesh_offset        1.0
-# VDDS straps on M8 in the gaps of the mesh pairs
+# VDDS strap on M8 in the gap between two groups nearest the sensor
 set vdds_mesh_width    1.6
 # pdngen's default cut arrays break the via spacing rules of V6 and V8.
 set m6_m7_cut_pitch    0.078
 set m8_m9_cut_pitch    0.114
-# Bump columns, west to east, from the assumed bump pattern: columns 25 um
-# apart, each with feed points of one net in two rows, VDD and VSS
-# alternating, so that each net has a column every 50 um. The column beside
-# the sensor's pin edge is VDDS.
+# Bumps from the assumed bump pattern: an array on a 25 um pitch, columns
+# from x = 12.5 um and rows at y = 15, 40 and 65 um, VDD and VSS in a
+# checkerboard, so that each net has a bump in every column. Two bumps of
+# the column beside the sensor's pin edge are VDDS. With one net a column
+# and two rows, the drop reached 5.8% on VDD and 6.8% on VSS.
 set bump_first         12.5
 set bump_pitch         25.0
 set bump_columns       16
 set vdds_bump_column   7
-# Each bump pad sits over three M9 straps of its net
+# Six M9 straps under each column, VDD (or VDDS) and VSS alternating
 set bump_strap_width   1.6
 set bump_strap_pitch   3.8
-set bump_straps        3
+set bump_straps        6
 # VDDS and VSS straps on M5 over the sensor's pin column, one each, on M5
 # tracks inside the 0.43 um pin shapes
 set sensor_strap_width   0.12
