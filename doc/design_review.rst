@@ -121,11 +121,13 @@ The following table lists every finding.
        cells, SRAMs and sensor only. Without the lanes' current it misses
        about 16 SRAMs and 88,000 cells.
      - Serious
-     - Each lane instance is loaded at its supply pins with its own measured
-       power from the sustained workload. The run fails when a lane has no
-       power value.
-     - The top-level IR run (later). The sign-off command loads a hardened
-       block with its own run's power.
+     - The sign-off command loads each lane instance with the power of the
+       lane's own sign-off run (33.26 mW on the sustained workload). Without
+       that run the top's levels check fails, while its IR analysis takes the
+       lanes at 0 W, so the top's IR figure is read only with levels passing.
+     - Run 07: the top's IR input lists each lane at 33.26 mW; its first top
+       run, without the lane's run, failed levels and listed the lanes at
+       0 W.
    * - D2
      - An unaligned 8-byte store at 0xFC8 ends inside line 0xFC0, yet one
        more line write goes to 0x1000, in the next page.

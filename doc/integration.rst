@@ -54,10 +54,13 @@ Core                    Writes back a store's field registers only from its
                         ``rst_n`` is low
 ``apb_clk``             100 MHz, asynchronous to ``clk``
 ``scan_en``             0 in functional mode
-VDD and VSS             Bumps over the block on a 50 um pitch, two rows, fed on
-                        the M9 mesh (an assumption stated for integration)
+VDD and VSS             A bump array on a 25 um pitch, columns from x = 12.5 um,
+                        rows at y = 15, 40 and 65 um, VDD and VSS in a
+                        checkerboard, fed on M9 straps under each column (an
+                        assumption stated for integration; specification, Power)
 VDDS                    A separate supply at core voltage from two bumps of its
-                        own, 2 mA. It must stay apart from VDD.
+                        own, at x = 187.5 um and y = 15 and 40 um, 2 mA. It must
+                        stay apart from VDD.
 ======================  ==========================================================
 
 4. Timing budgets

@@ -384,12 +384,41 @@ bump points of its own.
 
 The 3% static IR-drop limit on VDD and VSS is shared as 1% in the lane and 2%
 at the top, and VDDS is held to 2%. Each SRAM counts 1.5 mW, and the sensor
-draws 2 mA. In the top-level analysis each lane instance is a load at its
-supply pins with its own measured power from the sustained workload, and the
-analysis fails when a lane has no power value.
+draws 2 mA. In the top-level analysis the sign-off command loads each lane
+instance with the power of the lane's own sign-off run on the sustained
+workload (33.26 mW a lane in run 07). When the lane has no run of its own,
+the top's levels check fails, but the IR analysis takes the lanes at 0 W
+(seen in the first top run of run 07), so a top IR figure stands only with a
+passing levels check.
 
-The VDD and VSS feed points are an assumption for integration: bumps at a
-pitch of 50 um over the block, one source point a bump on the top straps.
+The VDD and VSS feed points are an assumption for integration: a bump array
+on a 25 um pitch over the block, columns from x = 12.5 um and rows at y = 15,
+40 and 65 um, with VDD and VSS in a checkerboard, so that each net has a bump
+in every column. The column at x = 187.5 um, beside the sensor's pin edge,
+has VDDS in its two lower rows, which are VDDS's only bumps.
+
+The top grid above M5 is shaped by the deck, by pdngen and by the analysis:
+
+- M9: six straps of 1.6 um under each bump column, VDD (VDDS in the sensor's
+  column) and VSS alternating; each bump lands on the three straps of its
+  net, and the analysis takes it as five points on them. The deck allows M8
+  and M9 up to 2 um, and pdngen left out M9 straps of 1.8 um and more.
+- M8: groups of four 1.6 um straps, VDD and VSS alternating, every 16 um,
+  with a VDDS strap in the gap nearest the sensor. pdngen left out straps of
+  separate definitions less than about 2.5 um apart.
+- M7: VDD and VSS pairs of 0.544 um every 10.8 um, and one VDDS strap over
+  the sensor's pin column.
+- M6: VDD and VSS pairs of 0.288 um every 5.6 um, with a VDD strap at the
+  lanes' mid height (38.34 um), where the analysis takes each lane's current
+  in on its M5 pin straps, and VDDS straps across the sensor's two VDDS pins.
+- M5: the top's straps every 3.984 um, twice as dense over the queue SRAMs,
+  whose M4 supply bars they feed.
+- The top's edge rows are kept free of cells where the M5 straps stop short
+  of the edge under the port pins, as in the lane.
+
+The first whole run of the top had one net for each bump column, columns
+50 um apart and two rows, with a 21.6 um M8 pitch: VDD dropped 15.2%. The
+steps that followed are recorded in run 07.
 
 10. Scan
 ========
@@ -487,4 +516,21 @@ a lane far below its estimate (run 01). The planned size of the block is
 corrected to about 51,000 cells. Nothing was added to reach the estimate.
 SLVT cells are 0.3% of the lane and 0.5% of the top after synthesis.
 
-The block is not signed off. The RTL is not frozen.
+13. RTL freeze
+==============
+
+The RTL is frozen at the RTL of commit 05cddeb, which both levels were built
+from to GDS and signed off with in run 07. At freeze:
+
+======================  ===========================================================
+Item                    Value
+======================  ===========================================================
+Lane cells              8,683 at synthesis (SS), 12,957 placed and routed
+Top cells               16,570 at synthesis (SS), 31,402 placed and routed
+Block outline           404.568 x 80.730 um, die area 32,661 um2
+Lane outline            70.200 x 76.680 um, die area 5,383 um2
+======================  ===========================================================
+
+From freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and its commit message names that reason. Coverage of the
+bench runs in CI.

@@ -98,7 +98,54 @@ something are linked in the last column.
      - 0
      - 2,184
      - 05-lane-first-signoff
+   * - 06
+     - lane
+     - placement / routed / ECO
+     - +47.9 / +47.8 / +44.8
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,247
+     - 06-lane-datapath-gap
+   * - 07
+     - lane
+     - whole sign-off (PASS)
+     - +44.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 2,247
+     - 07-first-full-pass
+   * - 07
+     - top
+     - ECO
+     - +14.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 4,284
+     - 07-first-full-pass
+   * - 07
+     - top
+     - whole sign-off (OPEN: IR drop)
+     - +26.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 4,284
+     - 07-first-full-pass
 
 The pictures ``vsu_lane.png`` and ``vsu_top.png`` beside this table are
-written by ``make pictures`` (``scripts/picture.tcl``) from the placed lane of
-run 04 and the placed top of run 03.
+written by ``make pictures`` (``scripts/picture.tcl``) from the routed lane
+and the routed top of run 07. Run 05 was built by flow stages that were not
+yet in the repository; from run 06 on, every figure rebuilds from the
+committed files. In run 07 the sign-off rows give the command's own figures
+(setup at SS and hold over all corners).
+
+``signoff.csv`` beside this table is written by the sign-off command with
+``--record`` (``make signoff``), from the lane's and the top's whole runs of
+run 07; the command's record check compares later runs with it.
