@@ -98,3 +98,8 @@ max = 14
 [[goal]]
 figure = "bench_max_droop_cycles"
 max = 2
+
+# block outline of the RTL freeze, 404.568 x 80.730 um at 52% in the lanes and 50% in the top, and 1% for the grid
+[[goal]]
+figure = "die_area_um2"
+max = 33000
