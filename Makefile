@@ -28,9 +28,12 @@ corner_libs   = $(foreach vt,$(VTS), \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 CELL_LIBS    := $(call corner_libs,SS)
-SRAM_LIB     := $(LIB_DIR)/fakeregfile_64x64.lib
-# The SRAM has a typical view only, which serves the fast corner too.
-FAST_LIBS    := $(call corner_libs,FF) $(SRAM_LIB)
+# The SRAM's views are the project's (scripts/sram_views.tcl): the kit's
+# typical timing at each corner's conditions, without power.
+sram_lib      = views/fakeregfile_64x64_$(1).lib
+SRAM_LIB     := $(call sram_lib,ss)
+SRAM_FAST    := $(call sram_lib,ff)
+FAST_LIBS    := $(call corner_libs,FF) $(SRAM_FAST)
 CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -117,12 +120,12 @@ TOP_SYNTH  = $(SYNTH_ENV) SYNTH_TOP=vsu_top SYNTH_NETLIST=$(TOP_DIR)/synth.v \
 .PHONY: synth-lane synth-top
 synth-lane:
 	$(call stage,$(LANE_DIR)/synth,$(LANE_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl, \
-	  $(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_area.tcl, \
+	  $(LANE_RTL) $(LANE_SDC) $(SRAM_LIB) $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_area.tcl, \
 	  $(LANE_SYNTH),$(CELL_LIBS) $(SYNTH_DONT_USE))
 
 synth-top:
 	$(call stage,$(TOP_DIR)/synth,$(TOP_DIR)/synth.v $(TOP_DIR)/synth_summary.tcl, \
-	  $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_area.tcl, \
+	  $(TOP_RTL) $(TOP_SDC) $(SRAM_LIB) $(SENSOR_LIB) $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_area.tcl, \
 	  $(TOP_SYNTH),$(CELL_LIBS) $(SYNTH_DONT_USE))
 
 # ----------------------------------------------------------------------------
@@ -137,13 +140,13 @@ LANE_PLACE     := $(PLACE_SCRIPTS) flow/lane/settings.tcl flow/lane/place.tcl
 floorplan-lane: synth-lane $(if $(filter $(TOP_DIR)/%,$(OUTLINE_TOP)),synth-top)
 	$(call stage,$(LANE_DIR)/2_floorplan,$(LANE_DIR)/2_floorplan.odb, \
 	  $(LANE_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl $(OUTLINE_TOP) \
-	  $(LANE_SDC) $(LANE_FLOORPLAN), \
+	  $(LANE_SDC) $(SRAM_LIB) $(LANE_FLOORPLAN), \
 	  $(LANE_ENV) FLOW_NETLIST=$(LANE_DIR)/synth.v $(PNR_RUN) flow/lane/floorplan.tcl, \
 	  $(DONT_USE))
 
 place-lane: floorplan-lane
 	$(call stage,$(LANE_DIR)/3_place,$(LANE_DIR)/3_place.odb, \
-	  $(LANE_DIR)/2_floorplan.odb $(LANE_SDC) $(LANE_PLACE), \
+	  $(LANE_DIR)/2_floorplan.odb $(LANE_SDC) $(SRAM_LIB) $(LANE_PLACE), \
 	  $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/2_floorplan.odb $(PNR_RUN) flow/lane/place.tcl, \
 	  $(DONT_USE))
 
@@ -194,11 +197,12 @@ final-lane: eco-lane
 # Views of the routed lane, one session a corner, so that each view keeps its
 # own clock-to-output.
 ABSTRACT = $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/7_eco.odb FLOW_CORNER=$(1) \
-           FLOW_LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" $(PNR_RUN) flow/lane/abstract.tcl
+           FLOW_LIBS="$(call corner_libs,$(2)) $(call sram_lib,$(1))" $(PNR_RUN) flow/lane/abstract.tcl
 
 abstract-lane: final-lane
 	$(call stage,$(LANE_DIR)/9_abstract,$(LANE_LEF) $(LANE_VIEWS), \
-	  $(LANE_DIR)/7_eco.odb $(LANE_SDC) $(READ_SCRIPTS) flow/common/settings.tcl flow/lane/settings.tcl \
+	  $(LANE_DIR)/7_eco.odb $(LANE_SDC) $(foreach corner,ss tt ff,$(call sram_lib,$(corner))) \
+	  $(READ_SCRIPTS) flow/common/settings.tcl flow/lane/settings.tcl \
 	  flow/common/extract.tcl flow/lane/abstract.tcl, \
 	  $(call ABSTRACT,ss,SS) && $(call ABSTRACT,tt,TT) && $(call ABSTRACT,ff,FF), \
 	  $(DONT_USE))
@@ -216,13 +220,13 @@ TOP_PLACE     := $(PLACE_SCRIPTS) flow/top/settings.tcl flow/top/place.tcl
 floorplan-top: synth-top abstract-lane
 	$(call stage,$(TOP_DIR)/2_floorplan,$(TOP_DIR)/2_floorplan.odb, \
 	  $(TOP_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl $(TOP_DIR)/synth_summary.tcl \
-	  $(LANE_LEF) $(LANE_LIB) $(SENSOR_LEF) $(SENSOR_LIB) $(TOP_SDC) $(TOP_FLOORPLAN), \
+	  $(LANE_LEF) $(LANE_LIB) $(SENSOR_LEF) $(SENSOR_LIB) $(SRAM_LIB) $(TOP_SDC) $(TOP_FLOORPLAN), \
 	  $(TOP_ENV) FLOW_NETLIST=$(TOP_DIR)/synth.v $(PNR_RUN) flow/top/floorplan.tcl, \
 	  $(DONT_USE))
 
 place-top: floorplan-top
 	$(call stage,$(TOP_DIR)/3_place,$(TOP_DIR)/3_place.odb, \
-	  $(TOP_DIR)/2_floorplan.odb $(LANE_LIB) $(TOP_SDC) $(TOP_PLACE), \
+	  $(TOP_DIR)/2_floorplan.odb $(LANE_LIB) $(SENSOR_LIB) $(SRAM_LIB) $(TOP_SDC) $(TOP_PLACE), \
 	  $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/2_floorplan.odb $(PNR_RUN) flow/top/place.tcl, \
 	  $(DONT_USE))
 

@@ -62,7 +62,8 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so it takes 10% at every corner
+# The SRAM's views carry the kit's typical timing at every corner, so it
+# takes 10% at every corner
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 

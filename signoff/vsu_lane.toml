@@ -74,9 +74,12 @@ load_ff = 10.0
 # Macros
 # ============================================================================
 
-# The kit's own model of this SRAM has other ports.
+# The kit's own model of this SRAM has other ports. Its views are the
+# project's (scripts/sram_views.tcl): the kit's typical timing at each corner,
+# no power, so that the limits' 1.5 mW is the SRAM's whole power.
 [[macro]]
 name  = "fakeregfile_64x64"
+lib   = { slow = "views/fakeregfile_64x64_ss.lib", typical = "views/fakeregfile_64x64_tt.lib", fast = "views/fakeregfile_64x64_ff.lib" }
 model = ["views/fakeregfile_64x64.sv"]
 
 # Instantiated by the top's RTL, which the bench around this lane builds.
