@@ -392,6 +392,21 @@ pictures: final-top
 	  PICTURE_PNG=$(TOP_DIR)/vsu_top.png PICTURE_RESOLUTION=0.30 $(PICTURE_RUN)
 
 # ----------------------------------------------------------------------------
+# Cell growth of the top by stage and class
+# ----------------------------------------------------------------------------
+GROWTH_STAGES := 2_floorplan 3_place 4_cts 5_groute 6_route 7_eco
+GROWTH_TABLE  := $(TOP_DIR)/cell_growth.tsv
+
+.PHONY: cell-growth
+cell-growth: final-top
+	rm -f $(GROWTH_TABLE)
+	for stage in $(GROWTH_STAGES); do
+	  GROWTH_STAGE=$$stage GROWTH_DB=$(TOP_DIR)/$$stage.odb GROWTH_TABLE=$(GROWTH_TABLE) \
+	    $(PNR_RUN) scripts/cell_growth.tcl
+	done
+	column -t $(GROWTH_TABLE)
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 include tools/equiv.mk
