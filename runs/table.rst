@@ -138,6 +138,46 @@ something are linked in the last column.
      - 0
      - 4,284
      - 07-first-full-pass
+   * - 08
+     - lane
+     - whole sign-off (PASS)
+     - +41.5
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 2,182
+     - 08-sram-power
+   * - 08
+     - top
+     - ECO
+     - +23.3
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 4,262
+     - 08-sram-power
+   * - 08
+     - top
+     - whole sign-off (IR drop passes)
+     - +29.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,262
+     - 08-sram-power
+   * - 08b
+     - top
+     - ECO, placement without its first repair
+     - +15.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,286
+     - 08-sram-power
 
 The pictures ``vsu_lane.png`` and ``vsu_top.png`` beside this table are
 written by ``make pictures`` (``scripts/picture.tcl``) from the routed lane
