@@ -383,10 +383,17 @@ M8 and M9 straps and via stacks down to the sensor's M4 pins, fed from two
 bump points of its own.
 
 The 3% static IR-drop limit on VDD and VSS is shared as 1% in the lane and 2%
-at the top, and VDDS is held to 2%. Each SRAM counts 1.5 mW, and the sensor
-draws 2 mA. In the top-level analysis the sign-off command loads each lane
-instance with the power of the lane's own sign-off run on the sustained
-workload (33.26 mW a lane in run 07). When the lane has no run of its own,
+at the top, and VDDS is held to 2%. Each SRAM counts 1.5 mW, whole, and the
+sensor draws 2 mA. The kit gives the SRAM one typical view, with internal
+power and leakage that the power analysis would add to the 1.5 mW (about
+5.5 mW a macro on the sustained workload, run 07). The project writes its own
+SRAM views at SS, TT and FF instead: the typical view's timing figures at each
+corner's operating conditions, with no power, so that the 1.5 mW of the
+sign-off limits is the SRAM's whole power. Their SS and FF timing is an
+estimate, and the constraints derate the SRAM's delays by 10% late and early
+at every corner. In the top-level analysis the sign-off command loads each
+lane instance with the power of the lane's own sign-off run on the sustained
+workload (11.14 mW a lane in run 08). When the lane has no run of its own,
 the top's levels check fails, but the IR analysis takes the lanes at 0 W
 (seen in the first top run of run 07), so a top IR figure stands only with a
 passing levels check.
@@ -418,7 +425,9 @@ The top grid above M5 is shaped by the deck, by pdngen and by the analysis:
 
 The first whole run of the top had one net for each bump column, columns
 50 um apart and two rows, with a 21.6 um M8 pitch: VDD dropped 15.2%. The
-steps that followed are recorded in run 07.
+steps that followed are recorded in run 07. With the SRAMs at 1.5 mW the top
+drops 1.53% on VDD, 1.89% on VSS and 1.16% on VDDS (run 08), and the lane
+0.56% and 0.59%.
 
 10. Scan
 ========
