@@ -315,42 +315,71 @@ check-floorplan-fails:
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
 # ----------------------------------------------------------------------------
-# One session a corner, each with its own views. Both corners read the same
-# extraction, since one set of RC rules serves them.
+# One session a corner and mode, each with its own views, two at a time. Both
+# corners read the same extraction, since one set of RC rules serves them.
 FLAT_DIR = $(BUILD)/flat
-FLAT_ENV = FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(TOP_SDC) \
+FLAT_ENV = FLAT_LANE_CONFIG=signoff/vsu_lane.toml \
            FLAT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF)" \
            FLAT_LANE_NETLIST=$(LANE_DIR)/final.v FLAT_TOP_NETLIST=$(TOP_DIR)/final.v \
            FLAT_LANE_SPEF=$(LANE_DIR)/7_eco.spef FLAT_TOP_SPEF=$(TOP_DIR)/7_eco.spef
+FLAT_LIBS_ss = $(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB)
+FLAT_LIBS_ff = $(FAST_LIBS) $(SENSOR_FAST)
 FLAT_RUN = $(PNR_RUN) scripts/flat_timing.tcl
+
+# $(call flat_session,CORNER,MODE,OUT,SDC): one session in the background
+flat_session = $(FLAT_ENV) FLAT_OUT=$(3) FLAT_SDC=$(4) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+               FLAT_LIBS="$(FLAT_LIBS_$(1))" $(FLAT_RUN) > $(3)/$(1)_$(2).log 2>&1 &
 
 .PHONY: flat-timing
 flat-timing: final-top
 	mkdir -p $(FLAT_DIR)
 	status=0
-	$(FLAT_ENV) FLAT_CORNER=ss FLAT_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB)" \
-	  $(FLAT_RUN) > $(FLAT_DIR)/ss.log 2>&1 || status=1
-	$(FLAT_ENV) FLAT_CORNER=ff FLAT_LIBS="$(FAST_LIBS) $(SENSOR_FAST)" \
-	  $(FLAT_RUN) > $(FLAT_DIR)/ff.log 2>&1 || status=1
-	grep -h "^flat" $(FLAT_DIR)/ss.log $(FLAT_DIR)/ff.log
+	for mode in func shift; do
+	  $(call flat_session,ss,$$mode,$(FLAT_DIR),$(TOP_SDC))
+	  slow=$$!
+	  $(call flat_session,ff,$$mode,$(FLAT_DIR),$(TOP_SDC))
+	  fast=$$!
+	  wait $$slow || status=1
+	  wait $$fast || status=1
+	done
+	for run in ss_func ff_func ss_shift ff_shift; do
+	  grep -h "^flat" $(FLAT_DIR)/$$run.log || true
+	  corner=$${run%_*}
+	  mode=$${run#*_}
+	  grep -q "^flat $$corner $$mode: pass" $(FLAT_DIR)/$$run.log \
+	    || { echo "flat-timing: $$run did not pass"; grep -m 5 "Error" $(FLAT_DIR)/$$run.log || true; status=1; }
+	done
 	exit $$status
 
 # The script must reject the routed design with the main clock at half its
-# period.
-FLAT_BAD_SDC := tests/cases/flat_short_period.sdc
+# period, and with a hold uncertainty beyond the worst hold slack.
+FLAT_BAD_PERIOD := tests/cases/flat_short_period.sdc
+FLAT_BAD_HOLD   := tests/cases/flat_hold_uncertainty.sdc
 
 .PHONY: flat-timing-fails
 flat-timing-fails: final-top
-	mkdir -p $(FLAT_DIR)/bad
-	if $(FLAT_ENV) FLAT_OUT=$(FLAT_DIR)/bad FLAT_SDC=$(FLAT_BAD_SDC) FLAT_CORNER=ss \
-	    FLAT_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB)" $(FLAT_RUN) > $(FLAT_DIR)/bad/ss.log 2>&1; then
-	  echo "flat-timing-fails: $(FLAT_BAD_SDC) passed the check"
-	  exit 1
-	fi
-	grep -q "FAIL, negative max slack" $(FLAT_DIR)/bad/ss.log \
-	  || { echo "flat-timing-fails: the run failed elsewhere"; tail -n 20 $(FLAT_DIR)/bad/ss.log; exit 1; }
-	grep -h "^flat" $(FLAT_DIR)/bad/ss.log
-	echo "flat-timing-fails: $(FLAT_BAD_SDC) rejected as it must be"
+	mkdir -p $(FLAT_DIR)/bad_period $(FLAT_DIR)/bad_hold
+	$(call flat_session,ss,func,$(FLAT_DIR)/bad_period,$(FLAT_BAD_PERIOD))
+	period=$$!
+	$(call flat_session,ff,func,$(FLAT_DIR)/bad_hold,$(FLAT_BAD_HOLD))
+	hold=$$!
+	status=0
+	check() {
+	  if wait $$1; then
+	    echo "flat-timing-fails: $$2 passed the check"
+	    status=1
+	  elif grep -q "FAIL, negative $$3 slack" $$4; then
+	    grep -h "^flat.*slack" $$4
+	    echo "flat-timing-fails: $$2 rejected as it must be"
+	  else
+	    echo "flat-timing-fails: $$2 failed elsewhere"
+	    tail -n 20 $$4
+	    status=1
+	  fi
+	}
+	check $$period $(FLAT_BAD_PERIOD) setup $(FLAT_DIR)/bad_period/ss_func.log
+	check $$hold $(FLAT_BAD_HOLD) hold $(FLAT_DIR)/bad_hold/ff_func.log
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
