@@ -405,3 +405,4 @@ check-tools:
 # Four-state reset and scan shift checks
 # ----------------------------------------------------------------------------
 include tools/checks.mk
+include handoff.mk

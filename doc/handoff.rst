@@ -1,0 +1,99 @@
+.. ============================================================================
+.. handoff.rst: contents of the vsu_top hand-off folder
+.. ============================================================================
+
+=======================================
+Baghlan-VSU hand-off views
+=======================================
+
+1. Block
+========
+
+``vsu_top``                                  is one hard macro in ASAP7, 404.568 x 80.730 um, timed at
+1.0 GHz on ``clk`` and 100 MHz on ``apb_clk``. It holds four hardened lanes
+(``vsu_lane``), the top's own SRAMs (``fakeregfile_64x64``) and the droop and
+thermal sensor (``droop_temp_sensor``, instance ``u_sensor``), which is a
+black box. Ports and budgets are given in the interface document and the
+integration notes (Baghlan-VSU interface; Baghlan-VSU integration notes).
+
+Every file here is built by ``make handoff`` from the routed databases of one
+run. ``manifest.tsv`` names that run and the commit of the repository, and
+gives the size and SHA-256 checksum of every other file.
+
+2. Files
+========
+
+The folder holds the files below.
+
+===========================================  =====================================================
+File                                         Content
+===========================================  =====================================================
+``vsu_top/vsu_top.gds``                      Layout with the lanes and the kit's cells merged
+``vsu_top/vsu_top.lef``                      Outline, pins and obstructions
+``vsu_top/vsu_top_{ss,tt,ff}.lib``           Timing views, one a corner
+``vsu_top/vsu_top_{ss,tt,ff}_clocks.tsv``    Reference register of each clock and its arrival
+``vsu_top/vsu_top.v``                        Final netlist, lanes as cells
+``vsu_top/vsu_top_{ss,tt,ff}.spef``          Parasitics of the top's own nets
+``vsu_top/vsu_top_{func,shift}.sdc``         Constraints of each mode as the timer reads them
+``vsu_lane/vsu_lane.v``                      Final netlist of the lane
+``vsu_lane/vsu_lane.lef``                    Lane outline, pins and obstructions
+``vsu_lane/vsu_lane_{ss,tt,ff}.lib``         Lane timing views
+``vsu_lane/vsu_lane_{ss,tt,ff}.spef``        Parasitics of the lane's nets
+``droop_temp_sensor/``                       Sensor LEF, Liberty at SS, TT and FF, and model
+``fakeregfile_64x64/``                       SRAM LEF and Liberty
+===========================================  =====================================================
+
+3. Layout
+=========
+
+The GDS holds the four lanes and every kit cell with its layout. The sensor
+and the SRAMs are empty cells in it: the sensor is delivered as a black box,
+and the kit's SRAM has no layout. Rails reach 0.023 um past the north and
+south edges of the outline.
+
+The LEF gives the signal pins on M4 (west edge) and M5 (north and south
+edges). VDD, VSS and VDDS are pins on M9 only, on the straps under the
+assumed bump array (specification, Power): three VDD and three VSS straps of
+1.6 um under each bump column, and three VDDS straps in place of VDD under
+the column at x = 187.5 um. The grid's stubs at the die edge on lower layers
+are no pins. M1 to M9 are obstructed over the whole block, with openings
+0.3 um deep along the edges at the signal pins, so that a wire can land on a
+pin without touching the obstruction.
+
+4. Timing views
+===============
+
+Each Liberty view is written in a session of its own, with one corner loaded,
+from the routed top with its lanes' views of the same corner, and from
+constraints without port driving cells, which would otherwise be counted into
+every arc. The views are of mode ``func``. Their arcs count from the cell's
+clock pins and hold the block's own clock trees. The 5% derates of the
+constraints are applied where the view is used.
+
+The port budgets count from the clock arrival at the block's register nearest
+the mean arrival. That register and its early and late arrival at each
+corner, with port drivers, stand in ``vsu_top_*_clocks.tsv``, so that the
+view's slack at a port can be set against its budget: an input's setup loses
+the late arrival, an output's setup gains the early one.
+
+Mode ``shift`` has no view of its own. Written at SS, it equalled the func
+view to 0.001 ps: the view keeps the scan paths whatever ``scan_en`` holds,
+and the clock period enters no arc. In shift mode the SS view serves with
+``vsu_top_shift.sdc``:                       ``clk`` at 10 ns, ``scan_en`` held high, and every
+port of ``clk`` budgeted at half the period (5 ns), inputs and outputs alike.
+The APB ports, ``scan_in[20]`` and ``scan_out[20]`` keep their budgets of
+5 ns on ``apb_clk``. Note that the func view also carries the scan arcs.
+
+5. Parasitics and constraints
+=============================
+
+The project extracts with one set of rules (``rcx_patterns.rules`` of the
+ASAP7 kit) at every corner, so the three SPEF files of a level are equal.
+Extraction runs in several threads and may split a wire at other points from
+one session to the next, so a few nets can differ in their RC network while
+their total capacitance agrees. A lane's SPEF names its nets from the lane,
+and is read once for each instance (``read_spef -path u_lane0`` and so on).
+
+The SDC files are written by the timer from the project's constraints, on the
+routed top at SS with propagated clocks and the port drivers of sign-off. The
+port delays name their reference register by pin, as picked at SS.

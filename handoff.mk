@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# handoff.mk: views for chip integration and their checks
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR  := $(BUILD)/handoff
+CORNERS      := ss tt ff
+kit_corner    = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# SRAM view of a corner. The kit's SRAM has one view, which stands for every
+# corner until the Makefile names a view for each.
+sram_lib     ?= $(SRAM_LIB)
+SRAM_VIEWS    = $(sort $(foreach corner,$(CORNERS),$(call sram_lib,$(corner))))
+
+# Views that time the top at one corner
+top_view_libs = $(call corner_libs,$(call kit_corner,$(1))) $(call sram_lib,$(1)) \
+                views/droop_temp_sensor_$(1).lib $(LANE_DIR)/vsu_lane_$(1).lib
+
+# Run that built the databases: RUN=08 on the command line, or the name kept
+# in $(BUILD)/run
+RUN_FILE     := $(BUILD)/run
+RUN          ?= $(if $(wildcard $(RUN_FILE)),$(strip $(file < $(RUN_FILE))),unrecorded)
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+TOP_LEF       := $(TOP_DIR)/vsu_top.lef
+TOP_LIBS      := $(foreach corner,$(CORNERS),$(TOP_DIR)/vsu_top_$(corner).lib)
+TOP_SPEFS     := $(TOP_LIBS:.lib=.spef)
+TOP_CLOCKS    := $(TOP_LIBS:.lib=_clocks.tsv)
+TOP_MODE_SDCS := $(TOP_DIR)/vsu_top_func.sdc $(TOP_DIR)/vsu_top_shift.sdc
+
+# $(call TOP_VIEW,CORNER,MODE,SCRIPT,SETTINGS): one session on the routed top
+TOP_VIEW = $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/7_eco.odb FLOW_VIEWS=$(TOP_DIR) \
+           FLOW_CORNER=$(1) TIMING_MODE=$(2) FLOW_LIBS="$(call top_view_libs,$(1))" $(4) \
+           $(PNR_RUN) flow/top/$(3).tcl
+
+# Each timing view in a session of its own, so that it keeps its corner's
+# clock-to-output, and each constraint session with the extraction of its
+# corner. Mode shift has no view of its own: written at SS, it equalled the
+# func view to 0.001 ps, since the model keeps the scan paths whatever
+# scan_en holds and the clock period enters no arc.
+TOP_VIEWS_RUN = $(call TOP_VIEW,ss,func,abstract,FLOW_ABSTRACT_LEF=$(TOP_LEF)) && \
+                $(call TOP_VIEW,tt,func,abstract) && \
+                $(call TOP_VIEW,ff,func,abstract) && \
+                $(call TOP_VIEW,ss,func,constraints,FLOW_WRITE_SDC=$(TOP_DIR)/vsu_top_func.sdc) && \
+                $(call TOP_VIEW,tt,func,constraints) && \
+                $(call TOP_VIEW,ff,func,constraints) && \
+                $(call TOP_VIEW,ss,shift,constraints,FLOW_WRITE_SDC=$(TOP_DIR)/vsu_top_shift.sdc)
+
+.PHONY: abstract-top
+abstract-top: final-top abstract-lane
+	$(call stage,$(TOP_DIR)/9_abstract,$(TOP_LEF) $(TOP_LIBS) $(TOP_SPEFS) $(TOP_CLOCKS) $(TOP_MODE_SDCS), \
+	  $(TOP_DIR)/7_eco.odb $(TOP_SDC) $(READ_SCRIPTS) flow/common/settings.tcl flow/common/extract.tcl \
+	  flow/top/settings.tcl flow/top/abstract.tcl flow/top/constraints.tcl $(LANE_VIEWS) \
+	  $(foreach corner,$(CORNERS),views/droop_temp_sensor_$(corner).lib) $(SRAM_VIEWS), \
+	  $(TOP_VIEWS_RUN), \
+	  $(DONT_USE) $(foreach corner,$(CORNERS),$(call top_view_libs,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+GDS_CHECK_RUN = GDS_TOP=vsu_top GDS_BLOCKS="vsu_lane:4" \
+                GDS_EMPTY="droop_temp_sensor fakeregfile_64x64" $(GDS_RUN) scripts/gds_check.py
+
+.PHONY: handoff handoff-gds-fails
+handoff: final-top abstract-lane abstract-top
+	GDS_IN=$(TOP_DIR)/final.gds $(GDS_CHECK_RUN)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,vsu_top vsu_lane droop_temp_sensor fakeregfile_64x64)
+	cp doc/handoff.rst $(HANDOFF_DIR)/README.rst
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/vsu_top/vsu_top.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/vsu_top/vsu_top.v
+	cp $(TOP_LEF) $(TOP_LIBS) $(TOP_CLOCKS) $(TOP_SPEFS) $(TOP_MODE_SDCS) $(HANDOFF_DIR)/vsu_top/
+	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/vsu_lane/vsu_lane.v
+	cp $(LANE_LEF) $(LANE_VIEWS) $(foreach corner,$(CORNERS),$(LANE_DIR)/vsu_lane_$(corner).spef) \
+	  $(HANDOFF_DIR)/vsu_lane/
+	cp $(SENSOR_LEF) views/droop_temp_sensor.sv \
+	  $(foreach corner,$(CORNERS),views/droop_temp_sensor_$(corner).lib) $(HANDOFF_DIR)/droop_temp_sensor/
+	cp $(SRAM_LEF) $(SRAM_VIEWS) $(HANDOFF_DIR)/fakeregfile_64x64/
+	python3 scripts/manifest.py $(HANDOFF_DIR) --run "$(RUN)"
+
+# The GDS check must reject a layout without the lanes: the lane's own GDS.
+HANDOFF_BAD_GDS := $(LANE_DIR)/final.gds
+
+handoff-gds-fails: final-lane
+	if GDS_IN=$(HANDOFF_BAD_GDS) $(GDS_CHECK_RUN); then
+	  echo "handoff-gds-fails: $(HANDOFF_BAD_GDS) passed the check"
+	  exit 1
+	fi
+	echo "handoff-gds-fails: $(HANDOFF_BAD_GDS) rejected as it must be"

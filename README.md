@@ -59,6 +59,8 @@ the only output folder.
 | `make place-lane place-top` | Floorplan, power grid, scan and placement of both levels |
 | `make final-lane final-top` | Clock tree, routing, ECO, final netlist, DEF and GDS of each level |
 | `make abstract-lane` | The routed lane's LEF and its Liberty views, one corner a session |
+| `make abstract-top` | The routed top's LEF, its Liberty views and SPEF at SS, TT and FF, and its SDC in both modes |
+| `make handoff` | The views for chip integration in `build/handoff`, with a manifest of checksums; `RUN=NN` names the run |
 | `make flat-timing` | Flat timing of both levels with their extracted wires, SS and FF, and the clock arrival at every boundary register |
 | `make check-floorplan` | The project's floorplan and scan check (placed databases; `make signoff` passes the routed ones) |
 | `make scan-shift` | Scan shift simulation through every chain of both levels |
@@ -90,4 +92,5 @@ own run, and the top's IR analysis takes each lane's power from it.
 | `doc/interface.rst` | Ports, descriptor, registers and ordering rules, for integration and verification |
 | `doc/integration.rst` | What the block needs from its neighbours, supplies and bumps |
 | `doc/design_review.rst` | Review findings and how each is covered |
+| `doc/handoff.rst` | Contents of the hand-off folder, copied into it as its README |
 | `runs/table.rst` | The table of runs and the records of the runs that decided something |
