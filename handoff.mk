@@ -88,3 +88,51 @@ handoff-gds-fails: final-lane
 	  exit 1
 	fi
 	echo "handoff-gds-fails: $(HANDOFF_BAD_GDS) rejected as it must be"
+
+# ----------------------------------------------------------------------------
+# Model check against the flat run
+# ----------------------------------------------------------------------------
+# Setup of the SS view and hold of the FF view, port by port, against the
+# slacks that flat timing measured at the same ports in mode func.
+MODEL_CHECK_DIR   := $(BUILD)/model_check
+MODEL_CHECK_FLAT  ?= $(FLAT_DIR)
+# The model may read 2% of the period more slack than the flat run, which
+# picks its reference register among the lanes' too (15.9 ps at SS on the
+# layout of run 07), and 5% less, which adds the clock reconvergence credit
+# that flat paths share with their reference register (40.7 ps on lane scan
+# outputs).
+MODEL_OPTIMISM    := 0.02
+MODEL_PESSIMISM   := 0.05
+
+# $(call MODEL_CHECK,CORNER,MODEL CORNER,OUTPUT). The SRAM and sensor views
+# serve only the constraints' derates on those cells.
+MODEL_CHECK = CHECK_CORNER=$(1) CHECK_OUT=$(MODEL_CHECK_DIR)/$(3) \
+              CHECK_MODEL=$(TOP_DIR)/vsu_top_$(2).lib CHECK_CLOCKS=$(TOP_DIR)/vsu_top_$(1)_clocks.tsv \
+              CHECK_FLAT=$(MODEL_CHECK_FLAT)/$(1)_func_ports.tsv CHECK_SDC=$(TOP_SDC) \
+              CHECK_OPTIMISM=$(MODEL_OPTIMISM) CHECK_PESSIMISM=$(MODEL_PESSIMISM) \
+              CHECK_LEFS="$(TECH_LEF) $(TOP_LEF)" \
+              CHECK_LIBS="$(call corner_libs,$(call kit_corner,$(1))) $(call sram_lib,$(1)) views/droop_temp_sensor_$(1).lib" \
+              $(PNR_RUN) scripts/model_check.tcl
+
+.PHONY: model-check model-check-fails
+model-check: abstract-top flat-timing
+	mkdir -p $(MODEL_CHECK_DIR)
+	status=0
+	$(call MODEL_CHECK,ss,ss,ss) > $(MODEL_CHECK_DIR)/ss.log 2>&1 || status=1
+	$(call MODEL_CHECK,ff,ff,ff) > $(MODEL_CHECK_DIR)/ff.log 2>&1 || status=1
+	for log in $(MODEL_CHECK_DIR)/ss.log $(MODEL_CHECK_DIR)/ff.log; do
+	  grep -h "^model check" $$log || tail -n 20 $$log
+	done
+	exit $$status
+
+# The check must reject the SS view given in place of the FF one.
+model-check-fails: abstract-top flat-timing
+	mkdir -p $(MODEL_CHECK_DIR)
+	if $(call MODEL_CHECK,ff,ss,bad) > $(MODEL_CHECK_DIR)/bad.log 2>&1; then
+	  echo "model-check-fails: the SS view passed as the FF one"
+	  exit 1
+	fi
+	grep -q "MISS$$" $(MODEL_CHECK_DIR)/bad.log \
+	  || { echo "model-check-fails: the run failed elsewhere"; tail -n 20 $(MODEL_CHECK_DIR)/bad.log; exit 1; }
+	grep -h "^model check" $(MODEL_CHECK_DIR)/bad.log
+	echo "model-check-fails: the SS view in place of the FF one rejected as it must be"

@@ -62,6 +62,7 @@ the only output folder.
 | `make abstract-top` | The routed top's LEF, its Liberty views and SPEF at SS, TT and FF, and its SDC in both modes |
 | `make handoff` | The views for chip integration in `build/handoff`, with a manifest of checksums; `RUN=NN` names the run |
 | `make flat-timing` | Flat timing of both levels with their extracted wires, SS and FF, and the clock arrival at every boundary register |
+| `make model-check` | The top's SS and FF timing views against the flat run's slack at every port, setup and hold |
 | `make check-floorplan` | The project's floorplan and scan check (placed databases; `make signoff` passes the routed ones) |
 | `make scan-shift` | Scan shift simulation through every chain of both levels |
 | `make xcheck` | Four-state simulation: no control output unknown after reset |
