@@ -96,4 +96,6 @@ and is read once for each instance (``read_spef -path u_lane0`` and so on).
 
 The SDC files are written by the timer from the project's constraints, on the
 routed top at SS with propagated clocks and the port drivers of sign-off. The
-port delays name their reference register by pin, as picked at SS.
+port delays name their reference register by pin, as picked at SS, and the
+derates on the sensor and the SRAM name their SS libraries. Where the file
+is read at another corner, those names must be changed to that corner's.
