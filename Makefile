@@ -453,3 +453,4 @@ check-tools:
 # Four-state reset and scan shift checks
 # ----------------------------------------------------------------------------
 include tools/checks.mk
+include handoff.mk
