@@ -403,6 +403,10 @@ signoff: final-top
 	step=check-floorplan; run $$step $(MAKE) check-floorplan CHECK_LANE_DB=$(LANE_DIR)/7_eco.odb CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb
 	step=scan-shift;      run $$step $(MAKE) scan-shift SCAN_LANE_DB=$(LANE_DIR)/7_eco.odb SCAN_TOP_DB=$(TOP_DIR)/7_eco.odb
 	step=xcheck;          run $$step $(MAKE) xcheck
+	step=handoff;         run $$step $(MAKE) handoff
+	step=handoff-gds-fails; run $$step $(MAKE) handoff-gds-fails
+	step=model-check;     run $$step $(MAKE) model-check
+	step=model-check-fails; run $$step $(MAKE) model-check-fails
 	step=signoff-lane;    run $$step signoff run signoff/vsu_lane.toml --record -j $(SIGNOFF_JOBS)
 	step=signoff-top;     run $$step signoff run signoff/vsu_top.toml --record -j $(SIGNOFF_JOBS)
 	[ $$status -eq 0 ] || echo "signoff: failed:$$failed"

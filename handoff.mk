@@ -6,9 +6,6 @@ HANDOFF_DIR  := $(BUILD)/handoff
 CORNERS      := ss tt ff
 kit_corner    = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
-# SRAM view of a corner. The kit's SRAM has one view, which stands for every
-# corner until the Makefile names a view for each.
-sram_lib     ?= $(SRAM_LIB)
 SRAM_VIEWS    = $(sort $(foreach corner,$(CORNERS),$(call sram_lib,$(corner))))
 
 # Views that time the top at one corner
