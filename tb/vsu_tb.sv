@@ -1192,11 +1192,38 @@ module vsu_tb;
     end
   endtask
 
-  // Droop flag in normal operation, during a reset and right after it
+  // Values that an edge left, read at the following falling edge. The
+  // sensor's pin comes through its model and throttle from the port, since
+  // the bench names nothing inside dut. The register column, for the RTL
+  // alone, needs VSU_TB_RTL_PROBES.
+  function automatic void list_droop_edge();
+`ifdef VSU_TB_RTL_PROBES
+    $display("INFO droop edge %0d: sensor droop %b, u_sensor_if.throttle %b, throttle %b", edge_count,
+             sensor_stimulus_pkg::droop_pin, dut.u_sensor_if.throttle, throttle);
+`else
+    $display("INFO droop edge %0d: sensor droop %b, throttle %b", edge_count,
+             sensor_stimulus_pkg::droop_pin, throttle);
+`endif
+  endfunction
+
+  // Droop flag in normal operation, during a reset and right after it. Edges
+  // are listed from the one before the sensor's output rises until throttle
+  // is high.
   task automatic measure_droop(ref int worst, input string where);
+    bit listing;
     droop_rise_edge                   = edge_count + 1;
     sensor_stimulus_pkg::droop_level  = 1'b1;
-    cycles(6);
+    $display("INFO droop listing %s, the sensor samples the flag at edge %0d", where,
+             droop_rise_edge);
+    list_droop_edge();
+    listing = 1'b1;
+    for (int c = 0; c < 6; c++) begin
+      cycles(1);
+      if (listing) begin
+        list_droop_edge();
+      end
+      listing = listing && throttle !== 1'b1;
+    end
     if (droop_result < 0) begin
       fail($sformatf("throttle did not rise (%s)", where));
     end

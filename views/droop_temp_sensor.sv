@@ -18,4 +18,10 @@ module droop_temp_sensor (
     end
   end
 
+  // The testbench lists the flag at this pin, since it may not name the
+  // instance.
+  always_comb begin
+    sensor_stimulus_pkg::droop_pin = droop;
+  end
+
 endmodule
