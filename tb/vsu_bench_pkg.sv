@@ -53,6 +53,18 @@ package vsu_bench_pkg;
   endclass
 
   // ==========================================================================
+  // Checks of an enclosing bench
+  // ==========================================================================
+  // A bench that instantiates vsu_tb can register checks here. Each prints
+  // its own lines ahead of the verdict and returns a failure message, or an
+  // empty string.
+  virtual class run_check;
+    pure virtual function string finish();
+  endclass
+
+  run_check run_checks [$];
+
+  // ==========================================================================
   // Issue items
   // ==========================================================================
   typedef struct {

@@ -199,6 +199,13 @@ module vsu_tb;
       return;
     end
     finished = 1'b1;
+    foreach (run_checks[c]) begin
+      string message;
+      message = run_checks[c].finish();
+      if (message != "") begin
+        fail(message);
+      end
+    end
     $display("INFO stores=%0d pulses=%0d lines=%0d bytes_checked=%0d bytes_unknown=%0d",
              stores_accepted, pulses_seen, model.lines_checked, model.bytes_checked,
              model.bytes_unknown);
@@ -1351,6 +1358,42 @@ module vsu_tb;
     wait_idle();
   endtask
 
+  // Back-to-back stores of each field count, fields alternating banks or
+  // all in one bank. The rates depend on the lanes' temporaries, so they are
+  // printed and not judged.
+  task automatic field_stream(input string name, input int nf_code, input bit one_bank,
+                              ref logic [47:0] address);
+    int start;
+    int first;
+    int last;
+    start = line_edges.size();
+    for (int s = 0; s < 48; s++) begin
+      int          eew;
+      store_desc_t desc;
+      eew  = random.below(4);
+      desc = make_desc(address, nf_code, eew, 64 >> eew,
+                       one_bank ? conflict_fields(0, 1 << nf_code)
+                                : alternating_fields(random, 1 << nf_code));
+      push_store(desc, '1);
+      address += 48'(64 * line_count(desc));
+    end
+    wait_idle();
+    $display("RATE %s_lines_per_cycle %0.3f", name, stream_rate(start, first, last));
+  endtask
+
+  task automatic test_field_streams();
+    logic [47:0] address;
+    init_registers();
+    credit_delay_min = 3;
+    credit_delay_max = 6;
+    address = 48'h0b00_0000;
+    field_stream("nf1", 0, 1'b0, address);
+    field_stream("nf2", 1, 1'b0, address);
+    field_stream("nf4", 2, 1'b0, address);
+    field_stream("nf8", 3, 1'b0, address);
+    field_stream("nf8_one_bank", 3, 1'b1, address);
+  endtask
+
   // Unaligned and mixed streams, and short unaligned stores
   task automatic test_rate_mix();
     logic [47:0] address;
@@ -1717,6 +1760,7 @@ module vsu_tb;
       "apb_regs":      test_apb_regs();
       "apb_reset":     test_apb_reset();
       "random":        test_random();
+      "field_streams": test_field_streams();
       default:         fail($sformatf("unknown test '%s'", test_name));
     endcase
 
