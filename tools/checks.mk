@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk: four-state reset and scan shift simulations
+# checks.mk: reset, scan shift and lane temporaries simulations
 # ----------------------------------------------------------------------------
 
 SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
@@ -106,3 +106,64 @@ scan-shift-fails: scan-shift-lane
 	  || { echo "scan-shift-fails: the simulation failed elsewhere"; tail -n 20 $(SCAN_BROKEN)/shift.log; exit 1; }
 	grep -h -A 6 "^chain *flops" $(SCAN_BROKEN)/shift.log | grep -v ERROR | grep -v Time
 	echo "scan-shift-fails: broken chain rejected by trace and simulation"
+
+# ----------------------------------------------------------------------------
+# Lane temporaries: stall and occupancy
+# ----------------------------------------------------------------------------
+# The wrapper probes every lane's read sequencer. Four temporaries a lane
+# come from a file of defparams compiled as a second top. Verilator refuses
+# a defparam more than one level deep, so these runs are the simulator's.
+TEMPS_DIR   = $(BUILD)/temps
+TEMPS_BENCH = views/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICG_ASAP7_75t.sv \
+              tb/sensor_stimulus_pkg.sv views/droop_temp_sensor.sv model/vsu_model_pkg.sv \
+              tb/vsu_bench_pkg.sv tb/vsu_tb.sv tb/temps/vsu_temps_tb.sv --top vsu_temps_tb
+TEMPS_FOUR  = tb/temps/vsu_temps4.sv --top vsu_temps4
+TEMPS_STALL = +test=field_streams +require_stall
+
+# $(call temps_run,LOG,ARGUMENTS): the simulator's exit status and the
+# bench's verdict, since a bench error alone leaves the exit status at 0
+temps_run = $(SIM_RUN) $(TOP_RTL) $(TEMPS_BENCH) $(2) > $(1) 2>&1 \
+            && grep -q "^BENCH PASS" $(1) && ! grep -q "BENCH FAIL" $(1)
+
+.PHONY: bench-temps4 bench-temps4-fails bench-temps12
+bench-temps4:
+	mkdir -p $(TEMPS_DIR)
+	status=0
+	for run in "$(TEMPS_STALL)" "+test=rate_mix" "+test=random +seed=1"; do
+	  log=$(TEMPS_DIR)/temps4_$$(echo $$run | sed 's/+test=//; s/ .*//').log
+	  $(call temps_run,$$log,$(TEMPS_FOUR) $$run) \
+	    || { echo "bench-temps4: $$run failed"; grep -v warning $$log | tail -n 20; status=1; }
+	  echo "bench-temps4: $$run"
+	  grep -h -E "^RATE|^FIGURE|temporaries:|^INFO stores=" $$log || true
+	done
+	exit $$status
+
+# The stall run with twelve temporaries must fail on the stall count alone.
+bench-temps4-fails:
+	mkdir -p $(TEMPS_DIR)
+	log=$(TEMPS_DIR)/temps12_stall.log
+	if $(call temps_run,$$log,$(TEMPS_STALL)); then
+	  echo "bench-temps4-fails: the stall run passed with twelve temporaries"
+	  exit 1
+	fi
+	grep -h "temporaries:" $$log
+	grep -q "never stalled on free temporaries" $$log \
+	  || { echo "bench-temps4-fails: the run failed without a zero stall count"; tail -n 20 $$log; exit 1; }
+	if grep "^ERROR" $$log | grep -v "never stalled on free temporaries"; then
+	  echo "bench-temps4-fails: the run failed elsewhere too"
+	  exit 1
+	fi
+	echo "bench-temps4-fails: zero stall count rejected as it must be"
+
+# Occupancy and rates with the lanes as built
+bench-temps12:
+	mkdir -p $(TEMPS_DIR)
+	status=0
+	for run in "+test=seg8_workload" "+test=rate_mix" "+test=random +seed=1" "+test=field_streams"; do
+	  log=$(TEMPS_DIR)/temps12_$$(echo $$run | sed 's/+test=//; s/ .*//').log
+	  $(call temps_run,$$log,$$run) \
+	    || { echo "bench-temps12: $$run failed"; grep -v warning $$log | tail -n 20; status=1; }
+	  echo "bench-temps12: $$run"
+	  grep -h -E "^RATE|^FIGURE|temporaries:|^INFO stores=" $$log || true
+	done
+	exit $$status
