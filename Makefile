@@ -402,6 +402,6 @@ check-tools:
 	done
 
 # ----------------------------------------------------------------------------
-# Four-state reset and scan shift checks
+# Four-state reset, scan shift and lane temporaries checks
 # ----------------------------------------------------------------------------
 include tools/checks.mk

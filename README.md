@@ -63,6 +63,8 @@ the only output folder.
 | `make check-floorplan` | The project's floorplan and scan check (placed databases; `make signoff` passes the routed ones) |
 | `make scan-shift` | Scan shift simulation through every chain of both levels |
 | `make xcheck` | Four-state simulation: no control output unknown after reset |
+| `make bench-temps4` | The testbench with four temporaries a lane, which must reach the wait for free temporaries |
+| `make bench-temps12` | Most temporaries held and stream rates with the lanes as built |
 | `make *-fails` | Each own check rejecting its bad input kept in `tests/cases` |
 | `make signoff` | Both levels to GDS, the own checks, then the sign-off command on the lane and the top, recorded in `runs/signoff.csv` |
 | `make pictures` | Layout pictures of the routed levels |
