@@ -137,6 +137,13 @@ TEMPS      NF=1    NF=2    NF=4    NF=8, alternating banks   NF=8, one bank
 An odd ``TEMPS`` performs as the even value below it, because every group has
 an even size. ``TEMPS`` is set to 12 (section 12).
 
+A group's temporaries are held from its first read to its first chunk, which
+leaves three edges after the group's last read, or four for a group of two
+behind a group of four. At most eight temporaries are therefore held at once
+(two groups of four, or one of four and two of two), and a group is reserved
+with at most six held, so a head never waits for free temporaries with
+``TEMPS`` of 10 or more.
+
 4. Top level
 ============
 
@@ -493,6 +500,36 @@ stores keeps one line a cycle, because the ring holds the next store's group
 while an 8-field store's hi group is emitted. A stream of 1, 2, 4 and 8 fields
 in turn gives 0.75. A 4-field store's first chunk waits for both of its
 halves (section 3.2), and the cause of the rest of the loss was not analysed.
+
+A second bench in ``tb/temps/`` instantiates the testbench and probes the read
+sequencer of every lane. It counts the cycles in which a head of two or more
+fields waits for free temporaries, and the most temporaries held. With
+``TEMPS`` = 12 no head waits, so a mutant of that wait survives the runs above.
+``make bench-temps4`` builds the four lanes with four temporaries by defparam,
+with the RTL unchanged, and fails if no head waits. ``make bench-temps4-fails``
+shows the same run failing with the lanes as built. Only the simulator runs it,
+because Verilator refuses a defparam path of more than one level. The table
+gives its figures (commit 54942eb, ``random`` with seed 1), which are equal in
+the four lanes because they run in lockstep.
+
+====================  =======  ===============  ==========
+Run                   TEMPS    Waiting cycles   Most held
+====================  =======  ===============  ==========
+``field_streams``     4        734              4
+``rate_mix``          4        456              4
+``random``            4        1671             4
+``seg8_workload``     12       0                8
+``rate_mix``          12       0                8
+``random``            12       0                8
+``field_streams``     12       0                8
+====================  =======  ===============  ==========
+
+``field_streams`` sends 48 stores back to back for each ``NF``, with fields in
+alternating banks, and 48 of 8 fields in one bank. With four temporaries it
+gives 1.000, 0.807, 0.577, 0.571 and 0.365 lines a cycle, which agree with the
+first row of the table in section 3.3, and with twelve 1.000 for all but 0.500 in one bank. With
+four temporaries ``rate_mix`` gives 0.565 lines a cycle for the mixed 8,4
+stream and 0.517 for the 1,2,4,8 stream.
 
 The sign-off command also draws mutants of the RTL and measures coverage from
 the same runs. Survivors and their tests are listed in runs/.
