@@ -99,3 +99,10 @@ reset, so no test can catch them. They stay as survivors.
      - Not observable
      - During emission the head copy equals the queue head, which the RTL's
        own assertion checks in every run, so the state never diverges.
+
+The first survivor is caught by ``make bench-temps4``, which builds the four
+lanes with four temporaries each. With ``group_first`` inverted the 8-field
+stream of ``field_streams`` stops (block not idle after 4000 cycles), and with
+the whole term held at 0 the first 4-field store gives wrong bytes. The
+sign-off command's mutant check simulates the lanes as built, so it still
+counts the mutant as a survivor.
