@@ -454,7 +454,7 @@ check-tools:
 	done
 
 # ----------------------------------------------------------------------------
-# Four-state reset and scan shift checks
+# Four-state reset, scan shift and lane temporaries checks
 # ----------------------------------------------------------------------------
 include tools/checks.mk
 include handoff.mk

@@ -199,6 +199,13 @@ module vsu_tb;
       return;
     end
     finished = 1'b1;
+    foreach (run_checks[c]) begin
+      string message;
+      message = run_checks[c].finish();
+      if (message != "") begin
+        fail(message);
+      end
+    end
     $display("INFO stores=%0d pulses=%0d lines=%0d bytes_checked=%0d bytes_unknown=%0d",
              stores_accepted, pulses_seen, model.lines_checked, model.bytes_checked,
              model.bytes_unknown);
@@ -1192,11 +1199,38 @@ module vsu_tb;
     end
   endtask
 
-  // Droop flag in normal operation, during a reset and right after it
+  // Values that an edge left, read at the following falling edge. The
+  // sensor's pin comes through its model and throttle from the port, since
+  // the bench names nothing inside dut. The register column, for the RTL
+  // alone, needs VSU_TB_RTL_PROBES.
+  function automatic void list_droop_edge();
+`ifdef VSU_TB_RTL_PROBES
+    $display("INFO droop edge %0d: sensor droop %b, u_sensor_if.throttle %b, throttle %b", edge_count,
+             sensor_stimulus_pkg::droop_pin, dut.u_sensor_if.throttle, throttle);
+`else
+    $display("INFO droop edge %0d: sensor droop %b, throttle %b", edge_count,
+             sensor_stimulus_pkg::droop_pin, throttle);
+`endif
+  endfunction
+
+  // Droop flag in normal operation, during a reset and right after it. Edges
+  // are listed from the one before the sensor's output rises until throttle
+  // is high.
   task automatic measure_droop(ref int worst, input string where);
+    bit listing;
     droop_rise_edge                   = edge_count + 1;
     sensor_stimulus_pkg::droop_level  = 1'b1;
-    cycles(6);
+    $display("INFO droop listing %s, the sensor samples the flag at edge %0d", where,
+             droop_rise_edge);
+    list_droop_edge();
+    listing = 1'b1;
+    for (int c = 0; c < 6; c++) begin
+      cycles(1);
+      if (listing) begin
+        list_droop_edge();
+      end
+      listing = listing && throttle !== 1'b1;
+    end
     if (droop_result < 0) begin
       fail($sformatf("throttle did not rise (%s)", where));
     end
@@ -1322,6 +1356,42 @@ module vsu_tb;
     join
     credit_withhold = 1'b0;
     wait_idle();
+  endtask
+
+  // Back-to-back stores of each field count, fields alternating banks or
+  // all in one bank. The rates depend on the lanes' temporaries, so they are
+  // printed and not judged.
+  task automatic field_stream(input string name, input int nf_code, input bit one_bank,
+                              ref logic [47:0] address);
+    int start;
+    int first;
+    int last;
+    start = line_edges.size();
+    for (int s = 0; s < 48; s++) begin
+      int          eew;
+      store_desc_t desc;
+      eew  = random.below(4);
+      desc = make_desc(address, nf_code, eew, 64 >> eew,
+                       one_bank ? conflict_fields(0, 1 << nf_code)
+                                : alternating_fields(random, 1 << nf_code));
+      push_store(desc, '1);
+      address += 48'(64 * line_count(desc));
+    end
+    wait_idle();
+    $display("RATE %s_lines_per_cycle %0.3f", name, stream_rate(start, first, last));
+  endtask
+
+  task automatic test_field_streams();
+    logic [47:0] address;
+    init_registers();
+    credit_delay_min = 3;
+    credit_delay_max = 6;
+    address = 48'h0b00_0000;
+    field_stream("nf1", 0, 1'b0, address);
+    field_stream("nf2", 1, 1'b0, address);
+    field_stream("nf4", 2, 1'b0, address);
+    field_stream("nf8", 3, 1'b0, address);
+    field_stream("nf8_one_bank", 3, 1'b1, address);
   endtask
 
   // Unaligned and mixed streams, and short unaligned stores
@@ -1690,6 +1760,7 @@ module vsu_tb;
       "apb_regs":      test_apb_regs();
       "apb_reset":     test_apb_reset();
       "random":        test_random();
+      "field_streams": test_field_streams();
       default:         fail($sformatf("unknown test '%s'", test_name));
     endcase
 
