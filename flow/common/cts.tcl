@@ -93,9 +93,11 @@ foreach entry $hung {
   }
 
   # Tree nets from that register up to the root, leaving out those behind a
-  # clock gate, since the macro clocks must never stop.
+  # clock gate, since the macro clocks must never stop, and those between
+  # the inverters of a tree that has them, which carry the inverted clock.
   set branch {}
   set leaf_master ""
+  set inverted 0
   set net [$nearest getNet]
   while {$net ne "NULL"} {
     set driver ""
@@ -108,13 +110,17 @@ foreach entry $hung {
       break
     }
     set cell [$driver getInst]
-    if {[regexp {^ICG} [[$cell getMaster] getName]]} {
+    set cell_master [[$cell getMaster] getName]
+    if {[regexp {^ICG} $cell_master]} {
       set branch {}
-    } else {
+    } elseif {!$inverted} {
       lappend branch $net
-      if {$leaf_master eq ""} {
+      if {$leaf_master eq "" && [regexp {^BUF} $cell_master]} {
         set leaf_master [$cell getMaster]
       }
+    }
+    if {[regexp {^INV} $cell_master]} {
+      set inverted [expr {!$inverted}]
     }
     # Clock gates pass the clock from CLK, buffers and inverters from A.
     set input [$cell findITerm CLK]
@@ -128,6 +134,9 @@ foreach entry $hung {
   }
   if {[llength $branch] == 0} {
     error "cts: no free tree net above the registers of $name"
+  }
+  if {$leaf_master eq ""} {
+    set leaf_master [[ord::get_db] findMaster [lindex $hung_clock_cells 0]]
   }
 
   set buffer [odb::dbInst_create $block $leaf_master macro_clock_buffer_$hung_index]
