@@ -87,8 +87,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 #   lane_id
 #   chk_*        200 um wire (120) + 25 setup                     ->  200
 #
-# Each sum is rounded up, and the remainder (9 to 55 ps) covers clock skew
-# at the lane boundary.
+# Flat timing of the routed block (run 07) measured later arrivals at the
+# lane pins, counted from each lane's mean register clock: wb data up to
+# 449 ps, wb valid and index up to 565 ps, and the commands up to 441 ps,
+# where the top's command registers clock up to 48 ps after the lane's
+# registers, take 100 ps to their outputs, and reach the farthest lane
+# through 290 ps of wire and repeaters. The budgets below are those
+# arrivals with 30 to 40 ps to spare, so that the lane is signed off
+# against what the top delivers. The lane's own command paths take about
+# 410 ps, so a command budget of 550 left the lane 10 ps.
 
 source /opt/signoff/sdc.tcl
 set main_clock [at_mean_arrival clk]
@@ -108,12 +115,12 @@ proc main_budget {func_budget} {
 }
 
 # Writeback from the north ports above the lane
-port_delay input  $main_clock [main_budget 450] [get_ports {wb_even_data[*] wb_odd_data[*]}]
-port_delay input  $main_clock [main_budget 550] \
+port_delay input  $main_clock [main_budget 480] [get_ports {wb_even_data[*] wb_odd_data[*]}]
+port_delay input  $main_clock [main_budget 600] \
     [get_ports {wb_even_valid wb_even_idx[*] wb_odd_valid wb_odd_idx[*]}]
 
 # Commands, reset and lane number from top registers
-port_delay input  $main_clock [main_budget 250] [get_ports {cmd_* rst_n lane_id[*]}]
+port_delay input  $main_clock [main_budget 480] [get_ports {cmd_* rst_n lane_id[*]}]
 
 # Chunks to the top flight registers
 port_delay output $main_clock [main_budget 200] [get_ports chk_*]

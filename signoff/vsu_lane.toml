@@ -24,26 +24,26 @@ sdc  = ["constraints/vsu_lane.sdc"]
 vars = { TIMING_MODE = "shift" }
 
 # ============================================================================
-# Port budgets from the top floorplan
+# Port budgets from the top floorplan, as the lane's constraints derive them
 # ============================================================================
 
 # writeback data from the north ports right above the lane
 [[timing.port]]
 name     = ["wb_even_data*", "wb_odd_data*"]
 modes    = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.48]
 
 # writeback valid and index, shared by the four lanes
 [[timing.port]]
 name     = ["wb_even_valid", "wb_even_idx*", "wb_odd_valid", "wb_odd_idx*"]
 modes    = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.60]
 
 # command broadcast, reset and lane number from top registers
 [[timing.port]]
 name     = ["cmd_*", "rst_n", "lane_id*"]
 modes    = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.48]
 
 # chunks to the top flight registers
 [[timing.port]]
@@ -51,11 +51,12 @@ name      = ["chk_*"]
 modes     = ["func"]
 output_ns = [0.0, 0.20]
 
-# scan, half the clock period
+# scan chain ends, up to 260 um from the top's west edge
 [[timing.port]]
-name       = ["scan_*"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.70]
+output_ns = [0.0, 0.70]
 
 # every other port during scan shift
 [[timing.port]]
