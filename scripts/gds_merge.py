@@ -12,10 +12,17 @@ import sys
 import pya
 
 
+# KLayout ends with status 0 on sys.exit with a message, and drops the
+# message, so a failure prints its line and exits with a number.
+def fail(message):
+    print(f"gds_merge: FAIL, {message}", flush=True)
+    sys.exit(1)
+
+
 def setting(name, default=None):
     value = os.environ.get(name, default)
     if value is None:
-        sys.exit(f"gds_merge: {name} is not set")
+        fail(f"{name} is not set")
     return value
 
 
@@ -66,9 +73,9 @@ for index in top.called_cells():
     if cell.bbox().empty():
         (empty if allow_empty.fullmatch(cell.name) else unknown).append(cell.name)
 if unknown:
-    sys.exit(f"gds_merge: no layout for {', '.join(sorted(unknown))}")
+    fail(f"no layout for {', '.join(sorted(unknown))}")
 if top.name != os.environ.get("GDS_TOP", top.name):
-    sys.exit(f"gds_merge: top cell is {top.name}")
+    fail(f"top cell is {top.name}")
 
 # ----------------------------------------------------------------------------
 # Write
