@@ -119,13 +119,13 @@ from the edge after which ``st_valid`` is high to the edge at which
 
 The following table assigns the 21 chains.
 
-=============  ================================  ===========
-Bits           Chains                            Clock
-=============  ================================  ===========
-``4L+3:4L``    Lane ``u_laneL``, its four chains ``clk``
-``19:16``      Top-level chains                  ``clk``
-``20``         APB chain                         ``apb_clk``
-=============  ================================  ===========
+=============  ==================================  ===========
+Bits           Chains                              Clock
+=============  ==================================  ===========
+``4L+3:4L``    Lane ``u_laneL``, its four chains   ``clk``
+``19:16``      Top-level chains                    ``clk``
+``20``         APB chain                           ``apb_clk``
+=============  ==================================  ===========
 
 3. Store descriptor
 ===================
@@ -142,7 +142,7 @@ Bits           Field        Meaning
 ``63:59``      reserved
 ``119:64``     ``field``    Register number of field ``f`` in bits ``64+7f+6`` to ``64+7f``
 ``127:120``    reserved
-=============  ================================================================
+=============  ===========  ================================================================
 
 Here ``NF`` is the field count, ``EB`` the element size in bytes, and
 ``VLMAX = 64/EB``. Register numbers of fields at or above ``NF`` are ignored.

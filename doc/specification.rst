@@ -27,18 +27,18 @@ document (Baghlan-VSU interface), which this specification does not repeat.
 The main figures are given below. Measured figures name the run that made
 them.
 
-==========================================  ==========================  ================
-Item                                        Target                      Plan
-==========================================  ==========================  ================
-Main clock ``clk``                          1.0 GHz at SS, 0.63 V, 100 C  1.0 GHz
-APB clock ``apb_clk``                       100 MHz, asynchronous       100 MHz
-Unit-stride rate                            1 line a cycle              1 line a cycle
-8-field rate (fields alternate banks)       1 line a cycle              1 line a cycle
-Issue-to-store latency, unit stride         at most 14 cycles           section 4.2
-Droop flag to ``throttle`` receiver         at most 2 cycles            2 cycles
-Cells                                       22,000 a lane, 17,000 top   8,683 and 16,570
-SRAMs                                       26 (16 in lanes, 10 top)    26
-==========================================  ==========================  ================
+==========================================  ==============================  ================
+Item                                        Target                          Plan
+==========================================  ==============================  ================
+Main clock ``clk``                          1.0 GHz at SS, 0.63 V, 100 C    1.0 GHz
+APB clock ``apb_clk``                       100 MHz, asynchronous           100 MHz
+Unit-stride rate                            1 line a cycle                  1 line a cycle
+8-field rate (fields alternate banks)       1 line a cycle                  1 line a cycle
+Issue-to-store latency, unit stride         at most 14 cycles               section 4.2
+Droop flag to ``throttle`` receiver         at most 2 cycles                2 cycles
+Cells                                       22,000 a lane, 17,000 top       8,683 and 16,570
+SRAMs                                       26 (16 in lanes, 10 top)        26
+==========================================  ==============================  ================
 
 2. Function
 ===========

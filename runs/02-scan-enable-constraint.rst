@@ -2,9 +2,9 @@
 .. 02-scan-enable-constraint.rst: scan_en on apb_clk in the flow SDC
 .. ============================================================================
 
-=======================================
+===========================================
 Run 02: scan enable in the flow constraints
-=======================================
+===========================================
 
 The first placement of the top missed 1.0 GHz by far. Synthesis relaxed the
 whole clock and missed it by 3,928 ps, and placement swapped 12,700 cells to

@@ -2,9 +2,9 @@
 .. 05-lane-first-signoff.rst: first whole sign-off run of the lane
 .. ============================================================================
 
-=======================================
+========================================
 Run 05: first whole sign-off of the lane
-=======================================
+========================================
 
 The lane was taken through clock tree, routing on M1 to M5, an ECO stage and
 the GDS merge, and the sign-off command ran in full on it (17 minutes on six

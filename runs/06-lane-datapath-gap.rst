@@ -2,9 +2,9 @@
 .. 06-lane-datapath-gap.rst: lane floorplan with the datapath between the bank columns
 .. ============================================================================
 
-=======================================
+====================================================
 Run 06: the lane's datapath between its bank columns
-=======================================
+====================================================
 
 With the registered select paths of run 04, the lane's global route failed
 with congestion (842 nets over 646 tracks in the passages above and below

@@ -2,9 +2,9 @@
 .. 08-sram-power.rst: SRAM power at its specified figure, top IR closed
 .. ============================================================================
 
-==========================================================
+===========================================================
 Run 08: SRAM power at its specified figure, top cell growth
-==========================================================
+===========================================================
 
 Run 07 left the top open on static IR drop (VDD 2.65%, VSS 2.74% against
 2%) and 0.1 point over the routed utilization that the floorplan check
@@ -101,21 +101,19 @@ registers. Synthesis gave 16,570 cells and 2,577 um2 (run 08, unchanged from
 run 07). The table gives the routed top of this run by class and the stage
 that added it.
 
-======================  ======  ==========  ==========================
-Class                   Cells   Area (um2)  Added by
-======================  ======  ==========  ==========================
+======================  ======  ==========  ======================================
+Class                    Cells  Area (um2)  Added by
+======================  ======  ==========  ======================================
 Logic from synthesis    11,330     1,112.8  synthesis, resized later
-Registers               5,004      1,840.1  synthesis; scan swap +363
-Ties                      670         29.3  placement
-Port buffers            1,831        137.7  placement
-Slew and length repair    131         15.5  placement
-Clock tree                432         65.7  clock tree
-Hold repair             4,713        388.2  tree 2,112, global route
-                                            1,883, ECO 718
-Setup repair            6,769        672.7  placement 8,883, trimmed
-                                            to 6,768 after the tree
-Total                  30,880      4,262.0
-======================  ======  ==========  ==========================
+Registers                5,004     1,840.1  synthesis, scan swap +363
+Ties                       670        29.3  placement
+Port buffers             1,831       137.7  placement
+Slew and length repair     131        15.5  placement
+Clock tree                 432        65.7  clock tree
+Hold repair              4,713       388.2  tree 2,112, global route 1,883, ECO 718
+Setup repair             6,769       672.7  placement 8,883, 6,768 after the tree
+Total                   30,880     4,262.0
+======================  ======  ==========  ======================================
 
 Setup repair is the largest class. Nearly all of it comes from the first
 timing-driven global placement, which reported ``repair_design delta area:
