@@ -93,19 +93,19 @@ handoff-gds-fails: final-lane
 # slacks that flat timing measured at the same ports in mode func.
 MODEL_CHECK_DIR   := $(BUILD)/model_check
 MODEL_CHECK_FLAT  ?= $(FLAT_DIR)
-# The model may read 2% of the period more slack than the flat run, which
-# picks its reference register among the lanes' too (15.9 ps at SS on the
-# layout of run 07), and 5% less, which adds the clock reconvergence credit
-# that flat paths share with their reference register (40.7 ps on lane scan
-# outputs).
-MODEL_OPTIMISM    := 0.02
+# Both sides count from the block's reference register. The model may read
+# 0.5% of the period more slack than the flat run, and 5% less, since the
+# flat run adds the clock reconvergence credit that paths share with their
+# reference register (40.7 ps on lane scan outputs in run 07).
+MODEL_OPTIMISM    := 0.005
 MODEL_PESSIMISM   := 0.05
 
 # $(call MODEL_CHECK,CORNER,MODEL CORNER,OUTPUT). The SRAM and sensor views
 # serve only the constraints' derates on those cells.
 MODEL_CHECK = CHECK_CORNER=$(1) CHECK_OUT=$(MODEL_CHECK_DIR)/$(3) \
               CHECK_MODEL=$(TOP_DIR)/vsu_top_$(2).lib CHECK_CLOCKS=$(TOP_DIR)/vsu_top_$(1)_clocks.tsv \
-              CHECK_FLAT=$(MODEL_CHECK_FLAT)/$(1)_func_ports.tsv CHECK_SDC=$(TOP_SDC) \
+              CHECK_FLAT=$(MODEL_CHECK_FLAT)/$(1)_func_ports.tsv \
+              CHECK_FLAT_REFERENCE=$(MODEL_CHECK_FLAT)/$(1)_func_reference.tsv CHECK_SDC=$(TOP_SDC) \
               CHECK_OPTIMISM=$(MODEL_OPTIMISM) CHECK_PESSIMISM=$(MODEL_PESSIMISM) \
               CHECK_LEFS="$(TECH_LEF) $(TOP_LEF)" \
               CHECK_LIBS="$(call corner_libs,$(call kit_corner,$(1))) $(call sram_lib,$(1)) views/droop_temp_sensor_$(1).lib" \

@@ -144,15 +144,21 @@ proc worst_paths {delay} {
 set setup_paths [worst_paths max]
 set hold_paths  [worst_paths min]
 
-# Reference registers of the SDC's port budgets
+# Reference registers of the SDC's port budgets, kept for the model check,
+# whose block counts its budgets from a register of its own
+set table [open $out_dir/${corner}_${mode}_reference.tsv w]
+puts $table "clock\treference_pin\tearly_ps\tlate_ps"
 foreach clock {clk apb_clk} {
   set reference [lindex [at_mean_arrival $clock] 3]
   if {$reference eq ""} {
     error "flat timing: no reference register for the port budgets of $clock"
   }
-  note [format "%s port budgets count from %s at %.1f ps" $clock [get_full_name $reference] \
-          [get_property $reference arrival_max_rise]]
+  set early [get_property $reference arrival_min_rise]
+  set late  [get_property $reference arrival_max_rise]
+  note [format "%s port budgets count from %s at %.1f ps" $clock [get_full_name $reference] $late]
+  puts $table [format "%s\t%s\t%.1f\t%.1f" $clock [get_full_name $reference] $early $late]
 }
+close $table
 
 # ----------------------------------------------------------------------------
 # Ports of the block

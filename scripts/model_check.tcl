@@ -25,7 +25,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {CHECK_MODEL CHECK_CLOCKS CHECK_FLAT CHECK_SDC} {
+foreach name {CHECK_MODEL CHECK_CLOCKS CHECK_FLAT CHECK_FLAT_REFERENCE CHECK_SDC} {
   if {![file readable $::env($name)]} {
     fail "missing file $::env($name)"
   }
@@ -107,6 +107,22 @@ if {$header ne "clock\treference_pin\tmean_ps\tearly_ps\tlate_ps" || [dict size 
   fail "no clock arrivals in $::env(CHECK_CLOCKS)"
 }
 
+# The flat run counts its budgets from a register among the lanes' too,
+# whose arrival it records beside its port slacks
+set flat_references [dict create]
+set stream [open $::env(CHECK_FLAT_REFERENCE)]
+gets $stream header
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(\S+)\t\S+\t(-?[0-9.]+)\t(-?[0-9.]+)$} $line -> clock early late]} {
+    fail "unparsed line in $::env(CHECK_FLAT_REFERENCE): $line"
+  }
+  dict set flat_references $clock [list $early $late]
+}
+close $stream
+if {$header ne "clock\treference_pin\tearly_ps\tlate_ps" || [dict size $flat_references] == 0} {
+  fail "no clock arrivals in $::env(CHECK_FLAT_REFERENCE)"
+}
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -143,13 +159,14 @@ close $stream
 # The SDC counts the model's budgets from the clock's edge, and the flat
 # run's from the reference register's arrival: the late one where it
 # launches an input or checks an output's hold, the early one where it
-# checks an output's setup or launches an input's hold.
-proc reference_shift {clock direction} {
-  global references delay
-  if {![dict exists $references $clock]} {
-    fail "no clock arrival for $clock in $::env(CHECK_CLOCKS)"
+# checks an output's setup or launches an input's hold. The flat slacks are
+# moved from the flat run's reference register to the block's.
+proc reference_shift {table clock direction} {
+  global delay
+  if {![dict exists $table $clock]} {
+    fail "no clock arrival for $clock"
   }
-  lassign [dict get $references $clock] early late
+  lassign [dict get $table $clock] early late
   switch $direction,$delay {
     input,max  { return [expr {-$late}] }
     output,max { return $early }
@@ -179,7 +196,7 @@ foreach port [get_ports *] {
   if {[llength $paths]} {
     set path [lindex $paths 0]
     set clock [get_name [get_property $path $clock_of]]
-    set model_slack [expr {[get_property $path slack] + [reference_shift $clock $direction]}]
+    set model_slack [expr {[get_property $path slack] + [reference_shift $references $clock $direction]}]
   }
   if {![dict exists $flat $name]} {
     lappend misses "$name has no row in the flat table"
@@ -187,6 +204,10 @@ foreach port [get_ports *] {
   }
   set flat_slack [dict get $flat $name]
   dict unset flat $name
+  if {$flat_slack ne "-" && $clock ne ""} {
+    set flat_slack [expr {$flat_slack - [reference_shift $flat_references $clock $direction] \
+                                      + [reference_shift $references $clock $direction]}]
+  }
   if {$model_slack eq "-" && $flat_slack eq "-"} {
     continue
   }
