@@ -9,8 +9,8 @@ Baghlan-VSU hand-off views
 1. Block
 ========
 
-``vsu_top``                                  is one hard macro in ASAP7, 404.568 x 80.730 um, timed at
-1.0 GHz on ``clk`` and 100 MHz on ``apb_clk``. It holds four hardened lanes
+``vsu_top`` is one hard macro in ASAP7, 404.568 x 80.730 um, timed at 1.0 GHz
+on ``clk`` and 100 MHz on ``apb_clk``. It holds four hardened lanes
 (``vsu_lane``), the top's own SRAMs (``fakeregfile_64x64``) and the droop and
 thermal sensor (``droop_temp_sensor``, instance ``u_sensor``), which is a
 black box. Ports and budgets are given in the interface document and the
@@ -79,7 +79,7 @@ the late arrival, an output's setup gains the early one.
 Mode ``shift`` has no view of its own. Written at SS, it equalled the func
 view to 0.001 ps: the view keeps the scan paths whatever ``scan_en`` holds,
 and the clock period enters no arc. In shift mode the SS view serves with
-``vsu_top_shift.sdc``:                       ``clk`` at 10 ns, ``scan_en`` held high, and every
+``vsu_top_shift.sdc``: ``clk`` at 10 ns, ``scan_en`` held high, and every
 port of ``clk`` budgeted at half the period (5 ns), inputs and outputs alike.
 The APB ports, ``scan_in[20]`` and ``scan_out[20]`` keep their budgets of
 5 ns on ``apb_clk``. Note that the func view also carries the scan arcs.

@@ -2,72 +2,184 @@
 .. integration.rst: notes for chip integration
 .. ============================================================================
 
-=======================================
+=============================
 Baghlan-VSU integration notes
-=======================================
+=============================
 
 1. Block
 ========
 
-Baghlan-VSU is one hard macro ``vsu_top`` for each core, placed between the
-vector execution cluster to the north and the L1 data cache to the south. Its
-ports, registers and ordering rules are given in the interface document
-(Baghlan-VSU interface). This document lists what the chip must provide around
-it.
+Baghlan-VSU is one hard macro ``vsu_top`` for each core, 404.568 x 80.730 um
+in ASAP7, placed between the vector execution cluster to the north and the L1
+data cache to the south. It holds four hardened lanes (``vsu_lane``), ten
+SRAMs of its own and the droop and thermal sensor ``u_sensor``. Its ports,
+registers and ordering rules are given in the interface document
+(Baghlan-VSU interface). This document gives what the chip receives and what
+it must provide around the block. Figures name the run that measured them;
+run 09 is the release run.
 
 2. Views
 ========
 
-The block is delivered with the views below. ``make`` builds each of them
-from the repository.
+``make handoff`` builds every view into ``build/handoff/`` from the routed
+databases of one run, and ``make signoff`` builds them too. The folder holds
+a manifest with the size and SHA-256 checksum of each file, the commit and
+the run. The views are listed below.
 
-==================  ==============================================================
-View                Content
-==================  ==============================================================
-GDS                 The block with the lanes and the kit's cells merged. The
-                    sensor has no GDS of its own here and stays a black box.
-LEF                 Outline, pins and obstructions of ``vsu_top``
-Liberty             SS, TT and FF timing views, each written in a session of its
-                    own from constraints without port driving cells
-Netlist             The final gate-level netlist
-SPEF                Extracted parasitics for each corner
-SDC                 ``constraints/vsu_top.sdc`` in modes ``func`` and ``shift``
-Sensor views        LEF, Liberty (SS, and TT and FF as estimates) and a model
-==================  ==============================================================
+======================  ===========================================================
+View                    Content
+======================  ===========================================================
+GDS                     ``vsu_top`` with the four lanes and the kit's cells merged.
+                        The sensor and the SRAMs are empty cells in it.
+LEF                     Outline, signal pins on M4 and M5, VDD, VSS and VDDS pins
+                        on M9, obstructions on M1 to M9
+Liberty                 ``vsu_top`` at SS, TT and FF, mode ``func``, each written in
+                        a session of its own from constraints without port drivers
+Reference registers     Early and late clock arrival of the register that the port
+                        budgets count from, at each corner
+Netlists                Final netlists of the top (lanes as cells) and of the lane
+SPEF                    Both levels at SS, TT and FF (one rule set, so equal)
+SDC                     Modes ``func`` and ``shift`` as the timer reads them
+Lane views              LEF and Liberty at SS, TT and FF
+Sensor views            LEF, Liberty at SS, and at TT and FF as estimates, and the
+                        behavioural model
+SRAM views              The kit's LEF and the project's Liberty at SS, TT and FF
+                        (the kit's typical timing, an estimate, and no power)
+======================  ===========================================================
 
-3. Chip-level requirements
-==========================
+The sensor is the cell ``droop_temp_sensor``, instance ``u_sensor``, placed
+at (192.240, 19.344) um in orientation N. The analog team's GDS of that cell
+is merged into the block's GDS at chip assembly, under the same cell name,
+and must match the LEF's outline (20.034 x 14.040 um) and pins.
 
-The block relies on the chip for the following.
+``make model-check`` reads the Liberty view and the LEF in a session of their
+own with the block's constraints, times every port against its budget (setup
+at SS, hold at FF) and compares each port's slack with the flat run's, both
+counted from the block's reference register. In run 09 every one of the 1,922
+timed ports agreed within the allowed 5 ps of optimism and 50 ps of
+pessimism (the flat run's clock reconvergence credit). The check rejects the
+SS view given in place of the FF one.
 
-======================  ==========================================================
-Item                    Requirement
-======================  ==========================================================
-``clk``                 Enters at the north edge of the centre region
-``rst_n``               Also resets the L1 data cache's line receiver, so that no
-                        credit of an earlier line returns after a reset
-L1 line receiver        Holds at least 16 lines, and returns each credit with
-                        ``st_credit``. One line a cycle needs the credit back
-                        within 14 cycles.
-Core                    Writes back a store's field registers only from its
-                        ``iss_read_done`` pulse on, and issues no store while
-                        ``rst_n`` is low
-``apb_clk``             100 MHz, asynchronous to ``clk``
-``scan_en``             0 in functional mode
-VDD and VSS             A bump array on a 25 um pitch, columns from x = 12.5 um,
-                        rows at y = 15, 40 and 65 um, VDD and VSS in a
-                        checkerboard, fed on M9 straps under each column (an
-                        assumption stated for integration; specification, Power)
-VDDS                    A separate supply at core voltage from two bumps of its
-                        own, at x = 187.5 um and y = 15 and 40 um, 2 mA. It must
-                        stay apart from VDD.
-======================  ==========================================================
+3. Pins
+=======
 
-4. Timing budgets
+The table gives the block's signal pins by edge and layer, as the LEF has
+them. The east edge has no pins.
+
+======  =====  =====  ===========================================================
+Edge    Layer  Pins   Ports
+======  =====  =====  ===========================================================
+North   M5     1,236  ``wb_*`` (1,036), ``iss_*`` (195), ``clk``, ``rst_n``,
+                      ``throttle``
+South   M5     626    ``st_data``, ``st_addr``, ``st_be``, ``st_valid``,
+                      ``st_credit``
+West    M4     126    ``apb_*`` (83), ``scan_en``, ``scan_in`` (21),
+                      ``scan_out`` (21)
+======  =====  =====  ===========================================================
+
+Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``, and every output
+drives 10 fF.
+
+4. Supplies
+===========
+
+VDD, VSS and VDDS are pins on M9 only, straps of 1.6 um over the full block
+height. The block assumes a bump array on a 25 um pitch, with columns at
+x = 12.5 + 25k um and rows at y = 15, 40 and 65 um, VDD and VSS in a
+checkerboard. Each bump lands on the three straps of its net under its
+column: VDD at x - 9.5, x - 1.9 and x + 5.7 um, VSS at x - 5.7, x + 1.9 and
+x + 9.5 um. The column at x = 187.5 um, beside the sensor, carries VDDS on
+three straps in place of VDD, fed by bumps at y = 15 and 40 um only, which
+are VDDS's only feed points.
+
+VDDS is a separate supply at core voltage for the sensor, 2 mA. It must stay
+apart from VDD in the chip's grid. The sign-off LVS extracts it as a net of
+its own from the sensor's pins to its straps (release record).
+
+Static drop on the sustained workload, from the sign-off analysis with these
+feed points as ideal sources, is given below (run 09).
+
+======  ==========  ==========  ===============================================
+Net     Top         Lane        Worst point
+======  ==========  ==========  ===============================================
+VDD     1.53%       0.56%       top's north-east edge rows
+VSS     1.89%       0.59%       sensor, whose column has no VSS bump below 65 um
+VDDS    1.16%       n/a         sensor
+======  ==========  ==========  ===============================================
+
+5. Sensor keep-outs
+===================
+
+The sensor has its pins on M4 along its west edge, toward the block's logic.
+A 2 um keep-out holds cells away from it, and a routing blockage on M1 to M5
+covers the sensor and its keep-out except at the pin edge. Only M6 and M7
+cross it, with M8 and M9 of the supply mesh above. The chip must add no
+routing below M6 over the sensor.
+
+6. Clocks
+=========
+
+``clk`` enters at the north edge of the centre region and ``apb_clk`` on the
+west edge. The block carries its own clock trees. The table gives the clock
+arrival (insertion delay) from each clock pin of the block, without the
+driving cell of the pin, from flat timing of run 09.
+
+==========================  =========================  =========================
+Where                       SS (min / mean / max ps)   FF (min / mean / max ps)
+==========================  =========================  =========================
+``clk``, all registers      353.2 / 391.4 / 445.8      196.8 / 223.8 / 247.9
+``clk``, top registers      397.6 / 420.8 / 445.8      217.0 / 235.5 / 247.9
+``clk``, lane clock pins    113.1 / 130.5 / 149.2      65.3 / 81.4 / 99.5
+``clk``, lane registers     353.2 / 380.7 / 417.6      196.8 / 219.4 / 244.9
+``clk``, top SRAM clocks    357.9 / 375.9 / 395.1      191.3 / 201.0 / 208.1
+``clk``, lane SRAM clocks   290.1 / 320.1 / 349.4      155.7 / 179.4 / 204.1
+``apb_clk``, registers      73.2 / 74.3 / 75.0         41.4 / 42.1 / 43.0
+==========================  =========================  =========================
+
+The block's port budgets count from the clock arrival at one register near
+the mean (``u_issue.cmd_mask[13]`` at SS: 372.6 ps early, 428.2 ps late,
+with the port's driver), which the view's reference file gives at each
+corner. A chip tree that balances the block's ``clk`` pin against its own
+registers must allow for about 400 ps of insertion at SS.
+
+7. Resets
+=========
+
+``rst_n`` is synchronous to ``clk`` and may be low for a single edge. The
+block stretches it and accepts issues and writebacks from the eighth edge
+after the last low edge. ``rst_n`` must also reset the L1 data cache's line
+receiver, so that the credit count restarts at 16. ``apb_rst_n`` resets the
+APB domain alone and may be applied at any time. The two resets need no
+order between them. The throttle register is never reset, so ``throttle``
+follows the droop flag from the first edges after power-up.
+
+8. Scan
+=======
+
+The block has 21 scan chains, selected by ``scan_en``. Each starts at
+``scan_in[n]`` and ends at ``scan_out[n]`` on the west edge, and inverts,
+since the scan flops give QN. The table lists them.
+
+============  ====================================  ================  ===========
+Chains        Registers                             Length            Clock
+============  ====================================  ================  ===========
+0 to 15       Lane ``L`` holds chains 4L to 4L+3    844 each          ``clk``
+16 to 19      Top registers                         1,234 or 1,235    ``clk``
+20            APB registers                         42                ``apb_clk``
+============  ====================================  ================  ===========
+
+Shift runs at 100 MHz (mode ``shift``, ``clk`` at 10 ns), with every port of
+``clk`` budgeted at half the period. ``scan_en`` must be 0 in functional
+mode, and no chain ends on a synchronizer's first stage.
+
+9. Timing budgets
 =================
 
-The port budgets follow the specification's limits and count from the mean
-clock arrival at the block's registers.
+9.1 Block ports
+---------------
+
+The block's port budgets follow the specification's limits and count from
+the reference register's clock arrival (section 6). The table gives them.
 
 =====================================  ==============  ==============
 Ports                                  Input delay     Output delay
@@ -79,5 +191,76 @@ Ports                                  Input delay     Output delay
 ``scan_*``                             half the clock  half the clock
 =====================================  ==============  ==============
 
-Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``, and every output
-drives 10 fF.
+The worst slacks against these budgets in flat timing of run 09 are +43.6 ps
+setup at SS and +10.7 ps hold at FF over both levels. In mode ``shift``
+they are +613.3 ps and +10.7 ps.
+
+9.2 Lane ports
+--------------
+
+Each lane is signed off with port budgets that count from the mean clock
+arrival at the lane's own registers. They are derived from the top
+floorplan at SS: a top register's clock-to-output (80 ps), the top port
+buffer (35 ps), repeated wire on M5 to M7 at 60 ps per 100 um, and a fanout
+of 25 ps to the four lanes. After the first routed top, flat timing showed
+later arrivals (the commands up to 441 ps, through 290 ps of wire and
+repeaters, and from top registers clocked up to 48 ps after the lane's), and
+the budgets were raised to those arrivals with 30 to 40 ps to spare. The
+table compares them with flat timing of run 09 at SS. The margin is the
+budget less the arrival at the lane pin, both counted from the lane's mean
+register clock (uncertainty left out), and the slack is that of the flat
+path through the pin.
+
+=================  ===========  =======================  ===============  ==============
+Lane ports         Budget       Derivation               Margin, lanes    Flat slack
+                                                         0 / 1 / 2 / 3    (worst lane)
+=================  ===========  =======================  ===============  ==============
+``wb_*_data``      480 ps in    400 top + 35 + 10 um     +54 / +50 /      +244.6 ps
+                                wire, measured 449        +20 / +23
+``wb_*_valid``,    600 ps in    400 top + 35 + 130 um    +70 / +79 /      +155.0 ps
+``wb_*_idx``                    + 25, measured 565        +84 / +43
+``cmd_*``,         480 ps in    80 + 25 + 200 um wire,   +56 / +42 /      +154.8 ps
+``rst_n``,                      measured 441             -4 / -11
+``lane_id``
+``chk_*``          200 ps out   200 um wire + 25 setup   +399 / +394 /    +372.1 ps
+                                                         +404 / +392
+``scan_*``         700 ps       500 top + 35 + 156 wire  +156 / +127 /    +47.2 ps
+                                                         +42 / +16
+=================  ===========  =======================  ===============  ==============
+
+The commands reach lanes 2 and 3 up to 11 ps after their budget, because the
+top's tree clocks those lanes about 30 ps earlier than lanes 0 and 1, and
+the lane's own command paths take about 410 ps, so a budget of 550 ps left
+the lane 10 ps. The paths through these pins have +155 ps of slack in flat
+timing, which is the figure that signs them off. At FF the least hold margin
+at a lane pin is +3.5 ps (``wb_*_data`` of lane 0), with +11.6 ps of flat
+hold slack.
+
+10. Power
+=========
+
+On the sustained 8-field workload at TT and 1.0 GHz the block draws
+79.2 mW (run 09), of which each lane draws 11.14 mW. Each SRAM counts
+1.5 mW and the sensor 1.4 mW (2 mA). The SRAMs have only a typical view in
+the kit, so these figures are estimates.
+
+11. Chip-level requirements
+===========================
+
+The block relies on the chip for the following.
+
+======================  ==========================================================
+Item                    Requirement
+======================  ==========================================================
+L1 line receiver        Holds at least 16 lines, and returns each credit with
+                        ``st_credit``. One line a cycle needs the credit back
+                        within 14 cycles. It is reset by ``rst_n``.
+Core                    Writes back a store's field registers only from its
+                        ``iss_read_done`` pulse on, and issues no store while
+                        ``rst_n`` is low
+``apb_clk``             100 MHz, asynchronous to ``clk``
+``scan_en``             0 in functional mode
+VDD, VSS and VDDS       The bump array of section 4, VDDS kept apart from VDD
+Sensor                  Its GDS merged under the cell ``droop_temp_sensor``, and
+                        no chip routing below M6 over it
+======================  ==========================================================

@@ -536,9 +536,17 @@ Run                   TEMPS    Waiting cycles   Most held
 ``field_streams`` sends 48 stores back to back for each ``NF``, with fields in
 alternating banks, and 48 of 8 fields in one bank. With four temporaries it
 gives 1.000, 0.807, 0.577, 0.571 and 0.365 lines a cycle, which agree with the
-first row of the table in section 3.3, and with twelve 1.000 for all but 0.500 in one bank. With
-four temporaries ``rate_mix`` gives 0.565 lines a cycle for the mixed 8,4
-stream and 0.517 for the 1,2,4,8 stream.
+first row of the table in section 3.3, and with twelve 1.000 for all but
+0.500 in one bank. With four temporaries ``rate_mix`` gives 0.565 lines a
+cycle for the mixed 8,4 stream and 0.517 for the 1,2,4,8 stream.
+
+The ``read_done`` run fails with four temporaries (stores 120 and 124, seed
+1), which is a fault of the reference model and not of the RTL. There a store
+waits long enough for its field register to take two deliberate early
+writebacks, and the model keeps only the last of them, while the RTL may
+legally return the first. With twelve temporaries no store waits that long.
+The model is not corrected, and ``read_done`` is not part of
+``make bench-temps4``.
 
 The sign-off command also draws mutants of the RTL and measures coverage from
 the same runs. Survivors and their tests are listed in runs/.
