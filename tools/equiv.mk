@@ -9,7 +9,7 @@ space := $(empty) $(empty)
 comma := ,
 
 EQUIV_DIR  = $(LANE_DIR)/equiv
-EQUIV_LIBS = $(CELL_LIBS) $(SRAM_LIB)
+EQUIV_LIBS = $(CELL_LIBS) $(realpath $(SRAM_LIB))
 
 .PHONY: equiv-lane
 equiv-lane: place-lane
