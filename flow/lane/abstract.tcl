@@ -53,6 +53,56 @@ foreach notch $notches {
 }
 set notches $merged
 
+# The lane's own M5 metal inside an opening stays obstructed, so that a top
+# net that enters the opening beside a pin cannot land on it. Metal on a
+# pin's track is the pin's own net and stays open.
+set pin_spans {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] == [[$block getDieArea] yMax]} {
+        lappend pin_spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+      }
+    }
+  }
+}
+proc overlaps {left right spans} {
+  foreach span $spans {
+    lassign $span low high
+    if {$left < $high && $right > $low} {
+      return 1
+    }
+  }
+  return 0
+}
+set kept {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || "M5" ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+        continue
+      }
+    } elseif {[[$shape getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    set x1 [ord::dbu_to_microns [$shape xMin]]
+    set x2 [ord::dbu_to_microns [$shape xMax]]
+    set y1 [ord::dbu_to_microns [$shape yMin]]
+    set y2 [ord::dbu_to_microns [$shape yMax]]
+    if {$y2 <= $cut_y || ![overlaps $x1 $x2 $notches] || [overlaps $x1 $x2 $pin_spans]} {
+      continue
+    }
+    lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" $x1 [expr {max($y1, $cut_y)}] $x2 $y2]
+  }
+}
+
 set stream [open $lef]
 set lines [split [read $stream] \n]
 close $stream
@@ -84,8 +134,12 @@ foreach line $lines {
     continue
   }
   lappend written $line
+  if {$in_obs && [regexp {^\s*LAYER\s+M5\s} $line]} {
+    lappend written {*}$kept
+  }
 }
 set stream [open $lef w]
 puts -nonewline $stream [join $written \n]
 close $stream
-puts "abstract: [llength $notches] openings cut into the M5 obstruction at the north pins"
+puts "abstract: [llength $notches] openings cut into the M5 obstruction at the north pins,\
+      [llength $kept] lane shapes kept obstructed in them"
