@@ -37,8 +37,22 @@ global_route -start_incremental
 if {$routed_design_repair} {
   repair_design
 }
+# Where a level sets eco_short_hold_only, hold is repaired only when a path
+# is short of the margin. Otherwise the repair also pads endpoints that meet
+# it, for coupling that no limit asks for.
+proc repair_eco_hold {} {
+  global eco_hold_margin eco_short_hold_only
+  if {[info exists eco_short_hold_only] && $eco_short_hold_only
+      && [worst_slack -min -corner fast] >= $eco_hold_margin} {
+    puts [format "eco: hold %.1f ps meets the %.1f ps margin, no hold repair" \
+            [worst_slack -min -corner fast] $eco_hold_margin]
+    return
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_eco_hold
 
 # Hold again in each sign-off mode. Their case analysis on scan_en changes
 # the scan flops' hold checks, and paths from scan_in read 15 ps worse there
@@ -46,7 +60,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 foreach mode {func shift} {
   set ::env(TIMING_MODE) $mode
   read_sdc $::env(FLOW_SDC)
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_eco_hold
   unset_case_analysis [get_ports scan_en]
 }
 # Setup once more in mode func, since the hold cells on input ports took

@@ -106,3 +106,8 @@ lappend hung_clocks droop_temp_sensor {clk} 0
 # lanes it buffered some 5,900 nets for sharper edges that no limit asks
 # for (9,761 buffers), where placement and the tree had left none open.
 set routed_design_repair 0
+# The ECO repairs hold only where a path is short of its margin. With the
+# routed top meeting hold by 7.1 ps, the repair padded 731 endpoints for
+# coupling with 630 buffers (52 um2), which took the routed top past its
+# utilization target.
+set eco_short_hold_only 1
