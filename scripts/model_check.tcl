@@ -272,5 +272,5 @@ foreach miss [lrange $misses 0 19] {
 if {[llength $misses]} {
   fail "[llength $misses] misses"
 }
-puts [format "model check %s: pass, %d ports within %.0f%% more and %.0f%% less slack than flat, of their clock's period" \
+puts [format "model check %s: pass, %d ports within %.1f%% more and %.1f%% less slack than flat, of their clock's period" \
         $corner $passed [expr {100 * $optimism}] [expr {100 * $pessimism}]]
