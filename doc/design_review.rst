@@ -122,7 +122,7 @@ The following table lists every finding.
        about 16 SRAMs and 88,000 cells.
      - Serious
      - The sign-off command loads each lane instance with the power of the
-       lane's own sign-off run (11.14 mW on the sustained workload in run 08). Without
+       lane's own sign-off run (10.95 mW on the sustained workload in run 09). Without
        that run the top's levels check fails, while its IR analysis takes the
        lanes at 0 W, so the top's IR figure is read only with levels passing.
      - Run 07: the top's IR input lists each lane at 33.26 mW; its first top

@@ -102,7 +102,7 @@ feed points as ideal sources, is given below (run 09).
 ======  ==========  ==========  ===============================================
 Net     Top         Lane        Worst point
 ======  ==========  ==========  ===============================================
-VDD     1.53%       0.56%       top's north-east edge rows
+VDD     1.29%       0.64%       top's north-east edge rows
 VSS     1.89%       0.59%       sensor, whose column has no VSS bump below 65 um
 VDDS    1.16%       n/a         sensor
 ======  ==========  ==========  ===============================================
@@ -127,20 +127,20 @@ driving cell of the pin, from flat timing of run 09.
 ==========================  =========================  =========================
 Where                       SS (min / mean / max ps)   FF (min / mean / max ps)
 ==========================  =========================  =========================
-``clk``, all registers      353.2 / 391.4 / 445.8      196.8 / 223.8 / 247.9
-``clk``, top registers      397.6 / 420.8 / 445.8      217.0 / 235.5 / 247.9
-``clk``, lane clock pins    113.1 / 130.5 / 149.2      65.3 / 81.4 / 99.5
-``clk``, lane registers     353.2 / 380.7 / 417.6      196.8 / 219.4 / 244.9
-``clk``, top SRAM clocks    357.9 / 375.9 / 395.1      191.3 / 201.0 / 208.1
-``clk``, lane SRAM clocks   290.1 / 320.1 / 349.4      155.7 / 179.4 / 204.1
-``apb_clk``, registers      73.2 / 74.3 / 75.0         41.4 / 42.1 / 43.0
+``clk``, all registers      351.1 / 378.3 / 426.5      193.6 / 210.3 / 237.1
+``clk``, top registers      374.2 / 399.2 / 426.5      197.9 / 218.1 / 237.1
+``clk``, lane clock pins    114.8 / 122.8 / 130.2      63.4 / 70.3 / 77.5
+``clk``, lane registers     351.1 / 370.7 / 397.9      193.6 / 207.4 / 222.4
+``clk``, top SRAM clocks    338.1 / 352.7 / 371.3      173.2 / 187.0 / 197.6
+``clk``, lane SRAM clocks   288.1 / 310.1 / 329.7      152.5 / 167.3 / 181.7
+``apb_clk``, registers      73.4 / 74.1 / 74.5         41.3 / 42.0 / 42.3
 ==========================  =========================  =========================
 
 The block's port budgets count from the clock arrival at one register near
-the mean (``u_issue.cmd_mask[13]`` at SS: 372.6 ps early, 428.2 ps late,
-with the port's driver), which the view's reference file gives at each
+the mean (``u_crossbar.column_data[145]`` at SS: 355.4 ps early, 410.4 ps
+late, with the port's driver), which the view's reference file gives at each
 corner. A chip tree that balances the block's ``clk`` pin against its own
-registers must allow for about 400 ps of insertion at SS.
+registers must allow for about 380 ps of insertion at SS.
 
 7. Resets
 =========
@@ -191,9 +191,10 @@ Ports                                  Input delay     Output delay
 ``scan_*``                             half the clock  half the clock
 =====================================  ==============  ==============
 
-The worst slacks against these budgets in flat timing of run 09 are +43.6 ps
-setup at SS and +10.7 ps hold at FF over both levels. In mode ``shift``
-they are +613.3 ps and +10.7 ps.
+The worst slacks in flat timing of run 09 are +62.9 ps setup at SS and
++3.1 ps hold at FF over both levels, the hold on ``iss_mask[13]`` with its
+budget counted from the flat run's reference register. In mode ``shift``
+they are +651.0 ps and +3.1 ps.
 
 9.2 Lane ports
 --------------
@@ -215,32 +216,32 @@ path through the pin.
 Lane ports         Budget       Derivation               Margin, lanes    Flat slack
                                                          0 / 1 / 2 / 3    (worst lane)
 =================  ===========  =======================  ===============  ==============
-``wb_*_data``      480 ps in    400 top + 35 + 10 um     +54 / +50 /      +244.6 ps
-                                wire, measured 449        +20 / +23
-``wb_*_valid``,    600 ps in    400 top + 35 + 130 um    +70 / +79 /      +155.0 ps
-``wb_*_idx``                    + 25, measured 565        +84 / +43
-``cmd_*``,         480 ps in    80 + 25 + 200 um wire,   +56 / +42 /      +154.8 ps
-``rst_n``,                      measured 441             -4 / -11
+``wb_*_data``      480 ps in    400 top + 35 + 10 um     +36 / +29 /      +255.3 ps
+                                wire, measured 449        +41 / +45
+``wb_*_valid``,    600 ps in    400 top + 35 + 130 um    +47 / +99 /      +157.9 ps
+``wb_*_idx``                    + 25, measured 565        +98 / +49
+``cmd_*``,         480 ps in    80 + 25 + 200 um wire,   -12 / +5 /       +140.2 ps
+``rst_n``,                      measured 441             +29 / -0
 ``lane_id``
-``chk_*``          200 ps out   200 um wire + 25 setup   +399 / +394 /    +372.1 ps
-                                                         +404 / +392
-``scan_*``         700 ps       500 top + 35 + 156 wire  +156 / +127 /    +47.2 ps
-                                                         +42 / +16
+``chk_*``          200 ps out   200 um wire + 25 setup   +404 / +398 /    +311.8 ps
+                                                         +403 / +396
+``scan_*``         700 ps       500 top + 35 + 156 wire  +143 / +85 /     +62.9 ps
+                                                         +59 / +36
 =================  ===========  =======================  ===============  ==============
 
-The commands reach lanes 2 and 3 up to 11 ps after their budget, because the
-top's tree clocks those lanes about 30 ps earlier than lanes 0 and 1, and
-the lane's own command paths take about 410 ps, so a budget of 550 ps left
-the lane 10 ps. The paths through these pins have +155 ps of slack in flat
-timing, which is the figure that signs them off. At FF the least hold margin
-at a lane pin is +3.5 ps (``wb_*_data`` of lane 0), with +11.6 ps of flat
-hold slack.
+The commands reach lane 0 up to 12 ps after their budget. Their arrival
+moved by up to 50 ps from one routed top to the next with the top's tree,
+and the lane's own command paths take about 410 ps, so a budget of 550 ps
+left the lane 10 ps. The paths through these pins have +140 ps or more of
+slack in flat timing, which is the figure that signs them off. At FF the
+least hold margin at a lane pin is +7.9 ps (``wb_*_data`` of lane 3), with
++18.8 ps of flat hold slack.
 
 10. Power
 =========
 
 On the sustained 8-field workload at TT and 1.0 GHz the block draws
-79.2 mW (run 09), of which each lane draws 11.14 mW. Each SRAM counts
+78.1 mW (run 09), of which each lane draws 10.95 mW. Each SRAM counts
 1.5 mW and the sensor 1.4 mW (2 mA). The SRAMs have only a typical view in
 the kit, so these figures are estimates.
 

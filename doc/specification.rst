@@ -400,7 +400,7 @@ sign-off limits is the SRAM's whole power. Their SS and FF timing is an
 estimate, and the constraints derate the SRAM's delays by 10% late and early
 at every corner. In the top-level analysis the sign-off command loads each
 lane instance with the power of the lane's own sign-off run on the sustained
-workload (11.14 mW a lane in run 08). When the lane has no run of its own,
+workload (10.95 mW a lane in run 09). When the lane has no run of its own,
 the top's levels check fails, but the IR analysis takes the lanes at 0 W
 (seen in the first top run of run 07), so a top IR figure stands only with a
 passing levels check.
@@ -433,8 +433,8 @@ The top grid above M5 is shaped by the deck, by pdngen and by the analysis:
 The first whole run of the top had one net for each bump column, columns
 50 um apart and two rows, with a 21.6 um M8 pitch: VDD dropped 15.2%. The
 steps that followed are recorded in run 07. With the SRAMs at 1.5 mW the top
-drops 1.53% on VDD, 1.89% on VSS and 1.16% on VDDS (run 08), and the lane
-0.56% and 0.59%.
+drops 1.29% on VDD, 1.89% on VSS and 1.16% on VDDS (run 09), and the lane
+0.64% and 0.59%.
 
 10. Scan
 ========

@@ -178,14 +178,54 @@ something are linked in the last column.
      - 0
      - 4,286
      - 08-sram-power
+   * - 09a
+     - top
+     - whole sign-off (FAIL: one short in lvs)
+     - –
+     - 0
+     - –
+     - 0
+     - 0
+     - –
+     - 09-release
+   * - 09
+     - lane
+     - whole sign-off (PASS)
+     - +39.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 2,196
+     - 09-release
+   * - 09
+     - top
+     - ECO
+     - +43.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,247
+     - 09-release
+   * - 09
+     - top
+     - whole sign-off (PASS)
+     - +40.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,247
+     - 09-release
 
 The pictures ``vsu_lane.png`` and ``vsu_top.png`` beside this table are
 written by ``make pictures`` (``scripts/picture.tcl``) from the routed lane
-and the routed top of run 07. Run 05 was built by flow stages that were not
+and the routed top of run 09. Run 05 was built by flow stages that were not
 yet in the repository; from run 06 on, every figure rebuilds from the
 committed files. In run 07 the sign-off rows give the command's own figures
 (setup at SS and hold over all corners).
 
 ``signoff.csv`` beside this table is written by the sign-off command with
 ``--record`` (``make signoff``), from the lane's and the top's whole runs of
-run 07; the command's record check compares later runs with it.
+run 09; the command's record check compares later runs with it.

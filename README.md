@@ -9,36 +9,39 @@ hardened lanes (`vsu_lane`) and a top level (`vsu_top`) with 26 SRAMs.
 
 ![vsu_top routed](runs/vsu_top.png)
 
-**Status.** The lane is signed off (`SIGNOFF PASS vsu_lane`, run 07). The top
-is routed to GDS and passes every sign-off check but static IR drop
-(`SIGNOFF OPEN vsu_top`), and misses the routed utilization target of the
-project's floorplan check by 0.1 point; both stand in `signoff/pending` with
-their figures and causes. The block as a whole is therefore **not signed off**.
-The RTL is frozen (see below).
+**Status.** Release 1.0. Both levels are signed off: `SIGNOFF PASS vsu_lane`
+and `SIGNOFF PASS vsu_top` in run 09, from a clean clone of commit 0079e03,
+and `signoff run --release` passed on both (`runs/09-release.rst`). Every own
+script of the project passes on the routed design. Nothing stands open in
+`signoff/pending`. Figures that rest on the SRAM's typical-only view, on its
+1.5 mW power or on the sensor's estimated TT and FF views are marked as
+estimates.
 
 ## Targets and measured figures
 
-Layout and sign-off figures are from run 07 (`runs/07-first-full-pass.rst`),
-built from the RTL of commit 05cddeb; the testbench figures are printed by
-the sign-off bench check of the same run.
+Every figure below is from run 09 (commit 0079e03) unless the source names
+another run. The testbench figures are printed by the sign-off bench check.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Unit-stride rate | >= 1.0 line a cycle | 1.000 | testbench run `unit_stream` |
 | 8-field rate (fields alternate banks) | >= 1.0 line a cycle | 1.000 | testbench run `seg8_workload` |
 | Unit-stride latency | <= 14 cycles | 10 | testbench run `unit_stream` |
-| Droop flag to `throttle` | <= 2 cycles | 2 | testbench run `droop` |
-| Clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup lane +44.5 ps, top +26.5 ps; flat +14.3 ps | sign-off `slack`; flat timing |
-| Hold, every corner | >= 0 | lane +12.6 ps, top +10.5 ps; flat +11.0 ps at FF | sign-off `slack`; flat timing |
-| Static IR drop | 1% lane, 2% top, 2% VDDS | lane 0.56% VDD, 0.58% VSS; top 2.65% VDD and 2.74% VSS (open), 1.16% VDDS | sign-off `ir` |
-| Power, sustained workload (TT) | reported | lane 33.26 mW; top 222.7 mW with the four lanes | sign-off `power` |
-| Utilization, lane / top own area | 52% / 50% at the floorplan | 59.1% / 62.1% routed, against 12 points allowed for tree, repair and ECO (top open by 0.1 point) | floorplan check |
+| Droop flag to `throttle` | <= 2 cycles | 2, on the RTL and the routed netlist | testbench run `droop`, sign-off `bench` and `gatesim` |
+| Clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup lane +39.9 ps, top +40.7 ps; flat +62.9 ps (estimate through the SRAMs) | sign-off `slack`; flat timing |
+| Hold, every corner and mode | >= 0 | lane +12.7 ps, top +6.3 ps; flat +3.1 ps at FF | sign-off `slack`; flat timing |
+| Static IR drop | 1% lane, 2% top, 2% VDDS | lane 0.64% VDD, 0.59% VSS; top 1.29% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | sign-off `ir` |
+| Power, sustained workload (TT) | reported | lane 10.95 mW; top 78.1 mW with the four lanes (estimate: SRAMs at 1.5 mW) | sign-off `power` |
+| Utilization, lane / top own area | 52% / 50% at the floorplan, 12 points for tree, repair and ECO | 58.2% / 61.7% routed | floorplan check |
+| Block outline | <= 33,000 um2 (lane <= 5,440 um2) | 32,661 um2 (lane 5,383 um2) | sign-off `goals` |
 | Channels | <= 10 um | 2.808 um | floorplan check |
 | Sensor from block centre | <= 25 um | 14.0 um | floorplan check |
-| SLVT share, lane / top | <= 32% | 0.2% / 5.3% routed | floorplan check |
-| Cells, lane / top | estimates 22,000 / 17,000 | 8,683 / 16,570 synthesized; 12,957 / 31,402 routed | synthesis, run 07 |
+| SLVT share, lane / top | <= 32% | 0.3% / 3.4% routed | floorplan check |
+| Cells, lane / top | <= 17,400 / 34,000 (twice the plan) | 8,703 / 16,570 synthesized; 12,366 / 30,888 routed | synthesis, sign-off `size` |
 | Coverage of the bench | 90% lines and branches | lane 100% / 100%, top 100% / 100% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 100% / 85%, top 100% / 95% | sign-off `mutants` |
 | Layers | lane M1-M5, top M1-M7, M8/M9 power | met | floorplan check, sign-off `routing` |
+| Timing model of the block | within 0.5% / 5% of flat at every port | 1,922 ports at SS and FF | model check |
 
 ## RTL freeze
 
@@ -46,7 +49,9 @@ The RTL is frozen at the RTL of commit 05cddeb, from which both levels were
 built and signed off in run 07: lane 8,683 cells and top 16,570 at synthesis,
 block outline 404.568 x 80.730 um (die area 32,661 um2), lane 70.200 x
 76.680 um. From here on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit message. Coverage runs in CI.
+or a failing test, named in its commit message. Coverage runs in CI. The RTL
+is unchanged since the freeze; run 09 was built from it, and with the
+project's SRAM views the lane synthesizes to 8,703 cells.
 
 ## Using it
 
@@ -61,7 +66,7 @@ the only output folder.
 | `make abstract-lane` | The routed lane's LEF and its Liberty views, one corner a session |
 | `make abstract-top` | The routed top's LEF, its Liberty views and SPEF at SS, TT and FF, and its SDC in both modes |
 | `make handoff` | The views for chip integration in `build/handoff`, with a manifest of checksums; `RUN=NN` names the run |
-| `make flat-timing` | Flat timing of both levels with their extracted wires, SS and FF, and the clock arrival at every boundary register |
+| `make flat-timing` | Flat timing of both levels with their extracted wires, SS and FF in modes func and shift, port slacks, clock insertion and the lane budgets against the arrivals at their pins |
 | `make model-check` | The top's SS and FF timing views against the flat run's slack at every port, setup and hold |
 | `make check-floorplan` | The project's floorplan and scan check (placed databases; `make signoff` passes the routed ones) |
 | `make scan-shift` | Scan shift simulation through every chain of both levels |
@@ -69,7 +74,8 @@ the only output folder.
 | `make bench-temps4` | The testbench with four temporaries a lane, which must reach the wait for free temporaries |
 | `make bench-temps12` | Most temporaries held and stream rates with the lanes as built |
 | `make *-fails` | Each own check rejecting its bad input kept in `tests/cases` |
-| `make signoff` | Both levels to GDS, the own checks, then the sign-off command on the lane and the top, recorded in `runs/signoff.csv` |
+| `make signoff` | Both levels to GDS, the own checks, the hand-off views, then the sign-off command on the lane and the top, recorded in `runs/signoff.csv` |
+| `make cell-growth` | The top's cells and area by stage and class |
 | `make pictures` | Layout pictures of the routed levels |
 | `bash .ci/run` | What CI runs on every landing (about 15 minutes) |
 
@@ -97,3 +103,11 @@ own run, and the top's IR analysis takes each lane's power from it.
 | `doc/design_review.rst` | Review findings and how each is covered |
 | `doc/handoff.rst` | Contents of the hand-off folder, copied into it as its README |
 | `runs/table.rst` | The table of runs and the records of the runs that decided something |
+
+## Release
+
+Release 1.0 is the commit that records run 09 and carries the git tag `v1.0`.
+Its hand-off views are built by `make handoff` (or `make signoff`) into
+`build/handoff`, as the integration notes describe. The sign-off command
+(`signoff`) and the design tools named in `tools/README.rst` are what the
+project needs to rebuild and sign it off.
