@@ -425,19 +425,21 @@ pictures: final-top
 	  PICTURE_PNG=$(TOP_DIR)/vsu_top.png PICTURE_RESOLUTION=0.30 $(PICTURE_RUN)
 
 # ----------------------------------------------------------------------------
-# Cell growth of the top by stage and class
+# Cell growth of both levels by stage and class
 # ----------------------------------------------------------------------------
 GROWTH_STAGES := 2_floorplan 3_place 4_cts 5_groute 6_route 7_eco
-GROWTH_TABLE  := $(TOP_DIR)/cell_growth.tsv
+
+# $(call growth,DIR): one table a level, a row a stage
+growth = rm -f $(1)/cell_growth.tsv && \
+         for stage in $(GROWTH_STAGES); do \
+           GROWTH_STAGE=$$stage GROWTH_DB=$(1)/$$stage.odb GROWTH_TABLE=$(1)/cell_growth.tsv \
+             $(PNR_RUN) scripts/cell_growth.tcl || exit 1; \
+         done && column -t $(1)/cell_growth.tsv
 
 .PHONY: cell-growth
 cell-growth: final-top
-	rm -f $(GROWTH_TABLE)
-	for stage in $(GROWTH_STAGES); do
-	  GROWTH_STAGE=$$stage GROWTH_DB=$(TOP_DIR)/$$stage.odb GROWTH_TABLE=$(GROWTH_TABLE) \
-	    $(PNR_RUN) scripts/cell_growth.tcl
-	done
-	column -t $(GROWTH_TABLE)
+	$(call growth,$(LANE_DIR))
+	$(call growth,$(TOP_DIR))
 
 # ----------------------------------------------------------------------------
 # Equivalence

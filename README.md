@@ -75,7 +75,7 @@ the only output folder.
 | `make bench-temps12` | Most temporaries held and stream rates with the lanes as built |
 | `make *-fails` | Each own check rejecting its bad input kept in `tests/cases` |
 | `make signoff` | Both levels to GDS, the own checks, the hand-off views, then the sign-off command on the lane and the top, recorded in `runs/signoff.csv` |
-| `make cell-growth` | The top's cells and area by stage and class |
+| `make cell-growth` | Cells and area of both levels by stage and class |
 | `make pictures` | Layout pictures of the routed levels |
 | `bash .ci/run` | What CI runs on every landing (about 15 minutes) |
 
