@@ -407,6 +407,8 @@ signoff: final-top
 	step=handoff-gds-fails; run $$step $(MAKE) handoff-gds-fails
 	step=model-check;     run $$step $(MAKE) model-check
 	step=model-check-fails; run $$step $(MAKE) model-check-fails
+	step=port-coverage;   run $$step $(MAKE) port-coverage
+	step=port-coverage-fails; run $$step $(MAKE) port-coverage-fails
 	step=signoff-lane;    run $$step signoff run signoff/vsu_lane.toml --record -j $(SIGNOFF_JOBS)
 	step=signoff-top;     run $$step signoff run signoff/vsu_top.toml --record -j $(SIGNOFF_JOBS)
 	[ $$status -eq 0 ] || echo "signoff: failed:$$failed"

@@ -133,3 +133,53 @@ model-check-fails: abstract-top flat-timing
 	  || { echo "model-check-fails: the run failed elsewhere"; tail -n 20 $(MODEL_CHECK_DIR)/bad.log; exit 1; }
 	grep -h "^model check" $(MODEL_CHECK_DIR)/bad.log
 	echo "model-check-fails: the SS view in place of the FF one rejected as it must be"
+
+# ----------------------------------------------------------------------------
+# Ports without an arc or a check
+# ----------------------------------------------------------------------------
+# The top's views and flat timing's port tables, each port that lacks an arc
+# or a check given its cause from the netlist and the written constraints.
+# It reads both folders as they stand, so make signoff runs it after them.
+PORT_COVERAGE_DIR     := $(BUILD)/port_coverage
+PORT_COVERAGE_HANDOFF ?= $(HANDOFF_DIR)
+PORT_COVERAGE_FLAT    ?= $(FLAT_DIR)
+PORT_COVERAGE_TABLES   = $(foreach run,ss_func ss_shift ff_func ff_shift,$(PORT_COVERAGE_FLAT)/$(run)_ports.tsv)
+PORT_COVERAGE_VIEWS    = $(PORT_COVERAGE_HANDOFF)/vsu_top
+
+# $(call PORT_COVERAGE,TABLES,OUTPUT)
+PORT_COVERAGE = python3 scripts/port_coverage.py --top vsu_top \
+                --views $(foreach corner,$(CORNERS),$(PORT_COVERAGE_VIEWS)/vsu_top_$(corner).lib) \
+                --netlist $(PORT_COVERAGE_VIEWS)/vsu_top.v \
+                --sdc $(PORT_COVERAGE_VIEWS)/vsu_top_func.sdc $(PORT_COVERAGE_VIEWS)/vsu_top_shift.sdc \
+                --cells $(CELL_LIBS) $(PORT_COVERAGE_HANDOFF)/vsu_lane/vsu_lane_ss.lib \
+                  $(PORT_COVERAGE_HANDOFF)/fakeregfile_64x64/fakeregfile_64x64_ss.lib \
+                  $(PORT_COVERAGE_HANDOFF)/droop_temp_sensor/droop_temp_sensor_ss.lib \
+                --tables $(1) --out $(2)
+
+.PHONY: port-coverage port-coverage-fails
+port-coverage:
+	mkdir -p $(PORT_COVERAGE_DIR)
+	$(call PORT_COVERAGE,$(PORT_COVERAGE_TABLES),$(PORT_COVERAGE_DIR)/ports.tsv) | tee $(PORT_COVERAGE_DIR)/ports.log
+
+# The check must reject the SS func table with the rows of the bad input, a
+# registered input and output whose slack is gone.
+PORT_COVERAGE_BAD := tests/cases/port_coverage_unchecked.tsv
+
+port-coverage-fails:
+	mkdir -p $(PORT_COVERAGE_DIR)/bad
+	awk -F'\t' 'NR == FNR { if (!/^#/ && $$1 != "port") bad[$$1] = $$0; next } ($$1 in bad) { print bad[$$1]; next } { print }' \
+	  $(PORT_COVERAGE_BAD) $(PORT_COVERAGE_FLAT)/ss_func_ports.tsv > $(PORT_COVERAGE_DIR)/bad/ss_func_ports.tsv
+	tables="$(PORT_COVERAGE_DIR)/bad/ss_func_ports.tsv $(filter-out %/ss_func_ports.tsv,$(PORT_COVERAGE_TABLES))"
+	if $(call PORT_COVERAGE,$$tables,$(PORT_COVERAGE_DIR)/bad/ports.tsv) > $(PORT_COVERAGE_DIR)/bad.log 2>&1; then
+	  echo "port-coverage-fails: $(PORT_COVERAGE_BAD) passed the check"
+	  exit 1
+	fi
+	expected=$$(grep -c -v -e '^#' -e '^port' $(PORT_COVERAGE_BAD))
+	found=$$(grep -c "has no cause" $(PORT_COVERAGE_DIR)/bad.log || true)
+	if [ "$$found" -ne "$$expected" ]; then
+	  echo "port-coverage-fails: $$found of $$expected ports without a cause, the run failed elsewhere"
+	  tail -n 20 $(PORT_COVERAGE_DIR)/bad.log
+	  exit 1
+	fi
+	grep -h "^port coverage" $(PORT_COVERAGE_DIR)/bad.log
+	echo "port-coverage-fails: $(PORT_COVERAGE_BAD) rejected as it must be"

@@ -68,6 +68,7 @@ the only output folder.
 | `make handoff` | The views for chip integration in `build/handoff`, with a manifest of checksums; `RUN=NN` names the run |
 | `make flat-timing` | Flat timing of both levels with their extracted wires, SS and FF in modes func and shift, port slacks, clock insertion and the lane budgets against the arrivals at their pins |
 | `make model-check` | The top's SS and FF timing views against the flat run's slack at every port, setup and hold |
+| `make port-coverage` | Every port without an arc in the top's views or a check in flat timing, with its cause from the netlist and constraints |
 | `make check-floorplan` | The project's floorplan and scan check (placed databases; `make signoff` passes the routed ones) |
 | `make scan-shift` | Scan shift simulation through every chain of both levels |
 | `make xcheck` | Four-state simulation: no control output unknown after reset |
