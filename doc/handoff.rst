@@ -84,7 +84,43 @@ port of ``clk`` budgeted at half the period (5 ns), inputs and outputs alike.
 The APB ports, ``scan_in[20]`` and ``scan_out[20]`` keep their budgets of
 5 ns on ``apb_clk``. Note that the func view also carries the scan arcs.
 
-5. Parasitics and constraints
+5. Ports without an arc or a check
+==================================
+
+Of the block's 1,988 signal ports, 64 have no arc in any of the three timing
+views, and 66 have no slack in flat timing at SS and FF in either mode, which
+therefore times 1,922. The table lists these ports with the cause of each, as
+``make port-coverage`` found it in the final netlist and the written
+constraints of the release 1.0 build (run 09), and what the chip must do with
+them. The model writer warns only of the 21 outputs among them.
+
+==================================  ====  =======  =====================================  ================================
+Ports                               Dir   Missing  Cause                                  Chip
+==================================  ====  =======  =====================================  ================================
+``clk``, ``apb_clk``                in    check    Clock, the reference of the arcs       Treat as a clock (integration
+                                                                                          notes, Clocks)
+``scan_en``                         in    both     Held by case analysis, 0 in mode       0 in functional mode, changed
+                                                   ``func`` and 1 in mode ``shift``       only while ``clk`` runs at the
+                                                                                          shift period
+``apb_prdata[30:10]``               out   both     Constant 0, tied in the RTL. Each      May be left unconnected, no
+                                                   bit is a port buffer on a tie cell.    timing needed
+``apb_paddr[1:0]``                  in    both     No cell connected. The registers       Tie or drive with the bus, no
+                                                   decode ``apb_paddr[11:2]`` only.       timing needed
+``apb_pwdata[31:8]``, ``[3:1]``     in    both     No cell connected. Only bits 0 and     Tie or drive with the bus, no
+                                                   7:4 of CTRL are written.               timing needed
+``iss_desc[127:120]``, ``[63:59]``  in    both     No cell connected. The bits are        Tie or drive with the bus, no
+                                                   reserved.                              timing needed
+==================================  ====  =======  =====================================  ================================
+
+``st_addr[5:0]`` are always 0 as well, but each comes from a register whose
+input is tied low, so these ports have arcs and checks. The views mark
+``st_addr[4:0]`` as the same signal as ``st_addr[5]``, and ``st_addr[34]``,
+``st_data[131]``, ``st_data[293]`` and ``st_data[501]`` as the inverse of
+``scan_out[16]`` to ``scan_out[19]``, because each top chain ends on one of
+these output registers. ``make signoff`` repeats the check on every build and
+fails on a port without an arc or a check whose cause it cannot find.
+
+6. Parasitics and constraints
 =============================
 
 The project extracts with one set of rules (``rcx_patterns.rules`` of the

@@ -60,6 +60,11 @@ timed ports agreed within the allowed 5 ps of optimism and 50 ps of
 pessimism (the flat run's clock reconvergence credit). The check rejects the
 SS view given in place of the FF one.
 
+The 66 ports that flat timing left untimed in run 09, 64 of which also have
+no arc in the views, are the two clocks, ``scan_en``, inputs with no cell
+behind them and outputs tied to 0. The hand-off README lists them with what
+the chip must do with each (Baghlan-VSU hand-off views, section 5).
+
 3. Pins
 =======
 
