@@ -9,9 +9,9 @@ hardened lanes (`vsu_lane`) and a top level (`vsu_top`) with 26 SRAMs.
 
 ![vsu_top routed](runs/vsu_top.png)
 
-**Status.** Release 1.0. Both levels are signed off: `SIGNOFF PASS vsu_lane`
-and `SIGNOFF PASS vsu_top` in run 09, from a clean clone of commit 0079e03,
-and `signoff run --release` passed on both (`runs/09-release.rst`). Every own
+**Status.** Release 1.0, commit ee3d27d. Both levels are signed off:
+`SIGNOFF PASS vsu_lane` and `SIGNOFF PASS vsu_top` in run 09, and
+`signoff run --release` passed on both (`runs/09-release.rst`). Every own
 script of the project passes on the routed design. Nothing stands open in
 `signoff/pending`. Figures that rest on the SRAM's typical-only view, on its
 1.5 mW power or on the sensor's estimated TT and FF views are marked as
@@ -19,10 +19,11 @@ estimates.
 
 ## Targets and measured figures
 
-Every figure below is from run 09 (commit 0079e03) unless the source names
-another run. The testbench figures are printed by the sign-off bench check.
+Each release column is headed with the run that measured it and the
+release's commit. The testbench figures are printed by the sign-off bench
+check.
 
-| Target | Requirement | Measured | Source |
+| Target | Requirement | Release 1.0 (run 09, ee3d27d) | Source |
 |---|---|---|---|
 | Unit-stride rate | >= 1.0 line a cycle | 1.000 | testbench run `unit_stream` |
 | 8-field rate (fields alternate banks) | >= 1.0 line a cycle | 1.000 | testbench run `seg8_workload` |
@@ -105,10 +106,23 @@ own run, and the top's IR analysis takes each lane's power from it.
 | `doc/handoff.rst` | Contents of the hand-off folder, copied into it as its README |
 | `runs/table.rst` | The table of runs and the records of the runs that decided something |
 
-## Release
+## Releases
 
-Release 1.0 is the commit that records run 09 and carries the git tag `v1.0`.
-Its hand-off views are built by `make handoff` (or `make signoff`) into
-`build/handoff`, as the integration notes describe. The sign-off command
-(`signoff`) and the design tools named in `tools/README.rst` are what the
-project needs to rebuild and sign it off.
+The repository carries no tags, so each release is named by its commit.
+Release 1.0 is commit ee3d27d (ee3d27d1e88a19de023e9439d4a4946e2c501aea).
+Run 09 built and signed it off from a clean clone of commit 0079e03. The
+commits from there to ee3d27d change only documents and `tools/README.rst`,
+so the layout inputs are the same. Release 1.0 is rebuilt and signed off in
+a clean clone of the repository with:
+
+```
+git checkout ee3d27d
+make signoff RUN=09
+signoff run signoff/vsu_lane.toml --release
+signoff run signoff/vsu_top.toml --release
+```
+
+`make signoff` also builds the hand-off views into `build/handoff`, as the
+integration notes describe. The sign-off command (`signoff`) and the design
+tools named in `tools/README.rst` are what the project needs to rebuild and
+sign it off.
