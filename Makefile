@@ -442,6 +442,23 @@ cell-growth: final-top
 	$(call growth,$(TOP_DIR))
 
 # ----------------------------------------------------------------------------
+# Clock tree by level
+# ----------------------------------------------------------------------------
+# $(call tree,DIR,SDC,CORNER,LIBS): levels, cells, wire and latency of the
+# routed tree of clk, into DIR/clock_tree_CORNER.txt
+tree = TREE_CLOCK=clk TREE_CORNER=$(3) TREE_OUT=$(1)/clock_tree_$(3).txt \
+       TREE_DB=$(1)/7_eco.odb TREE_SPEF=$(1)/7_eco.spef TREE_SDC=$(2) \
+       TREE_LIBS="$(4)" $(PNR_RUN) scripts/clock_tree.tcl > $(1)/clock_tree_$(3).log
+
+.PHONY: clock-tree
+clock-tree: final-top
+	$(call tree,$(LANE_DIR),$(LANE_SDC),ss,$(CELL_LIBS) $(SRAM_LIB))
+	$(call tree,$(LANE_DIR),$(LANE_SDC),ff,$(FAST_LIBS))
+	$(call tree,$(TOP_DIR),$(TOP_SDC),ss,$(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB) $(LANE_LIB))
+	$(call tree,$(TOP_DIR),$(TOP_SDC),ff,$(FAST_LIBS) $(SENSOR_FAST) $(LANE_DIR)/vsu_lane_ff.lib)
+	cat $(LANE_DIR)/clock_tree_ss.txt $(TOP_DIR)/clock_tree_ss.txt
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 include tools/equiv.mk

@@ -76,6 +76,7 @@ the only output folder.
 | `make *-fails` | Each own check rejecting its bad input kept in `tests/cases` |
 | `make signoff` | Both levels to GDS, the own checks, the hand-off views, then the sign-off command on the lane and the top, recorded in `runs/signoff.csv` |
 | `make cell-growth` | Cells and area of both levels by stage and class |
+| `make clock-tree` | The routed clock tree of each level by level, at SS and FF: cells, fanout, wire and arrivals |
 | `make pictures` | Layout pictures of the routed levels |
 | `bash .ci/run` | What CI runs on every landing (about 15 minutes) |
 
