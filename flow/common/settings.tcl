@@ -110,13 +110,22 @@ set route_adjustment   0.25
 # the kit's 60 ps at the register pins.
 set clock_max_skew     30
 set clock_max_slew     60
+# Tree cells in LVT, strong drives only. With the builder's own choice of RVT
+# cells a lane took six levels of about 40 ps each at SS, and the top nine.
+set clock_root_cell    BUFx24_ASAP7_75t_L
+set clock_tree_cell    BUFx16f_ASAP7_75t_L
+set clock_leaf_cell    BUFx12f_ASAP7_75t_L
+set clock_cells        {}
+foreach drive {4f 6f 8 10 12f 16f 24} {
+  lappend clock_cells BUFx${drive}_ASAP7_75t_L
+}
 # Macro clock pins hung on the register tree: master, pins and how far they
 # lead the macro's input registers. The SRAM lead covers most of its 50 ps
 # hold without delay cells on every input.
 set hung_clocks        {fakeregfile_64x64 {rclk wclk} 40}
 # Buffers that trim a hung pin's arrival between two tree levels. BUFx2
 # drove an SRAM's two clock pins at 380 ps, over the kit's 320 ps limit.
-set hung_clock_cells   {BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set hung_clock_cells   {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set lane_clock_layers  {M4 M5}
 set top_clock_layers   {M4 M7}
 
