@@ -122,25 +122,25 @@ routing below M6 over the sensor.
 ``clk`` enters at the north edge of the centre region and ``apb_clk`` on the
 west edge. The block carries its own clock trees. The table gives the clock
 arrival (insertion delay) from each clock pin of the block, without the
-driving cell of the pin, from flat timing of run 09.
+driving cell of the pin, from flat timing of this build.
 
 ==========================  =========================  =========================
 Where                       SS (min / mean / max ps)   FF (min / mean / max ps)
 ==========================  =========================  =========================
-``clk``, all registers      351.1 / 378.3 / 426.5      193.6 / 210.3 / 237.1
-``clk``, top registers      374.2 / 399.2 / 426.5      197.9 / 218.1 / 237.1
-``clk``, lane clock pins    114.8 / 122.8 / 130.2      63.4 / 70.3 / 77.5
-``clk``, lane registers     351.1 / 370.7 / 397.9      193.6 / 207.4 / 222.4
-``clk``, top SRAM clocks    338.1 / 352.7 / 371.3      173.2 / 187.0 / 197.6
-``clk``, lane SRAM clocks   288.1 / 310.1 / 329.7      152.5 / 167.3 / 181.7
-``apb_clk``, registers      73.4 / 74.1 / 74.5         41.3 / 42.0 / 42.3
+``clk``, all registers      284.3 / 298.9 / 325.9      175.1 / 190.2 / 220.1
+``clk``, top registers      287.7 / 303.6 / 325.9      175.1 / 191.8 / 220.1
+``clk``, lane clock pins    81.6 / 85.4 / 89.3         53.5 / 56.8 / 60.6
+``clk``, lane registers     284.3 / 297.2 / 306.7      180.0 / 189.6 / 202.1
+``clk``, top SRAM clocks    234.6 / 250.3 / 261.2      147.1 / 159.1 / 172.5
+``clk``, lane SRAM clocks   231.9 / 247.5 / 260.7      143.7 / 155.6 / 163.0
+``apb_clk``, registers      103.8 / 107.0 / 112.2      65.9 / 68.3 / 74.1
 ==========================  =========================  =========================
 
 The block's port budgets count from the clock arrival at one register near
-the mean (``u_crossbar.column_data[145]`` at SS: 355.4 ps early, 410.4 ps
-late, with the port's driver), which the view's reference file gives at each
-corner. A chip tree that balances the block's ``clk`` pin against its own
-registers must allow for about 380 ps of insertion at SS.
+the mean (``u_lane0/u_wb_even.write_data[55]`` at SS: 262.0 ps early,
+309.9 ps late, with the port's driver), which the view's reference file gives
+at each corner. A chip tree that balances the block's ``clk`` pin against its
+own registers must allow for about 300 ps of insertion at SS.
 
 7. Resets
 =========
