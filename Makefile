@@ -442,6 +442,34 @@ cell-growth: final-top
 	$(call growth,$(TOP_DIR))
 
 # ----------------------------------------------------------------------------
+# Hold cells by end pin and clock leaves
+# ----------------------------------------------------------------------------
+# Another build's databases can be read, HOLD_BUILD=DIR, with its own lane
+# views at the top.
+HOLD_BUILD  ?= $(BUILD)
+HOLD_OUT    ?= $(BUILD)/hold
+HOLD_STAGES := 4_cts 5_groute 7_eco
+HOLD_LANE    = $(HOLD_BUILD)/vsu_lane
+HOLD_RUN     = $(PNR_RUN) scripts/hold_classes.tcl
+
+HOLD_LANE_ENV = $(LANE_CLOSE_ENV) FLOW_RESULTS=$(HOLD_OUT)
+HOLD_TOP_ENV  = $(TOP_CLOSE_ENV) FLOW_RESULTS=$(HOLD_OUT) \
+                FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB) $(HOLD_LANE)/vsu_lane_ss.lib" \
+                FLOW_FAST_LIBS="$(FAST_LIBS) $(SENSOR_FAST) $(HOLD_LANE)/vsu_lane_ff.lib"
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(HOLD_OUT)
+	rm -f $(HOLD_OUT)/hold_classes.tsv
+	for stage in $(HOLD_STAGES); do
+	  $(HOLD_LANE_ENV) FLOW_INPUT_DB=$(HOLD_LANE)/$$stage.odb HOLD_STAGE=$$stage \
+	    HOLD_TABLE=$(HOLD_OUT)/hold_classes.tsv $(HOLD_RUN) > $(HOLD_OUT)/vsu_lane_$$stage.log 2>&1
+	  $(HOLD_TOP_ENV) FLOW_INPUT_DB=$(HOLD_BUILD)/vsu_top/$$stage.odb HOLD_STAGE=$$stage \
+	    HOLD_TABLE=$(HOLD_OUT)/hold_classes.tsv $(HOLD_RUN) > $(HOLD_OUT)/vsu_top_$$stage.log 2>&1
+	done
+	sort -s -k1,1 $(HOLD_OUT)/hold_classes.tsv | column -t
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 include tools/equiv.mk
