@@ -159,7 +159,7 @@ LANE_CLOSE     := $(CLOSE_SCRIPTS) flow/lane/settings.tcl
 .PHONY: cts-lane groute-lane route-lane eco-lane final-lane
 cts-lane: place-lane
 	$(call stage,$(LANE_DIR)/4_cts,$(LANE_DIR)/4_cts.odb, \
-	  $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/cts.tcl flow/lane/cts.tcl, \
+	  $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/lane/cts.tcl, \
 	  $(LANE_CLOSE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/3_place.odb $(PNR_RUN) flow/lane/cts.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
 
@@ -239,7 +239,7 @@ TOP_CLOSE    := $(CLOSE_SCRIPTS) flow/top/settings.tcl $(LANE_LIB) $(LANE_DIR)/v
 .PHONY: cts-top groute-top route-top eco-top final-top
 cts-top: place-top
 	$(call stage,$(TOP_DIR)/4_cts,$(TOP_DIR)/4_cts.odb, \
-	  $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/cts.tcl flow/top/cts.tcl, \
+	  $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/top/cts.tcl, \
 	  $(TOP_CLOSE_ENV) FLOW_INPUT_DB=$(TOP_DIR)/3_place.odb $(PNR_RUN) flow/top/cts.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
 

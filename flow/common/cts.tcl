@@ -196,6 +196,8 @@ foreach entry $hung {
 }
 report_stage cts_built -1 -1
 
+source flow/common/scan_reorder.tcl
+
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------

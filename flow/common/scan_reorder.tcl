@@ -1,0 +1,333 @@
+# ----------------------------------------------------------------------------
+# scan_reorder.tcl: scan chains in clock tree order
+# ----------------------------------------------------------------------------
+# Each chain keeps its flops, its first and last flop and its ports. Between
+# them the flops follow the built tree, leaf by leaf, so that a shift path
+# between neighbours on different leaves is rare and crosses between nearby
+# branches. Siblings go from the latest to the earliest, so that a crossing
+# is captured no later than it is launched.
+
+set block [ord::get_db_block]
+set chain_plan [expr {$level eq "vsu_lane" ? $lane_chains : $top_chains}]
+
+proc reorder_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Scan input pins and scan output ports reached from a net through buffers
+# and inverters alone
+proc reorder_loads {net} {
+  set loads {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend loads [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Net one level up the clock tree, or NULL at its root
+proc tree_parent {net} {
+  set driver [reorder_driver $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [[$inst findITerm CLK] getNet]
+  }
+  if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    return [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Mean of early and late rising arrival at the fast corner
+proc leaf_arrival {inst} {
+  set pin [get_pins [$inst getName]/CLK]
+  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+  if {![regexp {\((?:apb_)?clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "scan reorder: no clock arrival at [$inst getName]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc flop_location {inst} {
+  set box [[$inst findITerm CLK] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# Flops of a group from a starting place, each next the nearest
+proc nearest_order {flops x y} {
+  set order {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach flop $flops {
+      lassign [flop_location $flop] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend order $flop
+    lassign [flop_location $flop] x y
+  }
+  return $order
+}
+
+# Leaves below a tree net, the branch that holds the first flop first and
+# the others from the latest to the earliest
+proc tree_order {net} {
+  global children leaf_flops subtree_arrival first_path
+  set order {}
+  if {[info exists leaf_flops($net)]} {
+    lappend order $net
+  }
+  if {![info exists children($net)]} {
+    return $order
+  }
+  set ranked {}
+  foreach child $children($net) {
+    lappend ranked [list $child $subtree_arrival($child) [expr {[dict exists $first_path $child] ? 0 : 1}]]
+  }
+  set ranked [lsort -integer -index 2 [lsort -real -decreasing -index 1 $ranked]]
+  foreach entry $ranked {
+    lappend order {*}[tree_order [lindex $entry 0]]
+  }
+  return $order
+}
+
+proc subtree_mean {net} {
+  global children leaf_flops subtree_arrival leaf_arrival_of
+  set total 0.0
+  set count 0
+  if {[info exists leaf_flops($net)]} {
+    set total $leaf_arrival_of($net)
+    set count 1
+  }
+  if {[info exists children($net)]} {
+    foreach child $children($net) {
+      subtree_mean $child
+      set total [expr {$total + $subtree_arrival($child)}]
+      incr count
+    }
+  }
+  set subtree_arrival($net) [expr {$total / $count}]
+}
+
+proc hop_counts {flops} {
+  set crossings 0
+  set length 0
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    set from [lindex $flops [expr {$index - 1}]]
+    set to   [lindex $flops $index]
+    if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+      incr crossings
+    }
+    lassign [flop_location $from] x1 y1
+    lassign [flop_location $to] x2 y2
+    incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
+  return [list $crossings [ord::dbu_to_microns $length]]
+}
+
+# Nets left without loads once the chain moves, back to the flop
+proc remove_dead_buffers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [reorder_driver $net]
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  remove_dead_buffers $input
+}
+
+# ----------------------------------------------------------------------------
+# Chains as stitched
+# ----------------------------------------------------------------------------
+set stitched {}
+foreach {domain bits} $chain_plan {
+  foreach bit $bits {
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set flops {}
+    while {1} {
+      set loads [reorder_loads $net]
+      if {[llength $loads] != 1} {
+        error "scan reorder: chain $bit has [llength $loads] loads after [llength $flops] flops"
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        if {[$object getName] ne "scan_out\[$bit\]"} {
+          error "scan reorder: chain $bit ends on [$object getName]"
+        }
+        break
+      }
+      lappend flops $object
+      set net [[$object findITerm QN] getNet]
+    }
+    lappend stitched $bit $flops
+  }
+}
+
+# ----------------------------------------------------------------------------
+# New order
+# ----------------------------------------------------------------------------
+set moved_inputs 0
+set dead_nets {}
+foreach {bit flops} $stitched {
+  set first [lindex $flops 0]
+  set last  [lindex $flops end]
+  lassign [hop_counts $flops] crossings_before length_before
+
+  array unset leaf_flops
+  array unset children
+  array unset leaf_arrival_of
+  array unset subtree_arrival
+  set roots {}
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {![info exists leaf_flops($leaf)]} {
+      set leaf_arrival_of($leaf) [leaf_arrival $flop]
+    }
+    lappend leaf_flops($leaf) $flop
+  }
+  foreach leaf [array names leaf_flops] {
+    set net $leaf
+    while {1} {
+      set parent [tree_parent $net]
+      if {$parent eq "NULL"} {
+        lappend roots $net
+        break
+      }
+      set known [info exists children($parent)]
+      if {!$known || $net ni $children($parent)} {
+        lappend children($parent) $net
+      }
+      if {$known} {
+        break
+      }
+      set net $parent
+    }
+  }
+  set roots [lsort -unique $roots]
+  if {[llength $roots] != 1} {
+    error "scan reorder: chain $bit spans [llength $roots] clock roots"
+  }
+
+  set first_path {}
+  set net [[$first findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    dict set first_path $net 1
+    set net [tree_parent $net]
+  }
+  subtree_mean [lindex $roots 0]
+  set leaves [tree_order [lindex $roots 0]]
+
+  # The last flop's leaf closes the chain, with the last flop at its end.
+  set first_leaf [[$first findITerm CLK] getNet]
+  set last_leaf  [[$last findITerm CLK] getNet]
+  set order [list $first]
+  lassign [flop_location $first] x y
+  foreach leaf $leaves {
+    if {$leaf eq $last_leaf && $leaf ne $first_leaf} {
+      continue
+    }
+    set group {}
+    foreach flop $leaf_flops($leaf) {
+      if {$flop ne $first && $flop ne $last} {
+        lappend group $flop
+      }
+    }
+    foreach flop [nearest_order $group $x $y] {
+      lappend order $flop
+    }
+    lassign [flop_location [lindex $order end]] x y
+  }
+  if {$last_leaf ne $first_leaf} {
+    set group {}
+    foreach flop $leaf_flops($last_leaf) {
+      if {$flop ne $last} {
+        lappend group $flop
+      }
+    }
+    lassign [flop_location $last] x y
+    lappend order {*}[lreverse [nearest_order $group $x $y]]
+  }
+  lappend order $last
+  if {[llength $order] != [llength $flops] || [llength [lsort -unique $order]] != [llength $flops]} {
+    error "scan reorder: chain $bit has [llength $order] flops in the new order, [llength $flops] before"
+  }
+
+  # Each scan input joins the output net of the flop before it.
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set flop [lindex $order $index]
+    set previous [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    set scan_input [$flop findITerm SI]
+    set old [$scan_input getNet]
+    if {$old eq $previous} {
+      continue
+    }
+    $scan_input disconnect
+    $scan_input connect $previous
+    lappend dead_nets [$old getName]
+    incr moved_inputs
+  }
+
+  lassign [hop_counts $order] crossings_after length_after
+  puts [format "scan reorder: chain %2d, %4d flops on %3d leaves, %4d leaf crossings before, %3d after, hops %.0f um before, %.0f um after" \
+          $bit [llength $order] [llength $leaves] $crossings_before $crossings_after $length_before $length_after]
+}
+
+set removed [llength [$block getInsts]]
+foreach name [lsort -unique $dead_nets] {
+  remove_dead_buffers [$block findNet $name]
+}
+set removed [expr {$removed - [llength [$block getInsts]]}]
+puts "scan reorder: $moved_inputs scan inputs moved, $removed buffers removed"
+estimate_parasitics -placement
