@@ -159,7 +159,7 @@ LANE_CLOSE     := $(CLOSE_SCRIPTS) flow/lane/settings.tcl
 .PHONY: cts-lane groute-lane route-lane eco-lane final-lane
 cts-lane: place-lane
 	$(call stage,$(LANE_DIR)/4_cts,$(LANE_DIR)/4_cts.odb, \
-	  $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/cts.tcl flow/lane/cts.tcl, \
+	  $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/lane/cts.tcl, \
 	  $(LANE_CLOSE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/3_place.odb $(PNR_RUN) flow/lane/cts.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
 
@@ -239,7 +239,7 @@ TOP_CLOSE    := $(CLOSE_SCRIPTS) flow/top/settings.tcl $(LANE_LIB) $(LANE_DIR)/v
 .PHONY: cts-top groute-top route-top eco-top final-top
 cts-top: place-top
 	$(call stage,$(TOP_DIR)/4_cts,$(TOP_DIR)/4_cts.odb, \
-	  $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/cts.tcl flow/top/cts.tcl, \
+	  $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/top/cts.tcl, \
 	  $(TOP_CLOSE_ENV) FLOW_INPUT_DB=$(TOP_DIR)/3_place.odb $(PNR_RUN) flow/top/cts.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
 
@@ -459,6 +459,34 @@ clock-tree: final-top
 	$(call tree,$(TOP_DIR),$(TOP_SDC),ss,$(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB) $(LANE_LIB))
 	$(call tree,$(TOP_DIR),$(TOP_SDC),ff,$(FAST_LIBS) $(SENSOR_FAST) $(LANE_DIR)/vsu_lane_ff.lib)
 	cat $(LANE_DIR)/clock_tree_ss.txt $(TOP_DIR)/clock_tree_ss.txt
+
+# ----------------------------------------------------------------------------
+# Hold cells by end pin and clock leaves
+# ----------------------------------------------------------------------------
+# Another build's databases can be read, HOLD_BUILD=DIR, with its own lane
+# views at the top.
+HOLD_BUILD  ?= $(BUILD)
+HOLD_OUT    ?= $(BUILD)/hold
+HOLD_STAGES := 4_cts 5_groute 7_eco
+HOLD_LANE    = $(HOLD_BUILD)/vsu_lane
+HOLD_RUN     = $(PNR_RUN) scripts/hold_classes.tcl
+
+HOLD_LANE_ENV = $(LANE_CLOSE_ENV) FLOW_RESULTS=$(HOLD_OUT)
+HOLD_TOP_ENV  = $(TOP_CLOSE_ENV) FLOW_RESULTS=$(HOLD_OUT) \
+                FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB) $(HOLD_LANE)/vsu_lane_ss.lib" \
+                FLOW_FAST_LIBS="$(FAST_LIBS) $(SENSOR_FAST) $(HOLD_LANE)/vsu_lane_ff.lib"
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(HOLD_OUT)
+	rm -f $(HOLD_OUT)/hold_classes.tsv
+	for stage in $(HOLD_STAGES); do
+	  $(HOLD_LANE_ENV) FLOW_INPUT_DB=$(HOLD_LANE)/$$stage.odb HOLD_STAGE=$$stage \
+	    HOLD_TABLE=$(HOLD_OUT)/hold_classes.tsv $(HOLD_RUN) > $(HOLD_OUT)/vsu_lane_$$stage.log 2>&1
+	  $(HOLD_TOP_ENV) FLOW_INPUT_DB=$(HOLD_BUILD)/vsu_top/$$stage.odb HOLD_STAGE=$$stage \
+	    HOLD_TABLE=$(HOLD_OUT)/hold_classes.tsv $(HOLD_RUN) > $(HOLD_OUT)/vsu_top_$$stage.log 2>&1
+	done
+	sort -s -k1,1 $(HOLD_OUT)/hold_classes.tsv | column -t
 
 # ----------------------------------------------------------------------------
 # Equivalence
