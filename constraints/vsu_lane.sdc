@@ -105,11 +105,12 @@ proc port_delay {direction clock budget ports} {
     set_${direction}_delay {*}$clock -min 0 $ports
 }
 
-# In shift mode every port gets half the period
+# In shift mode every port gets 60% of the period. The top's own ports take
+# half of it, and its wires to the lane pins up to 200 ps more.
 proc main_budget {func_budget} {
     global timing_mode clock_period
     if {$timing_mode eq "shift"} {
-        return [expr {$clock_period / 2}]
+        return [expr {$clock_period * 0.6}]
     }
     return $func_budget
 }

@@ -58,12 +58,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.70]
 output_ns = [0.0, 0.70]
 
-# every other port during scan shift
+# every port during scan shift, behind the top's half-period ports
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 
 # drivers and loads of every port
 [[timing.port]]
