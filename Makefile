@@ -44,6 +44,7 @@ SENSOR_FAST  := views/droop_temp_sensor_ff.lib
 LANE_LEF     := $(LANE_DIR)/vsu_lane.lef
 LANE_LIB     := $(LANE_DIR)/vsu_lane_ss.lib
 LANE_VIEWS   := $(foreach corner,ss tt ff,$(LANE_DIR)/vsu_lane_$(corner).lib)
+LANE_CLOCK   := $(LANE_DIR)/vsu_lane_ss_clock.tcl
 
 # Cells without a scan twin or off the rising edge, and the fractional drives
 # that crowd ASAP7 pin access
@@ -90,7 +91,7 @@ HOOKS        := $(sort $(wildcard tools/hooks/*.tcl))
 READ_SCRIPTS := flow/common/read_design.tcl flow/common/settings.tcl $(HOOKS)
 FLOORPLAN_SCRIPTS := $(READ_SCRIPTS) flow/common/outline.tcl flow/common/query.tcl \
                      flow/common/taps.tcl flow/common/scan_swap.tcl
-PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
+PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/tie_share.tcl
 CLOSE_SCRIPTS := $(READ_SCRIPTS) flow/common/report_stage.tcl flow/common/extract.tcl
 
 FLOW_ENV = FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(wildcard $(SENSOR_LIB))" \
@@ -200,7 +201,7 @@ ABSTRACT = $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/7_eco.odb FLOW_CORNER=$(1) \
            FLOW_LIBS="$(call corner_libs,$(2)) $(call sram_lib,$(1))" $(PNR_RUN) flow/lane/abstract.tcl
 
 abstract-lane: final-lane
-	$(call stage,$(LANE_DIR)/9_abstract,$(LANE_LEF) $(LANE_VIEWS), \
+	$(call stage,$(LANE_DIR)/9_abstract,$(LANE_LEF) $(LANE_VIEWS) $(LANE_CLOCK), \
 	  $(LANE_DIR)/7_eco.odb $(LANE_SDC) $(foreach corner,ss tt ff,$(call sram_lib,$(corner))) \
 	  $(READ_SCRIPTS) flow/common/settings.tcl flow/lane/settings.tcl \
 	  flow/common/extract.tcl flow/lane/abstract.tcl, \
@@ -233,8 +234,10 @@ place-top: floorplan-top
 # ----------------------------------------------------------------------------
 # Top clock tree, routing and ECO
 # ----------------------------------------------------------------------------
-TOP_CLOSE_ENV = $(TOP_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(SENSOR_FAST) $(LANE_DIR)/vsu_lane_ff.lib"
-TOP_CLOSE    := $(CLOSE_SCRIPTS) flow/top/settings.tcl $(LANE_LIB) $(LANE_DIR)/vsu_lane_ff.lib
+TOP_CLOSE_ENV = $(TOP_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(SENSOR_FAST) $(LANE_DIR)/vsu_lane_ff.lib" \
+                FLOW_LANE_CLOCK=$(LANE_CLOCK) FLOW_LANE_CONFIG=signoff/vsu_lane.toml
+TOP_CLOSE    := $(CLOSE_SCRIPTS) flow/top/settings.tcl $(LANE_LIB) $(LANE_DIR)/vsu_lane_ff.lib \
+                flow/top/lane_budgets.tcl flow/common/port_budgets.tcl signoff/vsu_lane.toml $(LANE_CLOCK)
 
 .PHONY: cts-top groute-top route-top eco-top final-top
 cts-top: place-top
@@ -330,8 +333,10 @@ FLAT_LIBS_ss = $(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB)
 FLAT_LIBS_ff = $(FAST_LIBS) $(SENSOR_FAST)
 FLAT_RUN = $(PNR_RUN) scripts/flat_timing.tcl
 
-# $(call flat_session,CORNER,MODE,OUT,SDC): one session in the background
+# $(call flat_session,CORNER,MODE,OUT,SDC[,LANE_CONFIG]): one session in the
+# background
 flat_session = $(FLAT_ENV) FLAT_OUT=$(3) FLAT_SDC=$(4) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+               $(if $(5),FLAT_LANE_CONFIG=$(5)) \
                FLAT_LIBS="$(FLAT_LIBS_$(1))" $(FLAT_RUN) > $(3)/$(1)_$(2).log 2>&1 &
 
 .PHONY: flat-timing
@@ -356,24 +361,28 @@ flat-timing: final-top
 	exit $$status
 
 # The script must reject the routed design with the main clock at half its
-# period, and with a hold uncertainty beyond the worst hold slack.
+# period, with a hold uncertainty beyond the worst hold slack, and against
+# lane command budgets that the top cannot meet.
 FLAT_BAD_PERIOD := tests/cases/flat_short_period.sdc
 FLAT_BAD_HOLD   := tests/cases/flat_hold_uncertainty.sdc
+FLAT_BAD_BUDGET := tests/cases/flat_tight_lane_budget.toml
 
 .PHONY: flat-timing-fails
 flat-timing-fails: final-top
-	mkdir -p $(FLAT_DIR)/bad_period $(FLAT_DIR)/bad_hold
+	mkdir -p $(FLAT_DIR)/bad_period $(FLAT_DIR)/bad_hold $(FLAT_DIR)/bad_budget
 	$(call flat_session,ss,func,$(FLAT_DIR)/bad_period,$(FLAT_BAD_PERIOD))
 	period=$$!
 	$(call flat_session,ff,func,$(FLAT_DIR)/bad_hold,$(FLAT_BAD_HOLD))
 	hold=$$!
+	$(call flat_session,ss,func,$(FLAT_DIR)/bad_budget,$(TOP_SDC),$(FLAT_BAD_BUDGET))
+	budget=$$!
 	status=0
 	check() {
 	  if wait $$1; then
 	    echo "flat-timing-fails: $$2 passed the check"
 	    status=1
-	  elif grep -q "FAIL, negative $$3 slack" $$4; then
-	    grep -h "^flat.*slack" $$4
+	  elif grep -q "FAIL, negative.*$$3" $$4; then
+	    grep -h "^flat.*\(slack\|margin\)" $$4
 	    echo "flat-timing-fails: $$2 rejected as it must be"
 	  else
 	    echo "flat-timing-fails: $$2 failed elsewhere"
@@ -381,8 +390,9 @@ flat-timing-fails: final-top
 	    status=1
 	  fi
 	}
-	check $$period $(FLAT_BAD_PERIOD) setup $(FLAT_DIR)/bad_period/ss_func.log
-	check $$hold $(FLAT_BAD_HOLD) hold $(FLAT_DIR)/bad_hold/ff_func.log
+	check $$period $(FLAT_BAD_PERIOD) "setup slack" $(FLAT_DIR)/bad_period/ss_func.log
+	check $$hold $(FLAT_BAD_HOLD) "hold slack" $(FLAT_DIR)/bad_hold/ff_func.log
+	check $$budget $(FLAT_BAD_BUDGET) "lane budget margin" $(FLAT_DIR)/bad_budget/ss_func.log
 	exit $$status
 
 # ----------------------------------------------------------------------------

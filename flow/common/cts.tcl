@@ -203,6 +203,9 @@ source flow/common/scan_reorder.tcl
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
+if {[llength [info procs apply_lane_budgets]]} {
+  apply_lane_budgets
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

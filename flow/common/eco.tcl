@@ -31,6 +31,9 @@ report_stage eco_before 0 [drc_markers $results/6_route_drc.rpt]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+if {[llength [info procs apply_lane_budgets]]} {
+  apply_lane_budgets
+}
 set before [net_signatures]
 remove_fillers
 global_route -start_incremental

@@ -17,6 +17,33 @@ set_propagated_clock [all_clocks]
 load_extraction $results/vsu_lane_$corner.spef
 write_timing_model -library_name vsu_lane_$corner -cell_name vsu_lane $results/vsu_lane_$corner.lib
 
+# Mean register clock
+# The lane's port budgets count from the mean late clock arrival at its
+# registers. The top adds this figure to the arrival at each lane's clk pin
+# to time its own paths against those budgets. The clock enters at the slew
+# that the top's tree aims at, since the view is written with an ideal edge.
+set_input_transition $clock_max_slew [get_ports clk]
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  if {![string match {[SD]*F*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) >= 1e29} {
+    continue
+  }
+  set total [expr {$total + $arrival}]
+  incr count
+}
+if {$count == 0} {
+  error "abstract: no register clock pins of clk"
+}
+set stream [open $results/vsu_lane_${corner}_clock.tcl w]
+puts $stream "# Mean late clock arrival at the lane's $count registers, ps"
+puts $stream [format "set lane_register_clock %.1f" [expr {$total / $count}]]
+close $stream
+
 # ----------------------------------------------------------------------------
 # Abstract with notches at the north pins
 # ----------------------------------------------------------------------------

@@ -111,3 +111,9 @@ set routed_design_repair 0
 # coupling with 630 buffers (52 um2), which took the routed top past its
 # utilization target.
 set eco_short_hold_only 1
+
+# ----------------------------------------------------------------------------
+# Lane input budgets
+# ----------------------------------------------------------------------------
+# Paths into the lanes are repaired to this much inside their budgets.
+set lane_budget_margin 10
