@@ -46,3 +46,11 @@ set lane_place_density 0.62
 # 0.072 um, so the openings of neighbouring pins merge into one.
 set pin_notch_depth     0.3
 set pin_notch_clearance 0.072
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The ECO repairs hold only where a path is short of its margin, as at the
+# top. In release 1.0 it added 462 hold cells to the lane where one endpoint
+# was short of the margin.
+set eco_short_hold_only 1
