@@ -91,7 +91,7 @@ HOOKS        := $(sort $(wildcard tools/hooks/*.tcl))
 READ_SCRIPTS := flow/common/read_design.tcl flow/common/settings.tcl $(HOOKS)
 FLOORPLAN_SCRIPTS := $(READ_SCRIPTS) flow/common/outline.tcl flow/common/query.tcl \
                      flow/common/taps.tcl flow/common/scan_swap.tcl
-PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/tie_share.tcl
+PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
 CLOSE_SCRIPTS := $(READ_SCRIPTS) flow/common/report_stage.tcl flow/common/extract.tcl
 
 FLOW_ENV = FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(wildcard $(SENSOR_LIB))" \

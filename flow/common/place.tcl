@@ -18,7 +18,6 @@ buffer_ports -inputs -outputs
 repair_tie_fanout -separation 0.5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0.5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_design
-source flow/common/tie_share.tcl
 
 # ----------------------------------------------------------------------------
 # Second placement with the chains, then timing repair

@@ -101,8 +101,6 @@ set scan_enable_fanout 64
 # Placement
 # ----------------------------------------------------------------------------
 set utilization_growth 0.12
-# Tied macro pins that share one tie cell
-set tie_share_pins     16
 set route_adjustment   0.25
 
 # ----------------------------------------------------------------------------
