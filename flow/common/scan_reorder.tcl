@@ -2,10 +2,12 @@
 # scan_reorder.tcl: scan chains in clock tree order
 # ----------------------------------------------------------------------------
 # Each chain keeps its flops, its first and last flop and its ports. Between
-# them the flops follow the built tree, leaf by leaf, so that a shift path
-# between neighbours on different leaves is rare and crosses between nearby
-# branches. Siblings go from the latest to the earliest, so that a crossing
-# is captured no later than it is launched.
+# them the flops go leaf by leaf, so that a shift path between neighbours on
+# different leaves is rare. Leaves are taken in bands of clock arrival from
+# the latest to the earliest, so that a crossing is captured no later than
+# it is launched by more than a band. Within a band the next leaf is the
+# nearest, which keeps the scan wires short: taken in tree order, the leaves
+# doubled the lane's scan wire.
 
 set block [ord::get_db_block]
 set chain_plan [expr {$level eq "vsu_lane" ? $lane_chains : $top_chains}]
@@ -107,46 +109,6 @@ proc nearest_order {flops x y} {
   return $order
 }
 
-# Leaves below a tree net, the branch that holds the first flop first and
-# the others from the latest to the earliest
-proc tree_order {net} {
-  global children leaf_flops subtree_arrival first_path
-  set order {}
-  if {[info exists leaf_flops($net)]} {
-    lappend order $net
-  }
-  if {![info exists children($net)]} {
-    return $order
-  }
-  set ranked {}
-  foreach child $children($net) {
-    lappend ranked [list $child $subtree_arrival($child) [expr {[dict exists $first_path $child] ? 0 : 1}]]
-  }
-  set ranked [lsort -integer -index 2 [lsort -real -decreasing -index 1 $ranked]]
-  foreach entry $ranked {
-    lappend order {*}[tree_order [lindex $entry 0]]
-  }
-  return $order
-}
-
-proc subtree_mean {net} {
-  global children leaf_flops subtree_arrival leaf_arrival_of
-  set total 0.0
-  set count 0
-  if {[info exists leaf_flops($net)]} {
-    set total $leaf_arrival_of($net)
-    set count 1
-  }
-  if {[info exists children($net)]} {
-    foreach child $children($net) {
-      subtree_mean $child
-      set total [expr {$total + $subtree_arrival($child)}]
-      incr count
-    }
-  }
-  set subtree_arrival($net) [expr {$total / $count}]
-}
-
 proc hop_counts {flops} {
   set crossings 0
   set length 0
@@ -228,7 +190,6 @@ foreach {bit flops} $stitched {
   array unset leaf_flops
   array unset children
   array unset leaf_arrival_of
-  array unset subtree_arrival
   set roots {}
   foreach flop $flops {
     set leaf [[$flop findITerm CLK] getNet]
@@ -260,34 +221,55 @@ foreach {bit flops} $stitched {
     error "scan reorder: chain $bit spans [llength $roots] clock roots"
   }
 
-  set first_path {}
-  set net [[$first findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    dict set first_path $net 1
-    set net [tree_parent $net]
-  }
-  subtree_mean [lindex $roots 0]
-  set leaves [tree_order [lindex $roots 0]]
+  set leaves [array names leaf_flops]
 
   # The last flop's leaf closes the chain, with the last flop at its end.
   set first_leaf [[$first findITerm CLK] getNet]
   set last_leaf  [[$last findITerm CLK] getNet]
   set order [list $first]
   lassign [flop_location $first] x y
+  set pending {}
   foreach leaf $leaves {
-    if {$leaf eq $last_leaf && $leaf ne $first_leaf} {
-      continue
+    if {$leaf ne $first_leaf && $leaf ne $last_leaf} {
+      lappend pending $leaf
     }
-    set group {}
-    foreach flop $leaf_flops($leaf) {
-      if {$flop ne $first && $flop ne $last} {
-        lappend group $flop
+  }
+  set leaf $first_leaf
+  while {$leaf ne ""} {
+    if {$leaf ne $last_leaf || $leaf eq $first_leaf} {
+      set group {}
+      foreach flop $leaf_flops($leaf) {
+        if {$flop ne $first && $flop ne $last} {
+          lappend group $flop
+        }
+      }
+      foreach flop [nearest_order $group $x $y] {
+        lappend order $flop
+      }
+      lassign [flop_location [lindex $order end]] x y
+    }
+
+    # Nearest leaf of the latest band left
+    set leaf ""
+    if {[llength $pending] == 0} {
+      break
+    }
+    set latest [tcl::mathfunc::max {*}[lmap candidate $pending {set leaf_arrival_of($candidate)}]]
+    set best_distance Inf
+    foreach candidate $pending {
+      if {$leaf_arrival_of($candidate) < $latest - $scan_leaf_band} {
+        continue
+      }
+      foreach flop $leaf_flops($candidate) {
+        lassign [flop_location $flop] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set leaf $candidate
+        }
       }
     }
-    foreach flop [nearest_order $group $x $y] {
-      lappend order $flop
-    }
-    lassign [flop_location [lindex $order end]] x y
+    set pending [lsearch -all -inline -not -exact $pending $leaf]
   }
   if {$last_leaf ne $first_leaf} {
     set group {}

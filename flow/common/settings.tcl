@@ -96,6 +96,9 @@ set lane_chain_ports   {0 15}
 set chain_balance      1
 # Loads on any one net of the scan enable tree
 set scan_enable_fanout 64
+# Band of leaf clock arrival at FF, in ps, within which the reordered chains
+# take the nearest leaf next
+set scan_leaf_band     5
 
 # ----------------------------------------------------------------------------
 # Placement
