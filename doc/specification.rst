@@ -293,6 +293,14 @@ are taken off the macro tree and hung on the register tree about 40 ps ahead
 of their input registers, since their read paths have slack and their 50 ps
 hold would otherwise need several delay cells on each input.
 
+Both trees are built of LVT buffers (x24 at the root, x16 in the trunk and
+x12 at the leaves), which brought the mean insertion at SS over all
+registers from 378 to about 300 ps in release 1.1. The lanes' input budgets
+count from the mean clock of the lane's registers. The top's flow writes
+them as path limits on every lane input, 10 ps inside the budget, after its
+tree is built and in its ECO, and flat timing fails on any lane port whose
+arrival misses its budget.
+
 ``apb_clk`` has its own small tree in the APB block. All crossings between
 ``clk`` and ``apb_clk`` are two-stage synchronizers or held words qualified by
 a synchronized toggle. Their paths are bounded by a maximum delay of 1.0 ns,
@@ -445,6 +453,18 @@ location after global placement. Each lane has four balanced chains on its own
 ports. The top has four chains of its own on ``clk`` and one on ``apb_clk``.
 No chain crosses a clock domain or a partition boundary. The chain ports are
 listed in the interface document.
+
+Once the clock tree is built, each chain keeps its ends and flops, and its
+flops are reordered leaf by leaf, in bands of 5 ps of clock arrival from the
+latest to the earliest and the nearest leaf next within a band. A shift path
+then crosses between leaves about once a leaf, where the stitch order crossed
+on 35 to 67% of its hops, and most hold cells on scan hops are avoided.
+
+The chains are not of equal length. The 21 scan ports are fixed by the
+interface and its testbench, the lanes take 16 of them for their 3,376 flops
+(844 a chain), and the top's 4,937 flops on ``clk`` share four (1,234 or
+1,235 a chain), so the top's chains set the shift time. The ``apb_clk``
+chain holds the 42 flops of its own domain.
 
 11. Verification
 ================
