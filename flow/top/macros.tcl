@@ -26,6 +26,20 @@ for {set index 0} {$index < $lane_count} {incr index} {
   set_halo $inst $lane_halo
 }
 
+# The strip above each lane holds the buffers of the north ports over it.
+# Its rails are fed from the channels alone, so registers that the placer
+# pulled there, with their clock buffer, dropped VDD by 2.1% at the strip's
+# far end. The global placer keeps clear of it, and buffers may still be
+# legalized into it.
+set block [ord::get_db_block]
+for {set index 0} {$index < $lane_count} {incr index} {
+  set blockage [odb::dbBlockage_create $block \
+                  [ord::microns_to_dbu $lane_x($index)] [ord::microns_to_dbu $lane_height] \
+                  [ord::microns_to_dbu [expr {$lane_x($index) + $lane_width}]] \
+                  [ord::microns_to_dbu $block_height]]
+  $blockage setSoft
+}
+
 # ----------------------------------------------------------------------------
 # Queue SRAMs in columns on both sides of the crossbar
 # ----------------------------------------------------------------------------
