@@ -203,6 +203,11 @@ source flow/common/scan_reorder.tcl
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
+# Sign-off wants a buffer between every port and the logic. Where a level
+# sets fixed_port_nets, its port nets are left as placement wired them.
+if {[info exists fixed_port_nets] && $fixed_port_nets} {
+  set_dont_touch [get_nets -of_objects [get_ports -filter "direction != inout"]]
+}
 if {[llength [info procs apply_lane_budgets]]} {
   apply_lane_budgets
 }

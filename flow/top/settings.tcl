@@ -111,6 +111,9 @@ set routed_design_repair 0
 # coupling with 630 buffers (52 um2), which took the routed top past its
 # utilization target.
 set eco_short_hold_only 1
+# Setup repair after the tree took the buffers between wb_odd_idx[2], [3]
+# and [4] and a lane's pins, which sign-off's port buffer check fails.
+set fixed_port_nets    1
 
 # ----------------------------------------------------------------------------
 # Lane input budgets
