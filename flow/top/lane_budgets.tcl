@@ -36,11 +36,6 @@ proc apply_lane_budgets {} {
       if {![dict exists $budget_of $pin]} {
         continue
       }
-      # Paths from the block's ports carry its own port budget, and only
-      # their buffers lie between, which a repair can't take out.
-      if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
-        continue
-      }
       set required [get_property $path required]
       set limit [expr {$reference + [dict get $budget_of $pin] - $lane_budget_margin - $required + $period}]
       if {$limit >= $period} {
