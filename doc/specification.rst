@@ -297,9 +297,9 @@ Both trees are built of LVT buffers (x24 at the root, x16 in the trunk and
 x12 at the leaves), which brought the mean insertion at SS over all
 registers from 378 to about 300 ps in release 1.1. The lanes' input budgets
 count from the mean clock of the lane's registers. The top's flow writes
-them as path limits, 10 ps inside the budget, on every lane input that a top
-register drives, after its tree is built and in its ECO, and flat timing
-fails on any lane port whose arrival misses its budget.
+them as path limits, 10 ps inside the budget, on every lane input, after its
+tree is built and in its ECO, and flat timing fails on any lane port whose
+arrival misses its budget.
 
 ``apb_clk`` has its own small tree in the APB block. All crossings between
 ``clk`` and ``apb_clk`` are two-stage synchronizers or held words qualified by
