@@ -205,8 +205,14 @@ source flow/common/scan_reorder.tcl
 # ----------------------------------------------------------------------------
 # Sign-off wants a buffer between every port and the logic. Where a level
 # sets fixed_port_nets, its port nets are left as placement wired them.
+# Supply nets stay free, or global_connect can't tie the cells added later.
 if {[info exists fixed_port_nets] && $fixed_port_nets} {
-  set_dont_touch [get_nets -of_objects [get_ports -filter "direction != inout"]]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      $net setDoNotTouch 1
+    }
+  }
 }
 if {[llength [info procs apply_lane_budgets]]} {
   apply_lane_budgets
