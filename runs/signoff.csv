@@ -3,32 +3,32 @@ vsu_lane,bench_droop_cycles,2
 vsu_lane,bench_seg8_lines_per_cycle,1
 vsu_lane,bench_unit_latency_cycles,10
 vsu_lane,bench_unit_lines_per_cycle,1
-vsu_lane,cell_area_um2,2195.84
+vsu_lane,cell_area_um2,2095.48
 vsu_lane,core_area_um2,5382.94
 vsu_lane,die_area_um2,5382.94
 vsu_lane,excepted_endpoints,0
 vsu_lane,exceptions,2
-vsu_lane,hold_slack_ns,0.012671
+vsu_lane,hold_slack_ns,0.011693
 vsu_lane,period_ns,1
-vsu_lane,power_mw,10.9526
-vsu_lane,setup_slack_ns,0.039923
+vsu_lane,power_mw,10.8541
+vsu_lane,setup_slack_ns,0.051219
 vsu_lane,synth_cells,8703
 vsu_lane,timed_endpoints,14490
-vsu_lane,wire_length_um,107749
+vsu_lane,wire_length_um,109100
 vsu_top,bench_droop_cycles,2
 vsu_top,bench_seg8_lines_per_cycle,1
 vsu_top,bench_unit_latency_cycles,10
 vsu_top,bench_unit_lines_per_cycle,1
-vsu_top,cell_area_um2,4246.79
+vsu_top,cell_area_um2,3912.63
 vsu_top,core_area_um2,32660.8
 vsu_top,die_area_um2,32660.8
 vsu_top,excepted_endpoints,88
 vsu_top,exceptions,6
-vsu_top,hold_slack_ns,0.006276
+vsu_top,hold_slack_ns,0.010541
 vsu_top,max_delays_ns,1
 vsu_top,period_ns,1
-vsu_top,power_mw,78.0735
-vsu_top,setup_slack_ns,0.040695
+vsu_top,power_mw,76.5968
+vsu_top,setup_slack_ns,0.073105
 vsu_top,synth_cells,16570
 vsu_top,timed_endpoints,26080
-vsu_top,wire_length_um,375608
+vsu_top,wire_length_um,316074

@@ -219,13 +219,56 @@ something are linked in the last column.
      - 4,247
      - 09-release
 
+   * - 10
+     - lane
+     - ECO
+     - +47.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 2,096
+     - 10-release-1.1
+   * - 10
+     - lane
+     - whole sign-off (PASS)
+     - +51.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,096
+     - 10-release-1.1
+   * - 10
+     - top
+     - ECO
+     - +18.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 3,913
+     - 10-release-1.1
+   * - 10
+     - top
+     - whole sign-off (PASS)
+     - +73.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,913
+     - 10-release-1.1
+
 The pictures ``vsu_lane.png`` and ``vsu_top.png`` beside this table are
 written by ``make pictures`` (``scripts/picture.tcl``) from the routed lane
-and the routed top of run 09. Run 05 was built by flow stages that were not
+and the routed top of run 10. Run 05 was built by flow stages that were not
 yet in the repository; from run 06 on, every figure rebuilds from the
 committed files. In run 07 the sign-off rows give the command's own figures
 (setup at SS and hold over all corners).
 
 ``signoff.csv`` beside this table is written by the sign-off command with
 ``--record`` (``make signoff``), from the lane's and the top's whole runs of
-run 09; the command's record check compares later runs with it.
+run 10; the command's record check compares later runs with it. The top's
+ECO row of run 10 reads its slack with the lane budget limits of the flow,
+which sign-off does not have.
