@@ -92,7 +92,8 @@ views, and 66 have no slack in flat timing at SS and FF in either mode, which
 therefore times 1,922. The table lists these ports with the cause of each, as
 ``make port-coverage`` found it in the final netlist and the written
 constraints of the release 1.0 build (run 09), and what the chip must do with
-them. The model writer warns only of the 21 outputs among them.
+them. The release 1.1 build (run 10) gave the same ports. The model writer
+warns only of the 21 outputs among them.
 
 ==================================  ====  =======  =====================================  ================================
 Ports                               Dir   Missing  Cause                                  Chip

@@ -16,7 +16,7 @@ SRAMs of its own and the droop and thermal sensor ``u_sensor``. Its ports,
 registers and ordering rules are given in the interface document
 (Baghlan-VSU interface). This document gives what the chip receives and what
 it must provide around the block. Figures name the run that measured them;
-run 09 is the release run.
+run 10 is the release run of release 1.1.
 
 2. Views
 ========
@@ -55,12 +55,12 @@ and must match the LEF's outline (20.034 x 14.040 um) and pins.
 ``make model-check`` reads the Liberty view and the LEF in a session of their
 own with the block's constraints, times every port against its budget (setup
 at SS, hold at FF) and compares each port's slack with the flat run's, both
-counted from the block's reference register. In run 09 every one of the 1,922
+counted from the block's reference register. In run 10 every one of the 1,922
 timed ports agreed within the allowed 5 ps of optimism and 50 ps of
 pessimism (the flat run's clock reconvergence credit). The check rejects the
 SS view given in place of the FF one.
 
-The 66 ports that flat timing left untimed in run 09, 64 of which also have
+The 66 ports that flat timing left untimed in runs 09 and 10, 64 of which also have
 no arc in the views, are the two clocks, ``scan_en``, inputs with no cell
 behind them and outputs tied to 0. The hand-off README lists them with what
 the chip must do with each (Baghlan-VSU hand-off views, section 5).
@@ -102,13 +102,13 @@ apart from VDD in the chip's grid. The sign-off LVS extracts it as a net of
 its own from the sensor's pins to its straps (release record).
 
 Static drop on the sustained workload, from the sign-off analysis with these
-feed points as ideal sources, is given below (run 09).
+feed points as ideal sources, is given below (run 10).
 
 ======  ==========  ==========  ===============================================
 Net     Top         Lane        Worst point
 ======  ==========  ==========  ===============================================
-VDD     1.29%       0.64%       top's north-east edge rows
-VSS     1.89%       0.59%       sensor, whose column has no VSS bump below 65 um
+VDD     1.05%       0.64%       top, SRAM clock buffer at (174.0, 45.1) um
+VSS     1.89%       0.53%       sensor, whose column has no VSS bump below 65 um
 VDDS    1.16%       n/a         sensor
 ======  ==========  ==========  ===============================================
 
@@ -125,27 +125,29 @@ routing below M6 over the sensor.
 =========
 
 ``clk`` enters at the north edge of the centre region and ``apb_clk`` on the
-west edge. The block carries its own clock trees. The table gives the clock
-arrival (insertion delay) from each clock pin of the block, without the
-driving cell of the pin, from flat timing of this build.
+west edge. The block carries its own clock trees, built of LVT buffers. The
+table gives the clock arrival (insertion delay) from each clock pin of the
+block, without the driving cell of the pin, from flat timing of run 10.
 
 ==========================  =========================  =========================
 Where                       SS (min / mean / max ps)   FF (min / mean / max ps)
 ==========================  =========================  =========================
-``clk``, all registers      284.3 / 298.9 / 325.9      175.1 / 190.2 / 220.1
-``clk``, top registers      287.7 / 303.6 / 325.9      175.1 / 191.8 / 220.1
-``clk``, lane clock pins    81.6 / 85.4 / 89.3         53.5 / 56.8 / 60.6
-``clk``, lane registers     284.3 / 297.2 / 306.7      180.0 / 189.6 / 202.1
-``clk``, top SRAM clocks    234.6 / 250.3 / 261.2      147.1 / 159.1 / 172.5
-``clk``, lane SRAM clocks   231.9 / 247.5 / 260.7      143.7 / 155.6 / 163.0
-``apb_clk``, registers      103.8 / 107.0 / 112.2      65.9 / 68.3 / 74.1
+``clk``, all registers      275.3 / 297.5 / 325.5      172.3 / 188.8 / 217.6
+``clk``, top registers      285.9 / 309.3 / 325.5      182.7 / 195.1 / 217.6
+``clk``, lane clock pins    75.9 / 83.2 / 90.8         48.3 / 55.2 / 62.3
+``clk``, lane registers     275.3 / 293.2 / 307.6      172.3 / 186.5 / 200.1
+``clk``, top SRAM clocks    243.9 / 260.8 / 272.2      145.0 / 160.9 / 171.9
+``clk``, lane SRAM clocks   223.4 / 243.2 / 259.4      136.1 / 152.2 / 163.5
+``clk``, sensor clock       327.7                      221.6
+``apb_clk``, registers      104.6 / 108.4 / 112.8      65.6 / 68.4 / 73.4
 ==========================  =========================  =========================
 
 The block's port budgets count from the clock arrival at one register near
-the mean (``u_lane0/u_wb_even.write_data[55]`` at SS: 262.0 ps early,
-309.9 ps late, with the port's driver), which the view's reference file gives
-at each corner. A chip tree that balances the block's ``clk`` pin against its
-own registers must allow for about 300 ps of insertion at SS.
+the mean (``u_lane0/u_cmd_queue.g_entry[3].stored[23]`` at SS, 307.5 ps late
+with the port's driver), which the view's reference file gives at each
+corner. A chip tree that balances the block's ``clk`` pin against its own
+registers must allow for about 300 ps of insertion at SS. In release 1.0
+(run 09) the mean was 378 ps.
 
 7. Resets
 =========
@@ -196,10 +198,10 @@ Ports                                  Input delay     Output delay
 ``scan_*``                             half the clock  half the clock
 =====================================  ==============  ==============
 
-The worst slacks in flat timing of run 09 are +62.9 ps setup at SS and
-+3.1 ps hold at FF over both levels, the hold on ``iss_mask[13]`` with its
-budget counted from the flat run's reference register. In mode ``shift``
-they are +651.0 ps and +3.1 ps.
+The worst slacks in flat timing of run 10 are +58.5 ps setup at SS and
++9.1 ps hold at FF over both levels, the hold on ``wb_even_data[81]`` into
+lane 0 with its zero minimum delay counted from the flat run's reference
+register. In mode ``shift`` they are +761.6 ps and +9.1 ps.
 
 9.2 Lane ports
 --------------
@@ -208,45 +210,45 @@ Each lane is signed off with port budgets that count from the mean clock
 arrival at the lane's own registers. They are derived from the top
 floorplan at SS: a top register's clock-to-output (80 ps), the top port
 buffer (35 ps), repeated wire on M5 to M7 at 60 ps per 100 um, and a fanout
-of 25 ps to the four lanes. After the first routed top, flat timing showed
-later arrivals (the commands up to 441 ps, through 290 ps of wire and
-repeaters, and from top registers clocked up to 48 ps after the lane's), and
-the budgets were raised to those arrivals with 30 to 40 ps to spare. The
-table compares them with flat timing of run 09 at SS. The margin is the
-budget less the arrival at the lane pin, both counted from the lane's mean
-register clock (uncertainty left out), and the slack is that of the flat
-path through the pin.
+of 25 ps to the four lanes. After the first routed top the budgets were
+raised to the arrivals that flat timing showed, with 30 to 40 ps to spare.
+In mode ``shift`` every lane port has 60% of the 10 ns period, since the
+block's own ports take half of it and their wires reach the far lanes up to
+200 ps later.
+
+The top's flow limits every lane input path to 10 ps inside its budget once
+the tree is built, and flat timing fails on any lane port that misses its
+budget. The table compares the budgets with flat timing of run 10 at SS.
+The margin is the budget less the arrival at the lane pin, both counted from
+the lane's mean register clock (uncertainty left out), and the slack is that
+of the flat path through the pin. Release 1.0 missed the command budget at
+lane 0 by 12 ps.
 
 =================  ===========  =======================  ===============  ==============
 Lane ports         Budget       Derivation               Margin, lanes    Flat slack
                                                          0 / 1 / 2 / 3    (worst lane)
 =================  ===========  =======================  ===============  ==============
-``wb_*_data``      480 ps in    400 top + 35 + 10 um     +36 / +29 /      +255.3 ps
-                                wire, measured 449        +41 / +45
-``wb_*_valid``,    600 ps in    400 top + 35 + 130 um    +47 / +99 /      +157.9 ps
-``wb_*_idx``                    + 25, measured 565        +98 / +49
-``cmd_*``,         480 ps in    80 + 25 + 200 um wire,   -12 / +5 /       +140.2 ps
-``rst_n``,                      measured 441             +29 / -0
+``wb_*_data``      480 ps in    400 top + 35 + 10 um     +58 / +51 /      +341.3 ps
+                                wire, measured 449        +44 / +48
+``wb_*_valid``,    600 ps in    400 top + 35 + 130 um    +59 / +102 /     +174.7 ps
+``wb_*_idx``                    + 25, measured 565        +89 / +53
+``cmd_*``,         480 ps in    80 + 25 + 200 um wire,   +133 / +122 /    +173.0 ps
+``rst_n``,                      measured 441             +125 / +108
 ``lane_id``
-``chk_*``          200 ps out   200 um wire + 25 setup   +404 / +398 /    +311.8 ps
-                                                         +403 / +396
-``scan_*``         700 ps       500 top + 35 + 156 wire  +143 / +85 /     +62.9 ps
-                                                         +59 / +36
+``chk_*``          200 ps out   200 um wire + 25 setup   +419 / +419 /    +447.9 ps
+                                                         +428 / +429
+``scan_*``         700 ps       500 top + 35 + 156 wire  +152 / +78 /     +58.5 ps
+                                                         +33 / +26
 =================  ===========  =======================  ===============  ==============
 
-The commands reach lane 0 up to 12 ps after their budget. Their arrival
-moved by up to 50 ps from one routed top to the next with the top's tree,
-and the lane's own command paths take about 410 ps, so a budget of 550 ps
-left the lane 10 ps. The paths through these pins have +140 ps or more of
-slack in flat timing, which is the figure that signs them off. At FF the
-least hold margin at a lane pin is +7.9 ps (``wb_*_data`` of lane 3), with
-+18.8 ps of flat hold slack.
+At FF the least hold margin at a lane pin is +6.1 ps (``wb_*_data`` of
+lane 0), with +9.1 ps of flat hold slack.
 
 10. Power
 =========
 
 On the sustained 8-field workload at TT and 1.0 GHz the block draws
-78.1 mW (run 09), of which each lane draws 10.95 mW. Each SRAM counts
+76.6 mW (run 10), of which each lane draws 10.85 mW. Each SRAM counts
 1.5 mW and the sensor 1.4 mW (2 mA). The SRAMs have only a typical view in
 the kit, so these figures are estimates.
 

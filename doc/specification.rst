@@ -458,7 +458,7 @@ Once the clock tree is built, each chain keeps its ends and flops, and its
 flops are reordered leaf by leaf, in bands of 5 ps of clock arrival from the
 latest to the earliest and the nearest leaf next within a band. A shift path
 then crosses between leaves about once a leaf, where the stitch order crossed
-on 35 to 67% of its hops, and most hold cells on scan hops are avoided.
+on 36 to 67% of its hops, and most hold cells on scan hops are avoided.
 
 The chains are not of equal length. The 21 scan ports are fixed by the
 interface and its testbench, the lanes take 16 of them for their 3,376 flops

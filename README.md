@@ -9,13 +9,13 @@ hardened lanes (`vsu_lane`) and a top level (`vsu_top`) with 26 SRAMs.
 
 ![vsu_top routed](runs/vsu_top.png)
 
-**Status.** Release 1.0, commit ee3d27d. Both levels are signed off:
-`SIGNOFF PASS vsu_lane` and `SIGNOFF PASS vsu_top` in run 09, and
-`signoff run --release` passed on both (`runs/09-release.rst`). Every own
-script of the project passes on the routed design. Nothing stands open in
-`signoff/pending`. Figures that rest on the SRAM's typical-only view, on its
-1.5 mW power or on the sensor's estimated TT and FF views are marked as
-estimates.
+**Status.** Release 1.1. Both levels are signed off: `SIGNOFF PASS vsu_lane`
+and `SIGNOFF PASS vsu_top` in run 10, and `signoff run --release` passed on
+both (`runs/10-release-1.1.rst`). Every own script of the project passes on
+the routed design. Release 1.1's utilization targets, equal scan chains and
+three power groups stand open in `signoff/pending`, each with its figure and
+cause. Figures that rest on the SRAM's typical-only view, on its 1.5 mW
+power or on the sensor's estimated TT and FF views are marked as estimates.
 
 ## Targets and measured figures
 
@@ -23,26 +23,26 @@ Each release column is headed with the run that measured it and the
 release's commit. The testbench figures are printed by the sign-off bench
 check.
 
-| Target | Requirement | Release 1.0 (run 09, ee3d27d) | Source |
-|---|---|---|---|
-| Unit-stride rate | >= 1.0 line a cycle | 1.000 | testbench run `unit_stream` |
-| 8-field rate (fields alternate banks) | >= 1.0 line a cycle | 1.000 | testbench run `seg8_workload` |
-| Unit-stride latency | <= 14 cycles | 10 | testbench run `unit_stream` |
-| Droop flag to `throttle` | <= 2 cycles | 2, on the RTL and the routed netlist | testbench run `droop`, sign-off `bench` and `gatesim` |
-| Clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup lane +39.9 ps, top +40.7 ps; flat +62.9 ps (estimate through the SRAMs) | sign-off `slack`; flat timing |
-| Hold, every corner and mode | >= 0 | lane +12.7 ps, top +6.3 ps; flat +3.1 ps at FF | sign-off `slack`; flat timing |
-| Static IR drop | 1% lane, 2% top, 2% VDDS | lane 0.64% VDD, 0.59% VSS; top 1.29% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | sign-off `ir` |
-| Power, sustained workload (TT) | reported | lane 10.95 mW; top 78.1 mW with the four lanes (estimate: SRAMs at 1.5 mW) | sign-off `power` |
-| Utilization, lane / top own area | 52% / 50% at the floorplan, 12 points for tree, repair and ECO | 58.2% / 61.7% routed | floorplan check |
-| Block outline | <= 33,000 um2 (lane <= 5,440 um2) | 32,661 um2 (lane 5,383 um2) | sign-off `goals` |
-| Channels | <= 10 um | 2.808 um | floorplan check |
-| Sensor from block centre | <= 25 um | 14.0 um | floorplan check |
-| SLVT share, lane / top | <= 32% | 0.3% / 3.4% routed | floorplan check |
-| Cells, lane / top | <= 17,400 / 34,000 (twice the plan) | 8,703 / 16,570 synthesized; 12,366 / 30,888 routed | synthesis, sign-off `size` |
-| Coverage of the bench | 90% lines and branches | lane 100% / 100%, top 100% / 100% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | lane 100% / 85%, top 100% / 95% | sign-off `mutants` |
-| Layers | lane M1-M5, top M1-M7, M8/M9 power | met | floorplan check, sign-off `routing` |
-| Timing model of the block | within 0.5% / 5% of flat at every port | 1,922 ports at SS and FF | model check |
+| Target | Requirement | Release 1.0 (run 09, ee3d27d) | Release 1.1 (run 10, 45e1718) | Source |
+|---|---|---|---|---|
+| Unit-stride rate | >= 1.0 line a cycle | 1.000 | 1.000 | testbench run `unit_stream` |
+| 8-field rate (fields alternate banks) | >= 1.0 line a cycle | 1.000 | 1.000 | testbench run `seg8_workload` |
+| Unit-stride latency | <= 14 cycles | 10 | 10 | testbench run `unit_stream` |
+| Droop flag to `throttle` | <= 2 cycles | 2, on the RTL and the routed netlist | 2, on the RTL and the routed netlist | testbench run `droop`, sign-off `bench` and `gatesim` |
+| Clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup lane +39.9 ps, top +40.7 ps; flat +62.9 ps (estimate through the SRAMs) | setup lane +51.2 ps, top +73.1 ps; flat +58.5 ps (estimate through the SRAMs) | sign-off `slack`; flat timing |
+| Hold, every corner and mode | >= 0 | lane +12.7 ps, top +6.3 ps; flat +3.1 ps at FF | lane +11.7 ps, top +10.5 ps; flat +9.1 ps at FF | sign-off `slack`; flat timing |
+| Static IR drop | 1% lane, 2% top, 2% VDDS | lane 0.64% VDD, 0.59% VSS; top 1.29% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | lane 0.64% VDD, 0.53% VSS; top 1.05% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | sign-off `ir` |
+| Power, sustained workload (TT) | reported | lane 10.95 mW; top 78.1 mW with the four lanes (estimate: SRAMs at 1.5 mW) | lane 10.85 mW; top 76.6 mW with the four lanes (estimate: SRAMs at 1.5 mW) | sign-off `power` |
+| Utilization, lane / top own area | 52% / 50% at the floorplan, 12 points for tree, repair and ECO | 58.2% / 61.7% routed | 56.3% / 58.7% routed (release 1.1 aims at 55% / 56%, open) | floorplan check |
+| Block outline | <= 33,000 um2 (lane <= 5,440 um2) | 32,661 um2 (lane 5,383 um2) | 32,661 um2 (lane 5,383 um2) | sign-off `goals` |
+| Channels | <= 10 um | 2.808 um | 2.808 um | floorplan check |
+| Sensor from block centre | <= 25 um | 14.0 um | 14.0 um | floorplan check |
+| SLVT share, lane / top | <= 32% | 0.3% / 3.4% routed | 0.4% / 2.4% routed | floorplan check |
+| Cells, lane / top | <= 17,400 / 34,000 (twice the plan) | 8,703 / 16,570 synthesized; 12,366 / 30,888 routed | 8,703 / 16,570 synthesized; 10,897 / 26,592 routed | synthesis, sign-off `size` |
+| Coverage of the bench | 90% lines and branches | lane 100% / 100%, top 100% / 100% | lane 100% / 100%, top 100% / 100% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 100% / 85%, top 100% / 95% | lane 100% / 85%, top 100% / 95% | sign-off `mutants` |
+| Layers | lane M1-M5, top M1-M7, M8/M9 power | met | met | floorplan check, sign-off `routing` |
+| Timing model of the block | within 0.5% / 5% of flat at every port | 1,922 ports at SS and FF | 1,922 ports at SS and FF | model check |
 
 ## RTL freeze
 
@@ -51,8 +51,8 @@ built and signed off in run 07: lane 8,683 cells and top 16,570 at synthesis,
 block outline 404.568 x 80.730 um (die area 32,661 um2), lane 70.200 x
 76.680 um. From here on an RTL change needs a reason from a report, a review
 or a failing test, named in its commit message. Coverage runs in CI. The RTL
-is unchanged since the freeze; run 09 was built from it, and with the
-project's SRAM views the lane synthesizes to 8,703 cells.
+is unchanged since the freeze; runs 09 and 10 were built from it, and with
+the project's SRAM views the lane synthesizes to 8,703 cells.
 
 ## Using it
 
@@ -79,6 +79,7 @@ the only output folder.
 | `make signoff` | Both levels to GDS, the own checks, the hand-off views, then the sign-off command on the lane and the top, recorded in `runs/signoff.csv` |
 | `make cell-growth` | Cells and area of both levels by stage and class |
 | `make clock-tree` | The routed clock tree of each level by level, at SS and FF: cells, fanout, wire and arrivals |
+| `make hold-classes` | Hold cells of both levels by the pin they end on and the clock leaves of launch and capture, after the tree, global route and ECO |
 | `make pictures` | Layout pictures of the routed levels |
 | `bash .ci/run` | What CI runs on every landing (about 15 minutes) |
 
@@ -110,11 +111,18 @@ own run, and the top's IR analysis takes each lane's power from it.
 ## Releases
 
 The repository carries no tags, so each release is named by its commit.
-Release 1.0 is commit ee3d27d (ee3d27d1e88a19de023e9439d4a4946e2c501aea).
-Run 09 built and signed it off from a clean clone of commit 0079e03. The
-commits from there to ee3d27d change only documents and `tools/README.rst`,
-so the layout inputs are the same. Release 1.0 is rebuilt and signed off in
-a clean clone of the repository with:
+
+| Release | Commit | Built by | What changed |
+|---|---|---|---|
+| 1.0 | ee3d27d | run 09, from a clean clone of 0079e03 | first release |
+| 1.1 | 45e1718 | run 10, from a clean clone of 45e1718 | shorter LVT clock trees, scan chains reordered after the tree, the lanes' budgets met by the top, 8% less cell area at the top and 5% in the lane |
+
+The commits from 0079e03 to ee3d27d change only documents and
+`tools/README.rst`, so release 1.0's layout inputs are those of the clone
+that built it. Release 1.1 is the commit that built it; its run record, the
+documents and the open items it measured follow in the next commits. A release is rebuilt and
+signed off in a clean clone of the repository with its commit and run
+number, here release 1.0:
 
 ```
 git checkout ee3d27d
@@ -122,6 +130,8 @@ make signoff RUN=09
 signoff run signoff/vsu_lane.toml --release
 signoff run signoff/vsu_top.toml --release
 ```
+
+and release 1.1 with `git checkout 45e1718` and `make signoff RUN=10`.
 
 `make signoff` also builds the hand-off views into `build/handoff`, as the
 integration notes describe. The sign-off command (`signoff`) and the design
