@@ -86,15 +86,26 @@ nothing and were not kept:
 - Synthesis at high effort: 3,963.6 um2 at the top and 2,108.9 in the lane,
   within the spread of one run to the next, with 7.5% SLVT.
 
-Register copies at the sources of the two largest trees were not tried
-in this release, and the top's utilization target stays open (section 6).
-Synthesis can copy a register without an RTL change, but by the RTL's
-structure (an estimate, not a run) they would give little back. Each bit of
-``line_offset`` selects 576 muxes in one of the rotator's six stages, so a
-copy per region still drives some hundreds of selects and takes off only
-the upper levels of each tree. Each of the 512 ``slot_data`` bits feeds
-one mux in each of the four columns, so a copy per column would add 1,536
-scan flops (some 460 um2) to save part of 97 um2 of buffers.
+After the release build, three more attempts were judged at the top's
+global route, each built from release 1.1's files with one change. The
+release build stands at 3,912.6 um2 there, as at sign-off. None was kept.
+
+- Eight copies of each ``line_offset`` bit, made by synthesis (42 more
+  flops, no RTL change): 3,964.9 um2. The first placement's repair stayed
+  at 777.6 um2 (779.3 without copies). Each bit selects 576 muxes of one
+  rotator stage, so a copy still drives 72 selects and only the upper
+  levels of each tree go. Copies of ``slot_data`` were not built: its 512
+  bits each feed one mux in each of four columns, so a copy per column
+  would add 1,536 scan flops (some 460 um2, by cell area) to save part of
+  97 um2 of buffers.
+- The signal wire estimate of placement and tree set to the routed top's
+  mean, 22.5 ohm/um and 0.173 fF/um from run 10's wires by layer (the
+  kit's estimate is 32.3 ohm/um; the top routes a third of its signal wire
+  on M6): 3,979.7 um2. Placement's slew repair fell from
+  362 to 116 cells, but its setup repair rose from 7,969 to 8,261 cells,
+  and the tree step kept 7,145 of them against 5,840.
+- A fanout bound of 32 in synthesis: 16,815 cells at synthesis (16,570
+  without) and 3,957.3 um2.
 
 2.2 Hold repair
 ---------------
@@ -116,7 +127,11 @@ The lane's ECO now repairs hold only where a path is short of its 5 ps
 margin, as the top's does. It had added 462 cells to a lane where one
 endpoint was short. The remaining classes were read and left: lane inputs
 behind the top's writeback ports (their budgets give a zero minimum), lane
-outputs into top registers and register paths through one or two gates.
+outputs into top registers and register paths through one or two gates. On
+the release build (``make hold-classes`` at the ECO stage), 686 of the
+lane's 734 hold cells (67.5 of 70.3 um2) end on paths from the lane's
+inputs. Each lane takes its own 128 bits of each writeback bus, so delay
+moved to the top would add there what it saves in the lanes.
 
 2.3 Clock trees and the strip above the lanes
 ---------------------------------------------
@@ -291,6 +306,6 @@ own, each with its best figure and cause.
 - The top's register and SRAM groups and the lane's SRAM group draw more
   than in release 1.0 (section 5).
 
-Not run or not checked here: register copies at the sources of the
-largest repair trees (section 2.1), and a net-by-net account of the power
-groups that rose.
+Not run or not checked here: copies of ``slot_data`` (section 2.1), the
+three attempts of section 2.1 past global route, and a net-by-net account
+of the power groups that rose.
