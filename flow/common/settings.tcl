@@ -109,6 +109,8 @@ set scan_leaf_band     5
 # Placement
 # ----------------------------------------------------------------------------
 set utilization_growth 0.12
+# Release 1.1's bound on the lane's routed utilization, in place of the growth
+set lane_utilization_max 0.55
 set route_adjustment   0.25
 
 # ----------------------------------------------------------------------------
