@@ -46,10 +46,9 @@ LANE_LIB     := $(LANE_DIR)/vsu_lane_ss.lib
 LANE_VIEWS   := $(foreach corner,ss tt ff,$(LANE_DIR)/vsu_lane_$(corner).lib)
 LANE_CLOCK   := $(LANE_DIR)/vsu_lane_ss_clock.tcl
 
-# Cells without a scan twin or off the rising edge. The gates of fractional
-# drive (xp) and the hold delay cells (HBnxp67), which the platform leaves
-# out, are used for the area they save (run 11).
-DONT_USE     := *x1p*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*
+# Cells without a scan twin or off the rising edge, and the fractional drives
+# that crowd ASAP7 pin access
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 
 # ----------------------------------------------------------------------------

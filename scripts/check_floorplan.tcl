@@ -132,12 +132,11 @@ foreach inst [$block getInsts] {
   }
 }
 set target [expr {$level eq "vsu_lane" ? $lane_utilization : $top_utilization}]
-set highest [expr {$level eq "vsu_lane" ? $lane_utilization_max : $target + $utilization_growth}]
 set utilization [expr {($cell_area + $macro_area) / $own_area}]
 report "utilization" \
-  [expr {$utilization >= $target - 0.02 && $utilization <= $highest}] \
-  [format "%.1f %% (cells %.0f + macros %.0f over %.0f um2; target %.0f %%, at most %.0f %% placed or routed)" \
-     [expr {100 * $utilization}] $cell_area $macro_area $own_area [expr {100 * $target}] [expr {100 * $highest}]]
+  [expr {$utilization >= $target - 0.02 && $utilization <= $target + $utilization_growth}] \
+  [format "%.1f %% (cells %.0f + macros %.0f over %.0f um2; target %.0f %%, placement may add %.0f)" \
+     [expr {100 * $utilization}] $cell_area $macro_area $own_area [expr {100 * $target}] [expr {100 * $utilization_growth}]]
 
 # ----------------------------------------------------------------------------
 # Threshold mix

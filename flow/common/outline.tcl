@@ -39,13 +39,9 @@ check_macros top  $top_synth::blocks  [list $sram_master $top_srams $sensor_mast
 # Areas
 # ----------------------------------------------------------------------------
 # Macro areas come from their LEF sizes, the sensor's included.
-# The content of release 1.0's synthesis sets the areas (settings); the
-# present synthesis is reported beside it.
-set lane_synthesized [expr {$lane_synth::cell_area + $lane_synth::scan_growth + $lane_synth::block_area}]
-set top_synthesized  [expr {$top_synth::cell_area + $top_synth::scan_growth + $top_synth::block_area}]
-set lane_content $outline_lane_content
+set lane_content [expr {$lane_synth::cell_area + $lane_synth::scan_growth + $lane_synth::block_area}]
 set lane_area    [expr {$lane_content / $lane_utilization}]
-set top_content  $outline_top_content
+set top_content  [expr {$top_synth::cell_area + $top_synth::scan_growth + $top_synth::block_area}]
 set top_area     [expr {$top_content / $top_utilization}]
 set block_area   [expr {$lane_count * $lane_area + $top_area}]
 
@@ -94,10 +90,8 @@ set lane_orient(2) MY
 set lane_orient(3) MY
 set top_own_area   [expr {$block_width * $block_height - $lane_count * $lane_width * $lane_height}]
 
-puts [format "outline: lane content %.1f um2 (synthesized now %.1f), area %.1f um2 at %.0f%%" \
-        $lane_content $lane_synthesized $lane_area [expr {100 * $lane_utilization}]]
-puts [format "outline: top content %.1f um2 (synthesized now %.1f), area %.1f um2 at %.0f%%" \
-        $top_content $top_synthesized $top_area [expr {100 * $top_utilization}]]
+puts [format "outline: lane content %.1f um2, area %.1f um2 at %.0f%%" $lane_content $lane_area [expr {100 * $lane_utilization}]]
+puts [format "outline: top content %.1f um2, area %.1f um2 at %.0f%%" $top_content $top_area [expr {100 * $top_utilization}]]
 puts [format "outline: block %.3f x %.3f um, lane %.3f x %.3f um" $block_width $block_height $lane_width $lane_height]
 puts [format "outline: strips %.3f (west) %.3f (north), channels %.3f um for %d bits, centre %.3f um" \
         $west_strip $north_strip $channel_width $crossing_bits $centre_width]

@@ -18,11 +18,6 @@ set partition_grid     0.432
 # ----------------------------------------------------------------------------
 set lane_utilization   0.52
 set top_utilization    0.50
-# The outline is sized from the content that release 1.0's synthesis gave
-# (cells, scan growth and macros, um2), and is held there since: a change of
-# synthesis moves no outline, pin or partition that the chip plans with.
-set outline_lane_content 2798.171
-set outline_top_content  5562.921
 set aspect_ratio       5.0
 set north_strip        4.0
 set west_strip         4.0
@@ -109,8 +104,6 @@ set scan_leaf_band     5
 # Placement
 # ----------------------------------------------------------------------------
 set utilization_growth 0.12
-# Release 1.1's bound on the lane's routed utilization, in place of the growth
-set lane_utilization_max 0.55
 set route_adjustment   0.25
 
 # ----------------------------------------------------------------------------
