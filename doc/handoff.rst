@@ -84,6 +84,13 @@ port of ``clk`` budgeted at half the period (5 ns), inputs and outputs alike.
 The APB ports, ``scan_in[20]`` and ``scan_out[20]`` keep their budgets of
 5 ns on ``apb_clk``. Note that the func view also carries the scan arcs.
 
+The tool that writes the views leaves a cell's arc between two outputs out
+of its paths. In the kit only the adder cells ``FAx1`` and ``HAxp5`` have
+one (``CON`` to ``SN``). In release 1.1 no port's worst path at SS or FF
+runs through such an arc at either level (run 10), so the views are not
+affected; a later netlist may differ, and the model check of each build is
+what shows it for the top's views.
+
 5. Ports without an arc or a check
 ==================================
 

@@ -181,10 +181,52 @@ chains, the top's 4,937 ``clk`` flops share four (1,234 or 1,235), and the
 ``apb_clk`` chain holds its own 42 flops. This stands open in
 ``signoff/pending``.
 
+2.6 Fractional-drive cells and the adders' timing arcs
+------------------------------------------------------
+
+The platform's list of cells left out of synthesis and layout holds every
+cell of fractional drive (``*xp*``): the smallest gates and the hold delay
+cells ``HB1xp67`` to ``HB4xp67``. After the release build, development
+builds from release 1.1's files freed them, each judged through flat timing
+and the model check. None was kept, and release 1.1 leaves them out.
+
+- Freed at both levels: the lane ended at 1,982.6 um2 (ECO stage), with
+  110 um2 less from synthesis, and the top at 3,715.8 um2 at global
+  route. The outline follows synthesis, so the first such build shrank the
+  block to 396.792 x 79.110 um; the builds below held release 1.0's
+  outline, where the lane stands at 54.2%. A clean-clone build of this
+  change passed flat timing (setup +55.2 ps, hold +11.6 ps at FF) and the
+  lane's whole sign-off (``SIGNOFF PASS vsu_lane: 28 passed``), and failed
+  the model check: the block's view read ``st_credit`` with 11.5 ps more
+  setup slack than flat timing, against the 5 ps allowed. Its path runs
+  from the port into a full adder's carry input, out of ``CON`` and through
+  the cell's ``CON``-to-``SN`` arc. With that arc disabled, the block's own
+  timing of the port gained 11.4 ps, so the view leaves the arc out of its
+  paths. ``FAx1`` and ``HAxp5`` are the kit's only cells with an arc
+  between two outputs. The top's sign-off of that build was stopped.
+- Freed in the lane alone, but for ``HAxp5``: the top's view read
+  ``st_credit`` 21.3 ps optimistic.
+- Freed in the lane, with ``FAx1`` and ``HAxp5`` left out at both levels:
+  the model check passed, the lane ended at 2,009.7 um2 (54.7%) and the
+  top at 4,024.4 um2, with 3,200 hold cells (271.9 um2), 810 of them on
+  register-to-register paths, nearly all between clock leaves more than
+  20 ps apart; flat hold was +3.2 ps at FF.
+- The adders left out of the top alone, the lane as released: the top
+  ended at 4,089.4 um2 and flat hold at -1.9 ps.
+
+In both builds without the adders, the top's registers were clocked 30 to
+50 ps later than in the release build, and in the first of them the skew
+between them rose; why the tree came out so was not found.
+
+Release 1.1's views do not carry the adders' fault: with every ``CON``-to-``SN`` arc disabled on the release
+build's routed databases, no port's worst setup path at SS nor hold path
+at FF changed at either level (a probe script run once, not part of the
+flow; on the first build above it flagged ``st_credit``, +11.4 ps).
+
 3. Verdicts
 ===========
 
-``make signoff RUN=10`` ran in 30 minutes on 8 threads and ended with status 0. Every
+``make signoff RUN=10`` ran in 30 minutes and ended with status 0. Every
 own check passed: flat timing in four sessions and its three bad inputs,
 the floorplan check (0 misses on both levels), scan shift through all 21
 chains, the four-state reset check, the hand-off views and their GDS check,
@@ -307,5 +349,8 @@ own, each with its best figure and cause.
   than in release 1.0 (section 5).
 
 Not run or not checked here: copies of ``slot_data`` (section 2.1), the
-three attempts of section 2.1 past global route, and a net-by-net account
-of the power groups that rose.
+three attempts of section 2.1 past global route, the cause of the later
+top clock in the builds without adders (section 2.6), and a net-by-net
+account of the power groups that rose. The project has no check of the
+lane's views against flat timing like the top's model check; the probe of
+section 2.6 stands for it on the adders' arcs alone.
