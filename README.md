@@ -120,7 +120,9 @@ The repository carries no tags, so each release is named by its commit.
 The commits from 0079e03 to ee3d27d change only documents and
 `tools/README.rst`, so release 1.0's layout inputs are those of the clone
 that built it. Release 1.1 is the commit that built it; its run record, the
-documents and the open items it measured follow in the next commits. A release is rebuilt and
+documents and the open items it measured follow in the next commits. Three
+of those tried the fractional-drive cells and one takes them back (run 10's
+record, section 2.6), so the layout inputs after them equal 45e1718's. A release is rebuilt and
 signed off in a clean clone of the repository with its commit and run
 number, here release 1.0:
 
