@@ -89,6 +89,9 @@ nothing and were not kept:
 After the release build, three more attempts were judged at the top's
 global route, each built from release 1.1's files with one change. The
 release build stands at 3,912.6 um2 there, as at sign-off. None was kept.
+A change to synthesis reached both levels' synthesis, and the outline
+follows synthesis, so those builds' outlines were not the release's (the
+fanout-bound build's block was 404.136 x 81.000 um).
 
 - Eight copies of each ``line_offset`` bit, made by synthesis (42 more
   flops, no RTL change): 3,964.9 um2. The first placement's repair stayed
