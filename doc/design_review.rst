@@ -12,6 +12,9 @@ and corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan added cases D1 to D3. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Run names are the
 testbench runs listed in the verification section of the specification.
+Release 1.2's sticky droop bit changed the architecture, so its section of
+the specification and the interface document were read the same way before
+its RTL (section 2).
 
 1. Findings
 ===========
@@ -145,3 +148,93 @@ The following table lists every finding.
        of an earlier store reaches the queue.
      - Run ``main_reset``: a one-cycle ``rst_n`` in a running unit-stride
        stream, then a store in the first accepted cycle.
+
+2. Release 1.2: sticky droop bit
+================================
+
+The reading took the requirements, the specification's section on release
+1.2 and the interface document, and worked these cases cycle by cycle: a
+droop and a clear in the same ``clk`` cycle, clears back to back, a clear in
+flight across each reset alone, a read in the cycle in which a set or a clear
+arrives, scan shift over the new registers and power-up. The following
+table lists its findings. Tests named ``sticky_*`` also run together, after
+the ``droop`` run, as the sign-off's run ``droop_sticky``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A one-cycle droop while an APB reset is in force sets STICKY for one
+       ``clk`` cycle before the reset's clear takes it back. The APB
+       synchronizer can catch that pulse across edge L+1, and a read at L+3
+       returns 1 for a droop that the reset cleared.
+     - Moderate
+     - The synchronized APB reset wins over the droop, so STICKY stays 0
+       while the reset's clear lasts, and droops in that time are not
+       recorded (interface, section 6).
+     - Test ``sticky_apb_reset``: APB resets of 1 and 4 edges in mid-traffic
+       with a clear in flight and droops around them, reads from L+1 on.
+   * - E2
+     - Four clearing writes back to back (W, W+2, W+4, W+6): the fourth
+       completes at the edge that sends the held third, and the documents do
+       not say how the two combine. Two toggles would cancel.
+     - Moderate
+     - The held clear and the new write are sent as one toggle, which takes
+       effect after both writes. The interface document states it.
+     - Test ``sticky_clear_pairs``: second clears 2, 4, 6 and 10 edges after
+       the first. Four clears back to back are not run.
+   * - E3
+     - After power-up, STICKY stays unknown if the APB reset comes before
+       ``clk`` runs, while the register table gives a reset value of 0. The
+       documents also do not say which chains hold the new registers.
+     - Moderate
+     - The interface document requires the first APB reset to last 4
+       ``apb_clk`` cycles with ``clk`` running. The specification names the
+       chains (section 10).
+     - Four-state reset check (``make xcheck`` on the patched RTL) reads DROOP
+       after both resets. Scan shift through all 21 chains of the ECO's
+       database.
+   * - E4
+     - ``u_clear_ack_sync`` has no reset. In a four-state simulation, a
+       clearing write as the first access after a short power-up APB reset
+       drives ``clear_request`` unknown.
+     - Minor
+     - None in the logic. The power-up rule of E3 defines the acknowledge
+       before the first access.
+     - Not run: no test makes a clear the first access after a power-up
+       APB reset shorter than 4 cycles.
+   * - E5
+     - "The value sampled at edge S" can be read as the values just after S,
+       and a read at W+3 then returns 1 for a droop after cycle K.
+     - Minor
+     - The interface document says that a read returns the values held just
+       before S.
+     - The testbench's read model, which checks every DROOP read in the
+       ``sticky_*`` tests.
+   * - E6
+     - The documents do not say whether ``rst_n`` resets the synchronizer of
+       the APB reset state in the main domain. Either answer breaks a rule
+       when both resets overlap.
+     - Minor
+     - The specification states that it has no main reset.
+     - Test ``sticky_main_reset``: main resets of 1 and 6 edges with a clear
+       in flight, and a droop inside a 20-edge reset.
+   * - E7
+     - None of the listed registers holds STICKY hidden for the cycle after
+       the acknowledge arrives.
+     - Minor
+     - The specification states that ``clear_settle`` counts that cycle.
+     - Test ``sticky_clear_pairs``: the reads at W+4 and from W+7 on.
+   * - E8
+     - The bound of 4 ``clk`` cycles for a clear to take effect holds only
+       in ``clk`` edges, with no room for the crossing's 1.0 ns delay.
+     - Minor
+     - The bound is 5 ``clk`` cycles.
+     - Test ``sticky_set_wins``: a one-cycle droop swept around W, with
+       cycle K exact in simulation.

@@ -202,7 +202,9 @@ issue order, at most one a cycle.
 =========
 
 After power-up the block's outputs are not specified until ``rst_n`` has been
-sampled low at least once.
+sampled low at least once. DROOP.STICKY and its clear are defined by the
+first APB reset, which must hold ``apb_rst_n`` low for at least 4
+``apb_clk`` cycles while ``clk`` runs.
 
 Main reset
 ----------
@@ -230,6 +232,8 @@ Credits                  ``CREDITS`` after the reset; ``st_credit`` is ignored u
                          no credit of an earlier line is returned after it.
 ``iss_read_done``        0 from edge R+1 until the first pulse of a new store
 ``throttle``             Not reset. It follows the droop flag during reset too.
+DROOP.STICKY             Not reset. A droop during the reset sets it, and a clear
+                         in flight takes effect once, as without the reset
 Sensor control           The reset value of CTRL from edge R+1, then the APB
                          domain's CTRL again within 3 ``apb_clk`` cycles plus 4
                          ``clk`` cycles after edge R+7 (section 7)
@@ -249,6 +253,16 @@ at 1 for up to 4 ``apb_clk`` cycles after the APB reset's last edge, and the
 current code with VALID at 1 from then on, also when the code has not
 changed.
 
+An APB reset clears DROOP.STICKY. Let L be the last edge at which
+``apb_rst_n`` is sampled low. The main domain holds STICKY at 0 in every
+``clk`` cycle from at most 4 ``clk`` cycles after the first low edge to at
+most 4 ``clk`` cycles after edge L+1, and droops in those cycles are not
+recorded. A read whose S is L+1 or L+2 returns STICKY at 0. From L+3 on
+it returns STICKY by the table of section 7, with droop cycles counted from
+the end of the APB reset's clear. A clear in flight when the APB reset
+begins never takes effect after the reset's own clear, so it is neither
+lost nor applied again.
+
 7. APB registers
 ================
 
@@ -263,8 +277,11 @@ Address    Name      Access  Reset           Fields
 ``0x000``  TEMP      RO      ``0x00000000``  ``[9:0]`` CODE, last temperature code;
                                              ``[31]`` VALID, a code has arrived since
                                              the APB reset
-``0x004``  DROOP     RO      ``0x00000000``  ``[0]`` FLAG, the droop flag through a
-                                             two-stage synchronizer on ``apb_clk``
+``0x004``  DROOP     RW1C    ``0x00000000``  ``[0]`` FLAG, the droop flag through a
+                                             two-stage synchronizer on ``apb_clk``,
+                                             read-only;
+                                             ``[1]`` STICKY, a droop since the last
+                                             clear, write 1 to clear
 ``0x008``  CTRL      RW      ``0x00000001``  ``[0]`` EN, sensor enable;
                                              ``[7:4]`` TRIM, droop threshold trim
 =========  ========  ======  ==============  ============================================
@@ -285,6 +302,53 @@ cycles plus two ``apb_clk`` cycles after the edge that completes the write.
 After a main reset, the APB domain's CTRL is in force again at the sensor
 within the bound of section 6. So a CTRL.EN of 0 holds the code again, and
 TEMP keeps the code that the sensor had then.
+
+Sticky droop bit
+----------------
+
+FLAG can miss a droop, because the droop register that drives ``throttle``
+can hold 1 for a single ``clk`` cycle. STICKY (from release 1.2) keeps it.
+STICKY is set at the end of every ``clk`` cycle in which the droop register
+holds 1, called a droop cycle below. A write to DROOP with bit 1 at 1 clears
+it. A write with bit 1 at 0 changes nothing, and FLAG ignores writes. The
+clear takes effect in one ``clk`` cycle K, at most 5 ``clk`` cycles after
+the write completes (4 cycles and the crossing's 1 ns bound). Droop cycles
+before K are cleared with it, and a droop in cycle K or later leaves STICKY
+set.
+
+A read returns the values that the block holds just before the edge S that
+ends its setup phase, where the read data register samples them. A write
+completes at the edge W that ends its access phase. The table gives
+what a read of STICKY returns.
+
+============================================  ==================================================
+Case                                          STICKY read
+============================================  ==================================================
+S at least 4 ``apb_clk`` cycles after the     1, unless S lies in a clear window or a clear
+end of a droop cycle                          or an APB reset took effect after that cycle
+S less than 4 cycles after the end of the     0 or 1
+last droop cycle (set window)
+S at W+1, W+2 or W+3 after a clearing write   0, whatever droops occur (clear window)
+S at W+4                                      0, or 1 for a droop cycle at or after K, as
+                                              below
+S at W+5 or later                             1 for a droop cycle at or after K, by the first
+                                              row, and 0 otherwise
+============================================  ==================================================
+
+In simulation, where each synchronizer takes its value at the first edge, a
+read whose S lies 3 cycles after the end of a droop cycle already returns 1,
+a read at W+4 returns the value of the last row, and cycle K is the cycle
+that ends at the third ``clk`` edge after W. The fourth cycle covers
+a synchronizer stage that resolves late.
+
+A clearing write whose W falls while an earlier clear is still in flight is
+held and sent at the first edge after the earlier clear's acknowledge
+arrives, at most 2 ``apb_clk`` cycles after W. It takes effect at most 2
+``apb_clk`` cycles plus 5 ``clk`` cycles after W, and the rows for W+4 and
+W+5 move two cycles later: a read from W+4 to W+6 returns 0 or the value of
+the last row, which every read from W+7 on returns. A clearing write that
+completes at the edge that sends a held clear is sent with it as one clear.
+Every clearing write takes effect once after it completes.
 
 8. Sensor macro ``droop_temp_sensor``
 =====================================

@@ -460,11 +460,16 @@ latest to the earliest and the nearest leaf next within a band. A shift path
 then crosses between leaves about once a leaf, where the stitch order crossed
 on 36 to 67% of its hops, and most hold cells on scan hops are avoided.
 
-The chains are not of equal length. The 21 scan ports are fixed by the
-interface and its testbench, the lanes take 16 of them for their 3,376 flops
-(844 a chain), and the top's 4,937 flops on ``clk`` share four (1,234 or
-1,235 a chain), so the top's chains set the shift time. The ``apb_clk``
-chain holds the 42 flops of its own domain.
+The chains are not of equal length. The lanes take 16 of the 21 scan ports
+for their 3,376 flops (844 a chain), and the top's 4,937 flops on ``clk``
+share four (1,234 or 1,235 a chain), so the top's chains set the shift
+time. The ports do not force this. The top could stitch segments of its own
+``clk`` flops ahead of the lanes' chains and bring all twenty ``clk`` chains
+to about 922 flops, but that changes the top's stitching in its base
+layers, which neither release 1.1 nor the ECO of release 1.2 does. The
+``apb_clk`` chain holds the 42 flops of its own domain. Release 1.2 adds one
+flop to each of three top ``clk`` chains (1,235 each) and six to the
+``apb_clk`` chain (48).
 
 11. Verification
 ================
@@ -608,3 +613,116 @@ Lane outline            70.200 x 76.680 um, die area 5,383 um2
 From freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and its commit message names that reason. Coverage of the
 bench runs in CI.
+
+14. Release 1.2: sticky droop bit
+=================================
+
+14.1 Function
+-------------
+
+DROOP.FLAG is the droop register seen through a two-stage synchronizer on
+``apb_clk``. A droop that lasts less than about two ``apb_clk`` cycles can
+therefore come and go between two samples, so the block throttles and
+software never sees it. Release 1.2 adds DROOP.STICKY (bit 1), which records
+every droop cycle until software clears it by writing 1. The interface
+document gives the register and its bounds. The change is made as a
+functional ECO on release 1.1's routed top. Release 1.1's RTL, testbench,
+scripts and databases stay as they are, and the RTL and testbench changes
+are patches that the build applies to a copy.
+
+14.2 Design
+-----------
+
+STICKY is held in the main domain, next to the droop register, because the
+droop register can hold 1 for a single ``clk`` cycle and only a register on
+``clk`` can catch it. The APB domain reads it through a synchronizer and
+sends each clear back as a toggle. The new registers are listed below.
+
+======================================  ========  ==========  ==========================================
+Register                                Domain    Reset       Function
+======================================  ========  ==========  ==========================================
+``u_sensor_if.droop_sticky``            clk       none        Set by the droop register, cleared by a
+                                                              clear or the synchronized APB reset
+``u_sensor_if.clear_ack``               clk       none        Last clear toggle taken
+``u_sensor_if.u_clear_request_sync``    clk       none        Two stages for ``clear_request``
+``u_apb.clear_request``                 apb_clk   0           Toggles once for each clear sent
+``u_apb.clear_again``                   apb_clk   0           A clear written while one is in flight
+``u_apb.clear_settle``                  apb_clk   2           Two-bit count that hides STICKY until its
+                                                              synchronized copy is current
+``u_apb.u_clear_ack_sync``              apb_clk   none        Two stages for ``clear_ack``
+``u_apb.u_sticky_sync``                 apb_clk   none        Two stages for ``droop_sticky``
+======================================  ========  ==========  ==========================================
+
+In each ``clk`` cycle ``droop_sticky`` takes the droop register's output,
+or keeps its value unless a clear is taken (the synchronized request
+differs from ``clear_ack``). A droop therefore wins over a clear in the
+same cycle. The synchronized APB reset wins over both and holds the bit at
+0, so that no droop during an APB reset can reach the APB side as a pulse
+after it. ``clear_ack`` takes the synchronized request in every cycle.
+
+The main-side registers have no main reset, and neither has the existing
+synchronizer of the APB reset state, so a main reset alone neither clears
+STICKY nor loses or repeats a clear in flight. They are defined after
+power-up by the APB reset, which must then last at least 4 ``apb_clk``
+cycles with ``clk`` running. The APB reset clears STICKY through the existing synchronizer of
+the APB reset state, and holds ``clear_request`` at 0. If the main side had
+already taken a toggle to 1, it sees the request fall back and takes one
+more clear, but both synchronizers carry changes launched at the same
+``apb_clk`` edge, so that clear falls within a ``clk`` cycle of the reset's
+own clear and never after it ends.
+
+On the APB side a clear is sent when no earlier clear is in flight (the
+request differs from the synchronized acknowledge). A clearing write during
+a clear in flight sets ``clear_again``, which sends one more clear when the
+acknowledge arrives. A held clear and a clearing write at the edge that
+sends it go out as one toggle. While a clear is in flight or held, and for
+one cycle after the acknowledge arrives (counted by ``clear_settle``), a
+read returns STICKY as 0. The extra cycle
+covers the case in which the acknowledge's synchronizer resolves a cycle
+before the synchronizer of ``droop_sticky``, whose change was launched at
+the same ``clk`` edge. After an APB reset ``clear_settle`` hides STICKY for
+two cycles, until the synchronized copy shows the reset's clear.
+
+14.3 Crossings
+--------------
+
+The ECO adds one crossing each way between ``clk`` and ``apb_clk``, and one
+more into the APB domain.
+
+==========================  ======================  ==========================  =================
+Signal                      From                    To                          Scheme
+==========================  ======================  ==========================  =================
+``clear_request``           ``u_apb``               ``u_clear_request_sync``    toggle, two stages
+``clear_ack``               ``u_sensor_if``         ``u_clear_ack_sync``        toggle, two stages
+``droop_sticky``            ``u_sensor_if``         ``u_sticky_sync``           level, two stages
+==========================  ======================  ==========================  =================
+
+Each signal leaves a register and enters a first stage with no logic
+between them. Like the existing crossings, the paths are bounded by the
+1.0 ns maximum delay without hold checks. The APB reset's synchronized state
+in the main domain already exists and gains one load.
+
+14.4 What stays untouched
+-------------------------
+
+The droop path is unchanged. The new logic loads the droop register's output
+and never the sensor pin, so the path from the sensor through the droop
+register to ``throttle`` keeps its two cycles, and only the droop register's
+output net gains one input pin. The lanes see no change in function or
+ports, so their databases, views and sign-off stay those of release 1.1.
+
+14.5 Size
+---------
+
+The ECO adds 12 registers and their logic. ASAP7's flip-flops have only an
+inverted output, so each register that feeds another register or a
+crossing needs an inverter (about 10). The rest of the logic is estimated
+from the functions above: the toggle compare, the clear and the APB reset
+terms of ``droop_sticky`` and a buffer for the APB reset state (about 4
+gates), the port buffer of ``apb_pwdata[1]``, which no logic read before,
+the decode of a clearing write (word 1, select, enable, ready, write and
+data bit 1, about 6 gates), the in-flight compare, the send and hold terms
+(about 6 gates), the settle count (about 6 gates) and the read term of bit
+1 of the read data with its OR into the old input (about 5 gates). That is
+about 48 cells, so the ECO's sign-off allows at most 96 added cells, clock,
+repair and hold cells included.
