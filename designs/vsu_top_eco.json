@@ -22,18 +22,11 @@
       "+test=short_vl",
       "+test=read_done",
       "+test=main_reset",
-      "+test=droop",
+      "+test=droop_sticky",
       "+test=credit_starve",
       "+test=rate_mix",
       "+test=apb_regs",
       "+test=apb_reset",
-      "+test=sticky_pulses",
-      "+test=sticky_set_wins",
-      "+test=sticky_clear_pairs",
-      "+test=sticky_writes",
-      "+test=sticky_main_reset",
-      "+test=sticky_apb_reset",
-      "+test=sticky_first_access",
       "+test=random +seed=1"
     ]
   },

@@ -72,7 +72,7 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
      if (slverr !== error_expected) begin
        fail($sformatf("APB read of 0x%03h: apb_pslverr %b, expected %b", address, slverr,
                       error_expected));
-@@ -709,6 +717,235 @@
+@@ -709,6 +717,249 @@
      repeat (count) @(negedge apb_clk);
    endtask
  
@@ -107,7 +107,11 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +  } sticky_clear_t;
 +
 +  real           droop_ends [$];
++  int            droop_edges [$];
 +  sticky_clear_t sticky_clears [$];
++  real           clear_time        = 0.0;
++  bit            clear_edge_due    = 1'b0;
++  int            clear_next_edge   = -1;
 +  real           throttle_change   = 0.0;
 +  real           apb_low_time      = 0.0;
 +  int            apb_setup_edge    = -1;
@@ -117,14 +121,22 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +  int            sticky_reads      = 0;
 +  int            sticky_either [2] = '{0, 0};
 +
-+  always @(throttle) begin
++  // Edge events on purpose. Verilator takes a level event list as
++  // combinational logic, and this body reads nothing but the time.
++  always @(posedge throttle or negedge throttle) begin
 +    throttle_change = $realtime;
 +  end
 +
-+  // Called at each clk edge, where throttle still shows the cycle that ends
++  // Called at each clk edge, where throttle still shows the cycle that ends.
++  // An edge at the same time as W is not after W, whichever block runs first.
 +  function automatic void record_droop_cycle();
++    if (clear_edge_due && $realtime > clear_time) begin
++      clear_next_edge = edge_count;
++      clear_edge_due  = 1'b0;
++    end
 +    if (throttle === 1'b1) begin
 +      droop_ends.push_back($realtime);
++      droop_edges.push_back(edge_count);
 +    end
 +  endfunction
 +
@@ -175,6 +187,8 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +      apb_write_edge = apb_edge;
 +      if (apb_paddr[11:2] == 10'd1 && apb_pwdata[1] === 1'b1) begin
 +        add_sticky_clear(1'b0, apb_edge, $realtime, $realtime + CLEAR_REACH * period_ns);
++        clear_time     = $realtime;
++        clear_edge_due = 1'b1;
 +      end
 +    end
 +  endfunction
@@ -308,7 +322,7 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
    // ==========================================================================
    // Test helpers
    // ==========================================================================
-@@ -793,6 +1030,34 @@
+@@ -793,6 +1044,34 @@
      wait_edge(reset_last);
    endtask
  
@@ -343,7 +357,7 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
    function automatic void random_writebacks(int count);
      for (int w = 0; w < count; w++) begin
        push_writeback(random.below(REGISTERS), random.wide());
-@@ -1512,21 +1777,21 @@
+@@ -1512,21 +1791,21 @@
      apb_cycles(8);
      apb_expect(12'h000, {1'b1, 21'b0, ~code});
  
@@ -369,7 +383,7 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
  
      // Unmapped addresses
      apb_expect(12'h00c, 32'h0, 1'b1);
-@@ -1732,6 +1997,513 @@
+@@ -1732,6 +2011,607 @@
    endtask
  
    // ==========================================================================
@@ -425,23 +439,31 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +  endtask
 +
 +  // One-cycle droop swept across the cycle in which a clear takes effect.
-+  // Offset k places the droop cycle so that it ends at the (k+1)th clk edge
-+  // after W, and offset 0 is the cycle that contains W.
++  // Offset k names the droop cycle that ends at the (k+1)th clk edge after
++  // W, so offset 0 is the cycle that contains W and offset 2 is cycle K in
++  // simulation. Results are filed by the offset that throttle showed, since
++  // the planned one rests on the sensor and droop register latency.
 +  task automatic test_sticky_set_wins();
 +    localparam int FIRST_OFFSET = -4;
 +    localparam int LAST_OFFSET  = 9;
 +    localparam int OFFSETS      = LAST_OFFSET - FIRST_OFFSET + 1;
++    localparam int K_OFFSET     = 2;
 +    logic [31:0] rdata;
 +    logic        kept [2][OFFSETS];
++    bit          swept [2][OFFSETS];
 +    int          switches;
 +    int          first_kept;
 +    logic        previous;
-+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
++    for (int planned = FIRST_OFFSET; planned <= LAST_OFFSET; planned++) begin
 +      for (int phase = 0; phase < 2; phase++) begin
 +        logic read_values [16];
++        bit   read_taken [16];
 +        int   write_edge;
-+        foreach (read_values[r]) begin
-+          read_values[r] = 1'bz;
++        int   first_droop;
++        int   offset;
++        foreach (read_taken[r]) begin
++          read_taken[r]  = 1'b0;
++          read_values[r] = 1'b0;
 +        end
 +
 +        // STICKY set well ahead of the clear
@@ -449,6 +471,7 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +        apb_cycles(5);
 +        droop_read(rdata);
 +        sticky_is(rdata, 1'b1, "droop ahead of the sweep");
++        first_droop = droop_edges.size();
 +
 +        // Reads at odd edges after W, or at even ones for phase 1
 +        fork
@@ -458,27 +481,49 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +            for (int r = 0; r < 4; r++) begin
 +              droop_read(rdata, phase == 0 || r > 0);
 +              read_values[apb_setup_edge - write_edge] = rdata[1];
++              read_taken[apb_setup_edge - write_edge]  = 1'b1;
 +            end
 +          end
 +          begin
 +            @(negedge apb_clk);
-+            droop_pulse(edge_after($realtime + 3.0 * APB_HALF_PERIOD) + offset);
++            droop_pulse(edge_after($realtime + 3.0 * APB_HALF_PERIOD) + planned);
 +          end
 +        join
 +        apb_cycles(4);
 +        droop_read(rdata);
-+        kept[phase][offset - FIRST_OFFSET] = rdata[1];
++
++        // Offset as seen at the ports
++        if (droop_edges.size() - first_droop != 1) begin
++          fail($sformatf("planned offset %0d: %0d droop cycles seen, one placed", planned,
++                         droop_edges.size() - first_droop));
++          continue;
++        end
++        offset = droop_edges[first_droop] - clear_next_edge;
++        if (offset != planned) begin
++          $display("INFO set-wins droop planned at offset %0d ended at offset %0d", planned,
++                   offset);
++        end
++        if (offset >= FIRST_OFFSET && offset <= LAST_OFFSET) begin
++          kept[phase][offset - FIRST_OFFSET]  = rdata[1];
++          swept[phase][offset - FIRST_OFFSET] = 1'b1;
++        end
 +
 +        // What the document fixes for this offset
 +        if (offset < 0) begin
 +          sticky_is(rdata, 1'b0, $sformatf("droop cycle ending before W (offset %0d)", offset));
++        end
++        if (offset == K_OFFSET - 1) begin
++          sticky_is(rdata, 1'b0, "droop cycle ending at the second clk edge after W, before K");
++        end
++        if (offset == K_OFFSET) begin
++          sticky_is(rdata, 1'b1, "droop in cycle K, ending at the third clk edge after W");
 +        end
 +        if (offset >= CLEAR_REACH) begin
 +          sticky_is(rdata, 1'b1, $sformatf("droop cycle at or after W+4 clk (offset %0d)",
 +                                           offset));
 +        end
 +        foreach (read_values[r]) begin
-+          if (read_values[r] === 1'bz) begin
++          if (!read_taken[r]) begin
 +            continue;
 +          end
 +          if ((r <= 3 && read_values[r] !== 1'b0) ||
@@ -494,14 +539,26 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +      end
 +    end
 +
++    // Both cycles around K must have been swept in both phases
++    for (int phase = 0; phase < 2; phase++) begin
++      for (int offset = K_OFFSET - 1; offset <= K_OFFSET; offset++) begin
++        if (!swept[phase][offset - FIRST_OFFSET]) begin
++          fail($sformatf("no droop cycle landed at offset %0d in read phase %0d", offset, phase));
++        end
++      end
++    end
++
 +    // Kept or cleared must switch exactly once as the offset grows
 +    switches   = 0;
 +    first_kept = LAST_OFFSET + 1;
 +    previous   = 1'b0;
 +    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
 +      logic result;
++      if (!swept[0][offset - FIRST_OFFSET]) begin
++        continue;
++      end
 +      result = kept[0][offset - FIRST_OFFSET];
-+      if (kept[1][offset - FIRST_OFFSET] !== result) begin
++      if (swept[1][offset - FIRST_OFFSET] && kept[1][offset - FIRST_OFFSET] !== result) begin
 +        fail($sformatf("offset %0d kept %b with one read phase and %b with the other", offset,
 +                       result, kept[1][offset - FIRST_OFFSET]));
 +      end
@@ -533,10 +590,12 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +      for (int after = 0; after < 2; after++) begin
 +        for (int phase = 0; phase < 2; phase++) begin
 +          logic read_values [16];
++          bit   read_taken [16];
 +          int   first_write;
 +          int   second_write;
-+          foreach (read_values[r]) begin
-+            read_values[r] = 1'bz;
++          foreach (read_taken[r]) begin
++            read_taken[r]  = 1'b0;
++            read_values[r] = 1'b0;
 +          end
 +
 +          // Before
@@ -564,6 +623,7 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +              for (int r = 0; r < 5; r++) begin
 +                droop_read(rdata, phase == 0 || r > 0);
 +                read_values[apb_setup_edge - second_write] = rdata[1];
++                read_taken[apb_setup_edge - second_write]  = 1'b1;
 +              end
 +            end
 +            begin
@@ -587,7 +647,7 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +          droop_read(rdata);
 +          sticky_is(rdata, after[0], $sformatf("clears %0d edges apart", gaps[g]));
 +          foreach (read_values[r]) begin
-+            if (read_values[r] === 1'bz) begin
++            if (!read_taken[r]) begin
 +              continue;
 +            end
 +            if ((r <= 3 && read_values[r] !== 1'b0) ||
@@ -880,10 +940,58 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +  endtask
 +
 +  // ==========================================================================
++  // Droop run for sign-off
++  // ==========================================================================
++
++  // Quiet point between chained tests: block idle, both resets over, no
++  // droop, and STICKY cleared with every set and clear window closed. The
++  // waits of 8 APB cycles cover the held clear bound (W+7) and the set
++  // window, and keep the clear from being taken as held behind an earlier one.
++  task automatic sticky_clean_start(string name);
++    logic [31:0] rdata;
++    sensor_stimulus_pkg::droop_level = 1'b0;
++    wait_idle();
++    wait_edge(reset_last + RESET_EDGES);
++    while (apb_edge <= apb_reset_last + 2) begin
++      @(negedge apb_clk);
++    end
++    cycles(4);
++    if (throttle !== 1'b0) begin
++      fail($sformatf("throttle %b at the start of %s", throttle, name));
++    end
++    apb_cycles(8);
++    droop_write(clear_value());
++    apb_cycles(8);
++    droop_read(rdata);
++    sticky_is(rdata, 1'b0, $sformatf("clean start of %s", name));
++    sticky_reads  = 0;
++    sticky_either = '{0, 0};
++    $display("INFO %s starts at clk edge %0d, APB edge %0d", name, edge_count, apb_edge);
++  endtask
++
++  task automatic test_droop_sticky();
++    test_droop();
++    sticky_clean_start("sticky_pulses");
++    test_sticky_pulses();
++    sticky_clean_start("sticky_set_wins");
++    test_sticky_set_wins();
++    sticky_clean_start("sticky_clear_pairs");
++    test_sticky_clear_pairs();
++    sticky_clean_start("sticky_writes");
++    test_sticky_writes();
++    sticky_clean_start("sticky_main_reset");
++    test_sticky_main_reset();
++    sticky_clean_start("sticky_apb_reset");
++    test_sticky_apb_reset();
++    sticky_clean_start("sticky_first_access");
++    test_sticky_first_access();
++  endtask
++
++  // ==========================================================================
    // Run
    // ==========================================================================
    initial begin
-@@ -1761,6 +2533,13 @@
+@@ -1761,6 +2641,14 @@
        "apb_reset":     test_apb_reset();
        "random":        test_random();
        "field_streams": test_field_streams();
@@ -894,6 +1002,7 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +      "sticky_main_reset":   test_sticky_main_reset();
 +      "sticky_apb_reset":    test_sticky_apb_reset();
 +      "sticky_first_access": test_sticky_first_access();
++      "droop_sticky":        test_droop_sticky();
        default:         fail($sformatf("unknown test '%s'", test_name));
      endcase
  
