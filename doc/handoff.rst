@@ -16,9 +16,12 @@ thermal sensor (``droop_temp_sensor``, instance ``u_sensor``), which is a
 black box. Ports and budgets are given in the interface document and the
 integration notes (Baghlan-VSU interface; Baghlan-VSU integration notes).
 
-Every file here is built by ``make handoff`` from the routed databases of one
-run. ``manifest.tsv`` names that run and the commit of the repository, and
-gives the size and SHA-256 checksum of every other file.
+Every file here is built from the routed databases of one run. From release
+1.2 on, the top's files come from the ECO's database (``make eco-handoff``),
+which is release 1.1's routed top with the sticky droop bit added
+(specification, release 1.2), and the lane's files are release 1.1's.
+``manifest.tsv`` names that run and the commit of the repository, and gives
+the size and SHA-256 checksum of every other file.
 
 2. Files
 ========

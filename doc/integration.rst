@@ -157,13 +157,17 @@ block stretches it and accepts issues and writebacks from the eighth edge
 after the last low edge. ``rst_n`` must also reset the L1 data cache's line
 receiver, so that the credit count restarts at 16. ``apb_rst_n`` resets the
 APB domain alone and may be applied at any time. The two resets need no
-order between them. The throttle register is never reset, so ``throttle``
+order between them, but from release 1.2 on the first APB reset after
+power-up must last at least 4 ``apb_clk`` cycles while ``clk`` runs, since it
+defines DROOP.STICKY. The throttle register is never reset, so ``throttle``
 follows the droop flag from the first edges after power-up.
 
 8. Scan
 =======
 
-The block has 21 scan chains, selected by ``scan_en``. Each starts at
+The block has 21 scan chains, selected by ``scan_en``. The lengths below are
+those of release 1.2, which added one flop to chains 16, 17 and 18 and six
+to chain 20. Each starts at
 ``scan_in[n]`` and ends at ``scan_out[n]`` on the west edge, and inverts,
 since the scan flops give QN. The table lists them.
 
@@ -171,8 +175,8 @@ since the scan flops give QN. The table lists them.
 Chains        Registers                             Length            Clock
 ============  ====================================  ================  ===========
 0 to 15       Lane ``L`` holds chains 4L to 4L+3    844 each          ``clk``
-16 to 19      Top registers                         1,234 or 1,235    ``clk``
-20            APB registers                         42                ``apb_clk``
+16 to 19      Top registers                         1,235 each        ``clk``
+20            APB registers                         48                ``apb_clk``
 ============  ====================================  ================  ===========
 
 Shift runs at 100 MHz (mode ``shift``, ``clk`` at 10 ns), with every port of

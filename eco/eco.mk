@@ -94,3 +94,11 @@ eco-model-check: eco-abstract eco-flat-timing
 
 eco-port-coverage: eco-handoff eco-flat-timing
 	$(ECO_MAKE) port-coverage PORT_COVERAGE_FLAT=$(ECO_FLAT_DIR) PORT_COVERAGE_DIR=$(ECO_DIR)/port_coverage
+
+# Layout picture of the changed top
+ECO_PICTURE = PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF) $(LANE_LEF)" \
+              PICTURE_DEF=$(ECO_DIR)/final.def $(PICTURE_RUN)
+
+.PHONY: eco-pictures
+eco-pictures: eco-final
+	PICTURE_PNG=$(ECO_DIR)/vsu_top.png PICTURE_RESOLUTION=0.30 $(ECO_PICTURE)
