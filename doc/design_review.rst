@@ -178,8 +178,12 @@ the ``droop`` run, as the sign-off's run ``droop_sticky``.
      - The synchronized APB reset wins over the droop, so STICKY stays 0
        while the reset's clear lasts, and droops in that time are not
        recorded (interface, section 6).
-     - Test ``sticky_apb_reset``: APB resets of 1 and 4 edges in mid-traffic
-       with a clear in flight and droops around them, reads from L+1 on.
+     - Test ``sticky_reset_sweep``: APB resets of 1 and 4 edges with a
+       one-cycle droop swept from 25 ``clk`` cycles before edge L+1 to 10
+       after, reads from L+1 to L+8. The design with the droop winning over
+       the APB reset fails it (one read of 1 at L+3). Test
+       ``sticky_apb_reset``: the same resets in mid-traffic with a clear in
+       flight.
    * - E2
      - Four clearing writes back to back (W, W+2, W+4, W+6): the fourth
        completes at the edge that sends the held third, and the documents do
@@ -187,8 +191,10 @@ the ``droop`` run, as the sign-off's run ``droop_sticky``.
      - Moderate
      - The held clear and the new write are sent as one toggle, which takes
        effect after both writes. The interface document states it.
-     - Test ``sticky_clear_pairs``: second clears 2, 4, 6 and 10 edges after
-       the first. Four clears back to back are not run.
+     - Test ``sticky_clear_four``: four clearing writes two edges apart
+       under 12 droop placements. A design in which the two toggles cancel
+       fails it. Test ``sticky_clear_pairs``: second clears 2, 4, 6 and 10
+       edges after the first.
    * - E3
      - After power-up, STICKY stays unknown if the APB reset comes before
        ``clk`` runs, while the register table gives a reset value of 0. The
@@ -237,4 +243,5 @@ the ``droop`` run, as the sign-off's run ``droop_sticky``.
      - Minor
      - The bound is 5 ``clk`` cycles.
      - Test ``sticky_set_wins``: a one-cycle droop swept around W, with
-       cycle K exact in simulation.
+       cycle K exact in simulation, which a design in which the clear wins
+       fails.

@@ -726,3 +726,34 @@ data bit 1, about 6 gates), the in-flight compare, the send and hold terms
 1 of the read data with its OR into the old input (about 5 gates). That is
 about 48 cells, so the ECO's sign-off allows at most 96 added cells, clock,
 repair and hold cells included.
+
+14.6 Layout
+-----------
+
+The ECO is a stage on release 1.1's routed top (``flow/eco/sticky_droop.tcl``).
+Synthesis of the patched RTL maps the whole top again (16,508 cells
+against release 1.1's 16,570), so its netlist differs from the frozen one
+far beyond the change. The added cells are therefore written out in the
+stage, with the registers under the names that synthesis gives them, and
+the routed netlist is proved equal to the patched RTL. The table gives
+where they stand.
+
+====================================  =======  ==========================================
+Group                                 Cells    Place
+====================================  =======  ==========================================
+Main domain (4 registers, 7 gates)    11       Free sites within 2 um of the droop
+                                               register, near the sensor (x 187 to 190 um)
+APB domain (8 registers, 27 gates)    35       West port strip beside the APB registers
+                                               (x 0 to 3.3 um, y 66.7 to 69.7 um)
+APB reset state buffer                1        Beside its synchronizer (x 1.5 um)
+Port buffer of ``apb_pwdata[1]``      1        At its pin on the west edge
+====================================  =======  ==========================================
+
+Every start cell keeps its place. The new cells are legalized with the
+start cells locked, after the fill is taken out, and the fill is placed
+again afterwards. Read data bit 1 takes the OR of its old input and the
+STICKY term. The new registers join the nearest clock leaf nets of their
+clock, and the new scan flops join the shortest ``clk`` chains (one each
+on chains 16, 17 and 18) and the ``apb_clk`` chain, ahead of the chain's
+nearest flop. Only the nets of the new cells are routed again, and
+extraction, DEF, netlist and GDS follow. The lanes are not touched.

@@ -383,7 +383,7 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
  
      // Unmapped addresses
      apb_expect(12'h00c, 32'h0, 1'b1);
-@@ -1732,6 +2011,607 @@
+@@ -1732,6 +2011,849 @@
    endtask
  
    // ==========================================================================
@@ -939,6 +939,244 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +    report_sticky_reads();
 +  endtask
 +
++  // APB reset alone with one droop cycle swept over the end of the held
++  // window. Offset k is the droop cycle that ends k clk edges after the
++  // first edge that follows L+1. Reads start at L+1 or L+2, alternating with
++  // the offset. A read sequence sees only every other edge, so offsets within
++  // CLEAR_REACH of L+1 are run once in each phase.
++  task automatic test_sticky_reset_sweep();
++    localparam int FIRST_OFFSET = -25;
++    localparam int LAST_OFFSET  = 10;
++    int          lengths [2] = '{1, 4};
++    logic [31:0] rdata;
++    foreach (lengths[l]) begin
++      int    last_cleared;
++      int    first_kept;
++      string free_values;
++      last_cleared = FIRST_OFFSET - 1;
++      first_kept   = LAST_OFFSET + 1;
++      free_values  = "";
++      for (int trial = 0; trial < 2 * (LAST_OFFSET - FIRST_OFFSET + 1); trial++) begin
++        int    offset;
++        int    phase;
++        int    lead;
++        int    first_droop;
++        int    release_edge;
++        real   first_low_time;
++        real   release_time;
++        real   droop_end;
++        int    read_edges [$];
++        real   read_times [$];
++        logic  read_values [$];
++        bit    cleared;
++        bit    kept;
++        bit    kept_checked;
++        string kind;
++        offset = FIRST_OFFSET + trial / 2;
++        phase  = (trial / 2 + trial % 2 + l) % 2;
++        if (trial % 2 == 1 && (offset < -CLEAR_REACH || offset > CLEAR_REACH)) begin
++          continue;
++        end
++
++        // Clear, then plan the reset so that the earliest droop comes after W+5
++        droop_write(clear_value());
++        lead            = 5 + int'($ceil((-FIRST_OFFSET + 1) * period_ns / APB_PERIOD));
++        apb_reset_last  = apb_write_edge + lead - 1;
++        apb_reset_first = apb_reset_last - lengths[l] + 1;
++        first_low_time  = $realtime + (2 * (apb_reset_first - apb_edge) - 1) * APB_HALF_PERIOD;
++        release_time    = $realtime + (2 * (apb_reset_last + 1 - apb_edge) - 1) * APB_HALF_PERIOD;
++        release_edge    = edge_after(release_time);
++        first_droop     = droop_ends.size();
++
++        fork
++          droop_pulse(release_edge + offset);
++          begin
++            apb_wait_edge(apb_reset_last - 1 + phase);
++            for (int r = 0; r < 5 - phase; r++) begin
++              droop_read(rdata, r > 0);
++              read_edges.push_back(apb_setup_edge - apb_reset_last);
++              read_times.push_back(apb_setup_time);
++              read_values.push_back(rdata[1]);
++            end
++          end
++        join
++
++        if (droop_ends.size() - first_droop != 1) begin
++          fail($sformatf("reset sweep offset %0d: %0d droop cycles, planned 1", offset,
++                         droop_ends.size() - first_droop));
++          continue;
++        end
++        if (droop_edges[first_droop] - release_edge != offset) begin
++          $display("INFO reset sweep: droop cycle at offset %0d, planned %0d",
++                   droop_edges[first_droop] - release_edge, offset);
++        end
++
++        // Held side up to edge L+1, kept side past the hold bound
++        droop_end = droop_ends[first_droop];
++        cleared   = droop_end <= release_time;
++        kept      = droop_end > release_time + CLEAR_REACH * period_ns;
++        if (cleared) begin
++          kind = (droop_end - period_ns >= first_low_time + CLEAR_REACH * period_ns) ?
++                 "inside the hold" : "ahead of the hold";
++          last_cleared = offset;
++        end else if (kept) begin
++          kind = "after the hold bound";
++          if (offset < first_kept) begin
++            first_kept = offset;
++          end
++        end else begin
++          kind        = "at the hold bound";
++          free_values = {free_values, $sformatf(" %0d/L+%0d:%b", offset, read_edges[0],
++                                                read_values[$])};
++        end
++
++        kept_checked = 1'b0;
++        foreach (read_values[r]) begin
++          string what;
++          what = $sformatf("APB reset of %0d edges, droop cycle %s ending %0.1f ns from L+1",
++                           lengths[l], kind, droop_end - release_time);
++          if (read_edges[r] <= 2 && read_values[r] !== 1'b0) begin
++            fail($sformatf("%s: STICKY read %b at L+%0d", what, read_values[r], read_edges[r]));
++          end else if (cleared && read_values[r] !== 1'b0) begin
++            fail($sformatf("%s: STICKY read %b at L+%0d, droop not cleared", what,
++                           read_values[r], read_edges[r]));
++          end else if (kept && read_times[r] - droop_end >= SET_WINDOW_NS) begin
++            kept_checked = 1'b1;
++            if (read_values[r] !== 1'b1) begin
++              fail($sformatf("%s: STICKY read %b at L+%0d, droop lost", what, read_values[r],
++                             read_edges[r]));
++            end
++          end
++        end
++        if (kept && !kept_checked) begin
++          fail($sformatf("reset sweep offset %0d: no read 4 APB cycles after the droop", offset));
++        end
++      end
++      $display("INFO APB reset of %0d edges: cleared to offset %0d, kept from offset %0d, at the bound%s",
++               lengths[l], last_cleared, first_kept, free_values);
++    end
++    report_sticky_reads();
++  endtask
++
++  // Four clearing writes back to back at W1, W1+2, W1+4 and W1+6, so each of
++  // the last three can be held. Droops are placed before, between and after
++  // the writes, and each plan is read from S = W4+1 and from S = W4+2.
++  task automatic test_sticky_clear_four();
++    string       places [8] = '{"before W1", "W1 to W2", "W2 to W3", "over W3", "W3 to W4",
++                                "just before W4", "after the last clear", "late after it"};
++    int          plans [12] = '{'h00, 'h01, 'h02, 'h04, 'h08, 'h10, 'h20, 'h40, 'h80,
++                                'h27, 'h61, 'h96};
++    logic [31:0] rdata;
++    foreach (plans[p]) begin
++      for (int phase = 0; phase < 2; phase++) begin
++        int    writes [4];
++        real   write_times [4];
++        int    first_droop;
++        int    planned;
++        int    read_edges [$];
++        real   read_times [$];
++        logic  read_values [$];
++        real   kept_after;
++        real   last_end;
++        bit    all_cleared;
++        bit    any_kept;
++        string where;
++
++        first_droop = droop_ends.size();
++        fork
++          begin
++            @(negedge apb_clk);
++            apb_cycles(2);
++            for (int w = 0; w < 4; w++) begin
++              droop_write(clear_value(), w > 0);
++              writes[w] = apb_write_edge;
++            end
++            for (int r = 0; r < 5; r++) begin
++              droop_read(rdata, phase == 0 || r > 0);
++              read_edges.push_back(apb_setup_edge - writes[3]);
++              read_times.push_back(apb_setup_time);
++              read_values.push_back(rdata[1]);
++            end
++          end
++          begin
++            @(negedge apb_clk);
++            write_times[0] = $realtime + 9.0 * APB_HALF_PERIOD;
++            for (int w = 1; w < 4; w++) begin
++              write_times[w] = write_times[0] + w * 2.0 * APB_PERIOD;
++            end
++            kept_after = write_times[3] + 2.0 * APB_PERIOD + CLEAR_REACH * period_ns;
++            if (plans[p][0]) droop_pulse(edge_after(write_times[0] - 2.0 * APB_PERIOD));
++            if (plans[p][1]) droop_pulse(edge_after(write_times[0] + APB_PERIOD));
++            if (plans[p][2]) droop_pulse(edge_after(write_times[1] + APB_PERIOD));
++            if (plans[p][3]) droop_pulse(edge_after(write_times[2]));
++            if (plans[p][4]) droop_pulse(edge_after(write_times[2] + APB_PERIOD));
++            if (plans[p][5]) droop_pulse(edge_after(write_times[3]) - 1);
++            if (plans[p][6]) droop_pulse(edge_after(kept_after));
++            if (plans[p][7]) droop_pulse(edge_after(write_times[3] + SET_WINDOW_NS));
++          end
++        join
++
++        // Plan as run
++        where   = "";
++        planned = 0;
++        foreach (places[b]) begin
++          if (plans[p][b]) begin
++            where = {where, (planned > 0) ? ", " : "", places[b]};
++            planned++;
++          end
++        end
++        if (where == "") begin
++          where = "no droop";
++        end
++        for (int w = 1; w < 4; w++) begin
++          if (writes[w] - writes[0] != 2 * w) begin
++            fail($sformatf("four clears: write %0d at W1+%0d, planned W1+%0d", w + 1,
++                           writes[w] - writes[0], 2 * w));
++          end
++        end
++        if (droop_ends.size() - first_droop != planned) begin
++          fail($sformatf("four clears, %s: %0d droop cycles, planned %0d", where,
++                         droop_ends.size() - first_droop, planned));
++        end
++
++        // Settled value by the latest cycle in which the held clear of W4 can take effect
++        all_cleared = 1'b1;
++        any_kept    = 1'b0;
++        last_end    = 0.0;
++        for (int d = first_droop; d < droop_ends.size(); d++) begin
++          all_cleared &= droop_ends[d] <= write_times[3];
++          any_kept    |= droop_ends[d] > kept_after;
++          last_end     = droop_ends[d];
++        end
++        if (!all_cleared && !any_kept) begin
++          fail($sformatf("four clears, %s: droop cycle between W4 and the clear bound", where));
++        end
++
++        foreach (read_values[r]) begin
++          bit in_window;
++          in_window = 1'b0;
++          foreach (writes[w]) begin
++            in_window |= read_edges[r] + writes[3] - writes[w] inside {[1:3]};
++          end
++          if (in_window && read_values[r] !== 1'b0) begin
++            fail($sformatf("four clears, %s: STICKY read %b at W4+%0d, in a clear window",
++                           where, read_values[r], read_edges[r]));
++          end else if (all_cleared && read_values[r] !== 1'b0) begin
++            fail($sformatf("four clears, %s: STICKY read %b at W4+%0d, droop not cleared by W4",
++                           where, read_values[r], read_edges[r]));
++          end else if (any_kept && read_edges[r] >= 7 && read_times[r] - last_end >= SET_WINDOW_NS &&
++                       read_values[r] !== 1'b1) begin
++            fail($sformatf("four clears, %s: STICKY read %b at W4+%0d, droop after the clear lost",
++                           where, read_values[r], read_edges[r]));
++          end
++        end
++        $display("INFO four clears at APB edges %0d to %0d, %s, read from W4+%0d: settled %b",
++                 writes[0], writes[3], where, read_edges[0], read_values[$]);
++      end
++    end
++    report_sticky_reads();
++  endtask
++
 +  // ==========================================================================
 +  // Droop run for sign-off
 +  // ==========================================================================
@@ -985,13 +1223,17 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +    test_sticky_apb_reset();
 +    sticky_clean_start("sticky_first_access");
 +    test_sticky_first_access();
++    sticky_clean_start("sticky_reset_sweep");
++    test_sticky_reset_sweep();
++    sticky_clean_start("sticky_clear_four");
++    test_sticky_clear_four();
 +  endtask
 +
 +  // ==========================================================================
    // Run
    // ==========================================================================
    initial begin
-@@ -1761,6 +2641,14 @@
+@@ -1761,6 +2883,16 @@
        "apb_reset":     test_apb_reset();
        "random":        test_random();
        "field_streams": test_field_streams();
@@ -1002,6 +1244,8 @@ diff -ruN a/tb/vsu_tb.sv b/tb/vsu_tb.sv
 +      "sticky_main_reset":   test_sticky_main_reset();
 +      "sticky_apb_reset":    test_sticky_apb_reset();
 +      "sticky_first_access": test_sticky_first_access();
++      "sticky_reset_sweep":  test_sticky_reset_sweep();
++      "sticky_clear_four":   test_sticky_clear_four();
 +      "droop_sticky":        test_droop_sticky();
        default:         fail($sformatf("unknown test '%s'", test_name));
      endcase
