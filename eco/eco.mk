@@ -35,6 +35,11 @@ eco-synth: eco-sources
 	  $(ECO_RTL) $(TOP_SDC) $(SRAM_LIB) $(SENSOR_LIB) $(SYNTH_SCRIPT) tools/tools.mk, \
 	  $(ECO_SYNTH),$(CELL_LIBS) $(SYNTH_DONT_USE))
 
+# How far synthesis of the patched RTL moves from the frozen netlist
+.PHONY: eco-synth-compare
+eco-synth-compare: eco-synth synth-top
+	python3 scripts/netlist_compare.py $(TOP_DIR)/synth.v $(ECO_DIR)/synth.v
+
 # ----------------------------------------------------------------------------
 # ECO stage on release 1.1's routed top
 # ----------------------------------------------------------------------------
