@@ -708,7 +708,8 @@ in the main domain already exists and gains one load.
 The droop path is unchanged. The new logic loads the droop register's output
 and never the sensor pin, so the path from the sensor through the droop
 register to ``throttle`` keeps its two cycles, and only the droop register's
-output net gains one input pin. The lanes see no change in function or
+output net gains one input pin. That pin costs ``throttle`` 15 ps of its
+output slack, which is 143.0 ps at SS after the ECO (run 11). The lanes see no change in function or
 ports, so their databases, views and sign-off stay those of release 1.1.
 
 14.5 Size
@@ -731,9 +732,11 @@ repair and hold cells included.
 -----------
 
 The ECO is a stage on release 1.1's routed top (``flow/eco/sticky_droop.tcl``).
-Synthesis of the patched RTL maps the whole top again (16,508 cells
-against release 1.1's 16,570), so its netlist differs from the frozen one
-far beyond the change. The added cells are therefore written out in the
+Synthesis of the patched RTL maps the whole top again. It gives 16,569
+cells against release 1.1's 16,570, but only 183 of them match the frozen
+netlist in name, cell and connections, and the counts of the cell types
+differ by 275 (``make eco-synth-compare``, run 11), so its netlist differs
+from the frozen one far beyond the change. The added cells are therefore written out in the
 stage, with the registers under the names that synthesis gives them, and
 the routed netlist is proved equal to the patched RTL. The table gives
 where they stand.

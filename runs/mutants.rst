@@ -106,3 +106,25 @@ stream of ``field_streams`` stops (block not idle after 4000 cycles), and with
 the whole term held at 0 the first 4-field store gives wrong bytes. The
 sign-off command's mutant check simulates the lanes as built, so it still
 counts the mutant as a survivor.
+
+3. Top with the sticky droop bit
+================================
+
+The mutant check of ``vsu_top_eco`` draws its mutants from the patched RTL
+and runs them against the patched testbench. In run 11 it caught 30 of 30
+over all modules and 19 of 20 in control logic. The one survivor is the
+crossbar's ``column_write`` set during reset, which section 1 lists as not
+observable. None of the 50 drawn mutants fell in the new logic of
+``vsu_sensor_if`` or ``vsu_apb_regs``.
+
+The new tests were also run by hand against copies of the patched RTL with
+one fault each, listed below. Each copy fails the run ``droop_sticky``.
+
+=============================================================  ============================
+Fault                                                          Test that fails
+=============================================================  ============================
+A clear is never taken (``clear_take`` held at 0)              ``sticky_clear_pairs``
+A clear wins over a droop in the same cycle                    ``sticky_set_wins``
+A droop wins over the APB reset                                ``sticky_reset_sweep``
+A held clear and a new clearing write cancel each other        ``sticky_clear_four``
+=============================================================  ============================

@@ -32,3 +32,21 @@ vsu_top,setup_slack_ns,0.073105
 vsu_top,synth_cells,16570
 vsu_top,timed_endpoints,26080
 vsu_top,wire_length_um,316074
+vsu_top_eco,bench_droop_cycles,2
+vsu_top_eco,bench_seg8_lines_per_cycle,1
+vsu_top_eco,bench_sticky_first_kept_offset,2
+vsu_top_eco,bench_unit_latency_cycles,10
+vsu_top_eco,bench_unit_lines_per_cycle,1
+vsu_top_eco,cell_area_um2,3920.23
+vsu_top_eco,core_area_um2,32660.8
+vsu_top_eco,die_area_um2,32660.8
+vsu_top_eco,excepted_endpoints,100
+vsu_top_eco,exceptions,6
+vsu_top_eco,hold_slack_ns,0.010541
+vsu_top_eco,max_delays_ns,1
+vsu_top_eco,period_ns,1
+vsu_top_eco,power_mw,76.606
+vsu_top_eco,setup_slack_ns,0.073102
+vsu_top_eco,synth_cells,16569
+vsu_top_eco,timed_endpoints,26122
+vsu_top_eco,wire_length_um,317447
