@@ -18,7 +18,11 @@ module vsu_sensor_if (
   input  logic       ctrl_request,
   output logic       ctrl_ack,
   output logic       ctrl_stale,
-  input  logic       apb_in_reset
+  input  logic       apb_in_reset,
+
+  output logic       droop_sticky,
+  input  logic       clear_request,
+  output logic       clear_ack
 );
 
   // ==========================================================================
@@ -78,6 +82,36 @@ module vsu_sensor_if (
     if (temp_send) begin
       temp_hold <= temp_code;
     end
+  end
+
+  // ==========================================================================
+  // Sticky droop bit
+  // ==========================================================================
+  logic clear_request_sync;
+  logic clear_take;
+  logic droop_copy;
+
+  // The set term comes from a copy of the droop flag, so that it does not
+  // load the register that drives throttle. Both sample sensor_droop in
+  // every cycle without a reset, so they hold the same value.
+  always_ff @(posedge clk) begin
+    droop_copy <= sensor_droop;
+  end
+
+  vsu_sync u_clear_request_sync (
+    .clk      (clk),
+    .async_in (clear_request),
+    .sync_out (clear_request_sync)
+  );
+
+  assign clear_take = (clear_request_sync != clear_ack);
+
+  // Neither register has a main reset, so a main reset alone keeps STICKY
+  // and a clear in flight. A droop wins over a clear, but the APB reset
+  // wins over both, so no droop during it can reach the APB side.
+  always_ff @(posedge clk) begin
+    clear_ack    <= clear_request_sync;
+    droop_sticky <= !apb_reset_sync && (droop_copy || (droop_sticky && !clear_take));
   end
 
   // ==========================================================================

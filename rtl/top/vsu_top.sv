@@ -377,6 +377,9 @@ module vsu_top (
   logic       ctrl_ack;
   logic       ctrl_stale;
   logic       apb_in_reset;
+  logic       droop_sticky;
+  logic       clear_request;
+  logic       clear_ack;
 
   droop_temp_sensor u_sensor (
     .clk       (clk),
@@ -401,7 +404,10 @@ module vsu_top (
     .ctrl_request     (ctrl_request),
     .ctrl_ack         (ctrl_ack),
     .ctrl_stale       (ctrl_stale),
-    .apb_in_reset     (apb_in_reset)
+    .apb_in_reset     (apb_in_reset),
+    .droop_sticky     (droop_sticky),
+    .clear_request    (clear_request),
+    .clear_ack        (clear_ack)
   );
 
   // ==========================================================================
@@ -426,7 +432,10 @@ module vsu_top (
     .ctrl_request (ctrl_request),
     .ctrl_ack     (ctrl_ack),
     .ctrl_stale   (ctrl_stale),
-    .apb_in_reset (apb_in_reset)
+    .apb_in_reset (apb_in_reset),
+    .droop_sticky (droop_sticky),
+    .clear_request (clear_request),
+    .clear_ack    (clear_ack)
   );
 
 endmodule
