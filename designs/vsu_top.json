@@ -22,7 +22,7 @@
       "+test=short_vl",
       "+test=read_done",
       "+test=main_reset",
-      "+test=droop",
+      "+test=droop_sticky",
       "+test=credit_starve",
       "+test=rate_mix",
       "+test=apb_regs",
