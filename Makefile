@@ -399,9 +399,8 @@ flat-timing-fails: final-top
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the project's own checks on the routed design, then
-# the sign-off command on the lane and on the top, each recorded. The ECO of
-# release 1.2 follows on the routed top, with the same checks and its own
-# sign-off. Every step runs; the target fails if any of them failed.
+# the sign-off command on the lane and on the top, each recorded. Every step
+# runs; the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
@@ -422,16 +421,6 @@ signoff: final-top
 	step=port-coverage-fails; run $$step $(MAKE) port-coverage-fails
 	step=signoff-lane;    run $$step signoff run signoff/vsu_lane.toml --record -j $(SIGNOFF_JOBS)
 	step=signoff-top;     run $$step signoff run signoff/vsu_top.toml --record -j $(SIGNOFF_JOBS)
-	step=eco-final;       run $$step $(MAKE) eco-final
-	step=equiv-eco;       run $$step $(MAKE) equiv-eco
-	step=eco-flat-timing; run $$step $(MAKE) eco-flat-timing
-	step=eco-check-floorplan; run $$step $(MAKE) eco-check-floorplan
-	step=eco-scan-shift;  run $$step $(MAKE) eco-scan-shift
-	step=eco-xcheck;      run $$step $(MAKE) eco-xcheck
-	step=eco-handoff;     run $$step $(MAKE) eco-handoff
-	step=eco-model-check; run $$step $(MAKE) eco-model-check
-	step=eco-port-coverage; run $$step $(MAKE) eco-port-coverage
-	step=signoff-eco;     run $$step signoff run signoff/vsu_top_eco.toml --record -j $(SIGNOFF_JOBS)
 	[ $$status -eq 0 ] || echo "signoff: failed:$$failed"
 	exit $$status
 
@@ -528,4 +517,3 @@ check-tools:
 # ----------------------------------------------------------------------------
 include tools/checks.mk
 include handoff.mk
-include eco/eco.mk

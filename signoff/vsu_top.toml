@@ -79,13 +79,13 @@ reason = "registers sit at word addresses, and address bits 1 and 0 are ignored 
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[8]", "apb_pwdata[9]",
+names  = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[8]", "apb_pwdata[9]",
           "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
           "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
           "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
           "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
           "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "the only writable register, CTRL, has fields in bits 0 and 7 to 4; unused bits ignore writes (interface, register map)"
+reason = "CTRL has fields in bits 0 and 7 to 4 and DROOP takes a write in bit 1 only; unused bits ignore writes (interface, register map)"
 
 [[allow]]
 what   = "unread_input"
@@ -109,6 +109,16 @@ reason = "handshake toggles of the temperature and control words, and the droop 
 scheme = "synchroniser"
 from   = ["u_apb.temp_ack*", "u_apb.ctrl_request*"]
 reason = "handshake toggles of the temperature and control words"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor_if.droop_sticky*", "u_sensor_if.clear_ack*"]
+reason = "DROOP.STICKY, a level read through a synchronizer and hidden while a clear is in flight, and the acknowledge toggle of its clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.clear_request*"]
+reason = "request toggle of a DROOP.STICKY clear"
 
 [[crossing]]
 scheme = "qualified"
