@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# equiv.mk: equivalence of the placed lane netlist with its RTL
+# equiv.mk: equivalence of the lane and top netlists with the RTL
 # ----------------------------------------------------------------------------
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real build folder with its inputs one level below.
@@ -41,31 +41,31 @@ equiv-lane: place-lane
 	grep -h "Verdict" equiv.log
 
 # ----------------------------------------------------------------------------
-# Equivalence of the ECO's routed top with the patched RTL
+# Equivalence of the routed top with its RTL
 # ----------------------------------------------------------------------------
 # The lanes, SRAMs and sensor are black boxes on both sides. Scan is
 # compared with its enable held at 0, as the chains exist only in the
 # layout. With two clocks the checker's control rule is off, so glitches
 # and crossings are left to the sign-off command's crossing check.
-EQUIV_ECO_DIR  = $(ECO_DIR)/equiv
-EQUIV_ECO_LIBS = $(CELL_LIBS) $(realpath $(SRAM_LIB)) $(realpath $(SENSOR_LIB))
+EQUIV_TOP_DIR  = $(TOP_DIR)/equiv
+EQUIV_TOP_LIBS = $(CELL_LIBS) $(realpath $(SRAM_LIB)) $(realpath $(SENSOR_LIB))
 
-.PHONY: equiv-eco
-equiv-eco: eco-final
-	rm -rf $(EQUIV_ECO_DIR)
-	mkdir -p $(EQUIV_ECO_DIR)/in
-	tclsh scripts/drop_ports.tcl $(ECO_DIR)/final.v $(EQUIV_ECO_DIR)/in/net.v scan_out
-	$(SYNTH) ref --top vsu_top $(addprefix --lib ,$(EQUIV_ECO_LIBS)) \
+.PHONY: equiv-top
+equiv-top: final-top
+	rm -rf $(EQUIV_TOP_DIR)
+	mkdir -p $(EQUIV_TOP_DIR)/in
+	tclsh scripts/drop_ports.tcl $(TOP_DIR)/final.v $(EQUIV_TOP_DIR)/in/net.v scan_out
+	$(SYNTH) ref --top vsu_top $(addprefix --lib ,$(EQUIV_TOP_LIBS)) \
 	  --blackbox fakeregfile_64x64 --blackbox droop_temp_sensor --blackbox vsu_lane \
-	  --remove-port scan_out --findings $(EQUIV_ECO_DIR)/in/findings.txt -o $(EQUIV_ECO_DIR)/in/ref.v \
-	  $(ECO_RTL) > $(EQUIV_ECO_DIR)/ref.log 2>&1
+	  --remove-port scan_out --findings $(EQUIV_TOP_DIR)/in/findings.txt -o $(EQUIV_TOP_DIR)/in/ref.v \
+	  $(TOP_RTL) > $(EQUIV_TOP_DIR)/ref.log 2>&1
 	{
 	  echo "input_paths:"
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"
 	  echo "verilog_design1_top: 'vsu_top'"
 	  echo "verilog_design2_top: 'vsu_top'"
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_ECO_LIBS),'$(lib)'))]"
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_TOP_LIBS),'$(lib)'))]"
 	  echo "mode: settled"
 	  echo "golden_x: free"
 	  echo "coarse_cells: true"
@@ -74,7 +74,7 @@ equiv-eco: eco-final
 	  echo "constants: {scan_en: 0}"
 	  echo "budget_wall_s: 1800"
 	  echo "threads: $(THREADS)"
-	} > $(EQUIV_ECO_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_ECO_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+	} > $(EQUIV_TOP_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_TOP_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
 	  || { tail -n 20 equiv.log; exit 1; }
 	grep -h "Verdict" equiv.log
