@@ -14,7 +14,9 @@ severity, the fix, and the test or run that covers it. Run names are the
 testbench runs listed in the verification section of the specification.
 Release 1.2's sticky droop bit changed the architecture, so its section of
 the specification and the interface document were read the same way before
-its RTL (section 2).
+its RTL (section 2). Release 1.3's balanced scan chains changed the scan
+architecture, so the specification's scan section was read the same way
+before the layout change (section 3).
 
 1. Findings
 ===========
@@ -245,3 +247,157 @@ the ``droop`` run, as the sign-off's run ``droop_sticky``.
      - Test ``sticky_set_wins``: a one-cycle droop swept around W, with
        cycle K exact in simulation, which a design in which the clear wins
        fails.
+
+3. Release 1.3: balanced scan chains
+====================================
+
+The reading took the requirements, the specification's scan section and
+the interface document, and worked these cases through the chain plan:
+shift hold from a top flop into a lane's first flop at FF, where the two
+trees' insertion differs, a chain that crosses the channel, the lane's
+``scan_in`` budget in both modes, the chain order after the tree, and what
+the tester sees at each port. The following table lists its findings and
+their resolution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The hop from a segment's last flop into a lane's first flop is
+       launched by the top's tree and captured through the lane's own tree,
+       with little common path, so derates and the 8 ps hold uncertainty
+       fall on nearly the whole insertion of a short data path. No figure
+       showed the hop meeting hold at FF.
+     - High
+     - No lockup latch is added unless the hops miss hold after the
+       ordinary repair. The top's registers are clocked about 19 ps after
+       the lanes' at SS (mean 322.9 against 304.1 ps in flat timing of the
+       first build with STICKY in the RTL), which adds to the hold margin
+       of a top-to-lane path. The hop is repaired like any lane input, and
+       its hold is reported at FF in both modes.
+     - Flat timing at FF in modes func and shift, with a table of the 16
+       hops in the run record. Sign-off slack of the top in both modes and
+       corners.
+   * - S2
+     - The specification called the hop a functional-mode path. Its data is
+       captured only with ``scan_en`` at 1.
+     - Moderate
+     - The specification calls it a scan path. The SI checks of SDFH do not
+       depend on SE, so both sign-off modes and the lane's view time it,
+       and mode shift is the one that carries its data.
+     - Sign-off slack of the top in mode shift at FF. Flat timing at FF in
+       mode shift.
+   * - S3
+     - Each outer lane has an inner lane between its pins and the top's own
+       rows, so its hops cross a channel or a lane, and a short wire to the
+       lane pin holds only for the inner lanes.
+     - Moderate
+     - Segments are kept on all sixteen chains. The outer lanes' pins face
+       the channels, and their hops are routed and buffered by the router
+       and repair like the lane buses there. The stitch log gives every
+       hop's length.
+     - Stitch log hop table. Flat timing at SS (setup) and FF (hold) on the
+       hops, both modes.
+   * - S4
+     - The rule that the lane pins are taken in turn can be read two ways,
+       and its result depends on the order.
+     - Moderate
+     - Each pin takes its whole segment in chain order, 0 to 15, from the
+       flops not yet taken. The placement is repeatable for the same
+       inputs, so the assignment is too.
+     - The floorplan check's chain table on the routed top.
+   * - S5
+     - The top's own chains end at the south, while the scan ports lie on
+       the west edge.
+     - Minor
+     - Kept. The west scan ports lie in the lower 5 to 40% of the edge, so
+       a chain that ends at the south runs along the bottom rows to them.
+     - Stitch log (port hops).
+   * - S6
+     - The half-period rule for every scan port conflicts with the lane's
+       700 and 6,000 ps ``scan_in`` budgets, and no minimum delay was
+       given.
+     - Moderate
+     - The half-period rule applies to the top's ports. The lane's
+       ``scan_in`` keeps 700 ps in mode func and 6,000 ps in mode shift as
+       its maximum delay, and 0 ps as its minimum, so the lane repairs hold
+       at its own input.
+     - Sign-off of the lane in both modes. Flat timing lane budget table
+       (scan group).
+   * - S7
+     - The arrival bands of the reorder name no corner, and they can
+       scatter a chain across its slab.
+     - Moderate
+     - The bands use the FF arrival, as the reorder script does. The
+       reorder log gives the hop length before and after for every chain
+       and segment.
+     - Reorder log. Hold cells on scan hops in the ECO stage report.
+   * - S8
+     - The kept ends leave two hops a chain against the order, and the
+       chain description must be read after the reorder.
+     - Moderate
+     - The scan shift check traces every chain from the routed netlists,
+       after the reorder and the ECO, and the equivalence check compares
+       the routed top with ``scan_en`` held at 0.
+     - Scan shift check. Equivalence of the routed top (``make
+       equiv-top``). Hold at FF in flat timing.
+   * - S9
+     - Which chains hold one more flop followed from the placement, and the
+       length sets the polarity.
+     - Moderate
+     - The specification gives the rule: the flops left over after an equal
+       share go to the lowest-numbered chains. The integration notes give
+       each chain's length and polarity for the release.
+     - Scan shift check (length of every chain). Floorplan check of the
+       balance.
+   * - S10
+     - The interface document's chain table still showed the lane chains as
+       the lanes' own, with no length, polarity, clock or padding of chain
+       20.
+     - Moderate
+     - The interface table gives each chain's contents and clock, and the
+       shift rule. The integration notes give lengths, polarity, the cycles
+       a pattern takes and the padding of chain 20.
+     - Documents.
+   * - S11
+     - The scan section said nothing of clock gates, which would stop a
+       chain if closed in shift.
+     - High
+     - No change. Every clock gate's test enable is driven by ``scan_en``
+       in the RTL (``vsu_clock_gate``), so every gate is open in shift. The
+       specification says so.
+     - Scan shift check on the routed netlists.
+   * - S12
+     - The length of the ``apb_clk`` chain could not be confirmed, and the
+       chain was described as the APB registers.
+     - Moderate
+     - The chain is described as the ``apb_clk`` domain's flops except
+       first synchronizer stages, and its length is taken from the netlist.
+     - Scan shift check (chain 20 length).
+   * - S13
+     - The documents did not say that resets are don't-care in shift or
+       that outputs toggle then.
+     - Minor
+     - Both are stated: every flop is an SDFH without a reset pin, and the
+       outputs carry chain data while ``scan_en`` is 1.
+     - Documents.
+   * - S14
+     - A zero-delay shift simulation cannot show hold on a hop.
+     - Moderate
+     - Kept as a zero-delay connectivity check. Hold on the hops is shown
+       by static timing (sign-off and flat timing at FF). Simulation with
+       annotated delays is not run.
+     - Flat timing at FF, mode shift.
+   * - S15
+     - Figures were stated loosely: 1,235 against the same netlist's 1,236,
+       an unsourced 36 to 67%, an undefined L, and a balance statement that
+       did not exclude chain 20.
+     - Minor
+     - Corrected in the specification.
+     - Documents.

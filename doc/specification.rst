@@ -450,81 +450,87 @@ drops 1.29% on VDD, 1.89% on VSS and 1.16% on VDDS (run 09), and the lane
 Every register is on a chain except the synchronizers' first stages. The
 flops are swapped for SDFH scan flops after the floorplan and stitched by
 location after global placement. SDFH has only a QN output, so every stage
-inverts. The block has 21 chains on 21 port pairs (interface document,
-section 2): twenty on ``clk`` and one on ``apb_clk``. Shift runs in mode
-``shift`` with ``clk`` and ``apb_clk`` at 10 ns and every scan port budgeted
-at half the period of its clock.
+inverts, and it has no reset pin, so every reset acts on D and the reset
+ports are don't-care while ``scan_en`` is 1. Every clock gate takes
+``scan_en`` on its test enable and is open in shift. The outputs carry
+chain data while ``scan_en`` is 1.
+
+The block has 21 chains on 21 port pairs (interface document, section 2):
+twenty on ``clk`` and one on ``apb_clk``. Shift runs in mode ``shift`` with
+``clk`` and ``apb_clk`` at 10 ns. The top's scan ports are budgeted at half
+the period of their clock. A lane's ``scan_in`` and ``scan_out`` keep their
+own budgets of 700 ps in mode ``func`` and 6,000 ps in mode ``shift``, with
+a minimum of 0 ps.
 
 10.1 Chain plan
 ---------------
 
 The twenty ``clk`` chains share all ``clk`` scan flops of the block, so that
-no chain is more than one flop longer than another. Each lane stitches its
-own flops into four chains of equal length on its own ports, as before. The
-top stitches its ``clk`` flops into segments ahead of the sixteen lane
-chains and into four chains of its own. The ``apb_clk`` chain holds only its
-own domain's flops. The table gives the lengths with the flop counts of
-release 1.2 and the top's one new flop (``droop_copy``), 4,941 top flops on
-``clk`` and 844 in each lane chain.
+no ``clk`` chain is more than one flop longer than another. Each lane
+stitches its own flops into four chains of equal length on its own ports.
+The top stitches its ``clk`` flops into a segment ahead of each of the
+sixteen lane chains and into four chains of its own. The ``apb_clk`` chain
+holds the ``apb_clk`` domain's flops. The table gives the plan for lane
+``L`` (chains ``4L`` to ``4L+3``).
 
-==============  ===========================================  ============  ===========
-Chains          Flops                                        Length        Clock
-==============  ===========================================  ============  ===========
-0 to 15         A segment of 78 or 79 top flops, then lane   922 or 923    ``clk``
-                ``L``'s chain ``n - 4L`` (844 flops)
-16 to 19        Top flops                                    922 or 923    ``clk``
-20              APB registers                                48            ``apb_clk``
-==============  ===========================================  ============  ===========
+==============  ================================================  ===========
+Chains          Flops                                             Clock
+==============  ================================================  ===========
+0 to 15         A segment of top flops, then chain ``n - 4L`` of
+                lane ``u_laneL``                                  ``clk``
+16 to 19        Top flops                                         ``clk``
+20              ``apb_clk`` flops                                 ``apb_clk``
+==============  ================================================  ===========
 
-With all ``clk`` flops counted (18,445), five chains hold 923 flops and
-fifteen hold 922. A pattern then shifts in 923 cycles, against 1,235 in
-releases 1.0 to 1.2, where the top's four chains held all of its own flops
-and each lane chain went straight from its port to the lane.
+The ``clk`` flops are shared equally over the twenty chains, and the flops
+left over go to the lowest-numbered chains, one each. Each segment holds
+its chain's share less the lane chain's length. With the flop counts of
+the first build with STICKY in the RTL (4,941 top flops on ``clk`` and 844
+in each lane chain, 18,445 in all), chains 0 to 4 hold 923 flops and the
+others 922, and a pattern shifts in 923 cycles. With the same flops, the
+top's four chains of releases 1.0 to 1.2 would hold up to 1,236. The
+integration notes give each chain's length and polarity for a release.
 
 10.2 Segments
 -------------
 
-Each of the sixteen segments takes the top ``clk`` flops nearest the scan
-input pin of its lane chain, chosen in placement order: the lane pins are
-taken in turn and each takes its nearest unassigned flops. Inside a segment
-the flops run from the farthest to the nearest, so the segment's last flop
-stands beside the lane pin and the hop into the lane is short. The chain
-from ``scan_in[n]`` on the west edge runs to the segment's first flop
-through the port buffer and the wire that the router and repair give it.
-The flops left after the segments are cut into the four top chains by
-vertical slabs of equal count, each running up the west half of its slab
-and back down the east half, so that both ends lie at the south.
+Each lane chain's input pin takes its whole segment in chain order, 0 to
+15, from the top ``clk`` flops nearest the pin that are not yet taken.
+Inside a segment the flops run from the farthest to the nearest, so the
+segment's last flop stands as close to the lane pin as the top's rows
+allow. The inner lanes' pins face the centre region. The outer lanes'
+pins face a channel, so their hops cross it. The flops left after the
+segments are cut into the four top chains by vertical slabs of equal
+count, each running up the west half of its slab and back down the east
+half, so that both ends lie at the south, near the west edge's scan ports.
 
-A segment's last flop is clocked by the top's tree, and the lane's first
-flop by the lane's own tree behind its ``clk`` pin. Both take the rising
-edge of ``clk``. The path between them is a functional-mode path of the
-top into a lane input, timed at the top against the lane's timing view at
-every corner, and in flat timing against the lane's netlist. The top's hold
-repair pads it like any lane input, and the top's tree is balanced to the
-lanes' clock latency, as for the functional lane inputs. No lockup latch is
-planned. The lane keeps its ``scan_in`` budget of 700 ps in mode ``func``
-and 6,000 ps in mode ``shift``, which a top flop beside the pin meets with
-a clock-to-output delay and a short wire.
+The hop from a segment's last flop into the lane is a scan path. It is
+launched by the top's tree and captured through the lane's own tree on
+the same rising edge of ``clk``. The SI checks of SDFH do not depend on SE,
+so it is timed in both modes: at the top against the lane's timing view,
+and in flat timing against the lane's netlist. The top's hold repair pads
+it like any lane input. No lockup latch is used while the hops meet hold
+at FF after that repair.
 
 10.3 Order after the clock tree
 -------------------------------
 
-Once the clock tree is built, each chain keeps its ends and flops, and its
-flops are reordered leaf by leaf, in bands of 5 ps of clock arrival from
-the latest to the earliest and the nearest leaf next within a band. A
-segment is reordered the same way between its own first and last flop,
-which stay. A shift path then crosses between leaves about once a leaf,
-where the stitch order crossed on 36 to 67% of its hops, and most hold
-cells on scan hops are avoided.
+Once the clock tree is built, each chain and segment keeps its ends and
+flops, and its flops are reordered leaf by leaf, in bands of 5 ps of FF
+clock arrival from the latest to the earliest and the nearest leaf next
+within a band. A shift path then crosses between leaves about once a leaf,
+and most hold cells on scan hops are avoided. The reorder log gives the
+crossings and the hop length of every chain before and after.
 
 10.4 What the tester sees
 -------------------------
 
-A value at ``scan_in[n]`` appears at ``scan_out[n]`` after as many ``clk``
-edges as the chain has flops, inverted when that number is odd. The
-integration notes give each chain's length and polarity, and the scan
-shift check of the routed netlists shifts a pattern through all 21 chains.
-``scan_en`` must be 0 in functional mode.
+A value at ``scan_in[n]`` appears at ``scan_out[n]`` after as many edges of
+the chain's clock as the chain has flops, inverted when that number is
+odd. All chains shift together, so a pattern takes as many cycles as the
+longest chain, and the ``apb_clk`` chain is padded with leading don't-care
+bits. The scan shift check traces every chain in the routed netlists and
+shifts a pattern through all 21. ``scan_en`` must be 0 in functional mode.
 
 11. Verification
 ================
