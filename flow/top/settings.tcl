@@ -91,6 +91,12 @@ set sensor_strap_offset  0.048
 # Placement
 # ----------------------------------------------------------------------------
 set top_place_density  0.60
+# Registers held in a region under their north port: port and instance,
+# half width of the region, its depth and its gap to the die edge, in um
+set port_registers        {throttle u_sensor_if.throttle*}
+set port_register_reach   4.0
+set port_register_depth   6.48
+set port_register_edge    1.08
 
 # ----------------------------------------------------------------------------
 # Clock tree
