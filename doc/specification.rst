@@ -675,8 +675,14 @@ From freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and its commit message names that reason. Coverage of the
 bench runs in CI.
 
-14. Release 1.2: sticky droop bit
-=================================
+Release 1.3 changes the frozen RTL once. DROOP.STICKY, added to release
+1.1's routed top by release 1.2's ECO, moves into the RTL with its
+function unchanged, and its set term is taken from a copy of the droop
+register, because the ECO's load on the droop register cost ``throttle``
+15 ps of output slack (section 14).
+
+14. Sticky droop bit
+====================
 
 14.1 Function
 -------------
@@ -684,25 +690,26 @@ bench runs in CI.
 DROOP.FLAG is the droop register seen through a two-stage synchronizer on
 ``apb_clk``. A droop that lasts less than about two ``apb_clk`` cycles can
 therefore come and go between two samples, so the block throttles and
-software never sees it. Release 1.2 adds DROOP.STICKY (bit 1), which records
-every droop cycle until software clears it by writing 1. The interface
-document gives the register and its bounds. The change is made as a
-functional ECO on release 1.1's routed top. Release 1.1's RTL, testbench,
-scripts and databases stay as they are, and the RTL and testbench changes
-are patches that the build applies to a copy.
+software never sees it. DROOP.STICKY (bit 1) records every droop cycle
+until software clears it by writing 1. The interface document gives the
+register and its bounds. Release 1.2 added it as a functional ECO on
+release 1.1's routed top (run 11). Release 1.3 takes it into the RTL with
+the same function, and builds both levels from it.
 
 14.2 Design
 -----------
 
-STICKY is held in the main domain, next to the droop register, because the
-droop register can hold 1 for a single ``clk`` cycle and only a register on
-``clk`` can catch it. The APB domain reads it through a synchronizer and
-sends each clear back as a toggle. The new registers are listed below.
+STICKY is held in the main domain, because the droop register can hold 1
+for a single ``clk`` cycle and only a register on ``clk`` can catch it. The
+APB domain reads it through a synchronizer and sends each clear back as a
+toggle. Its registers are listed below.
 
 ======================================  ========  ==========  ==========================================
 Register                                Domain    Reset       Function
 ======================================  ========  ==========  ==========================================
-``u_sensor_if.droop_sticky``            clk       none        Set by the droop register, cleared by a
+``u_sensor_if.droop_copy``              clk       none        Copy of the droop register, which sets
+                                                              STICKY
+``u_sensor_if.droop_sticky``            clk       none        Set by ``droop_copy``, cleared by a
                                                               clear or the synchronized APB reset
 ``u_sensor_if.clear_ack``               clk       none        Last clear toggle taken
 ``u_sensor_if.u_clear_request_sync``    clk       none        Two stages for ``clear_request``
@@ -714,8 +721,10 @@ Register                                Domain    Reset       Function
 ``u_apb.u_sticky_sync``                 apb_clk   none        Two stages for ``droop_sticky``
 ======================================  ========  ==========  ==========================================
 
-In each ``clk`` cycle ``droop_sticky`` takes the droop register's output,
-or keeps its value unless a clear is taken (the synchronized request
+``droop_copy`` samples ``sensor_droop`` in every cycle without a reset,
+exactly as the droop register does, so both hold the same value. In each
+``clk`` cycle ``droop_sticky`` takes ``droop_copy``'s output, or keeps its
+value unless a clear is taken (the synchronized request
 differs from ``clear_ack``). A droop therefore wins over a clear in the
 same cycle. The synchronized APB reset wins over both and holds the bit at
 0, so that no droop during an APB reset can reach the APB side as a pulse
@@ -747,7 +756,7 @@ two cycles, until the synchronized copy shows the reset's clear.
 14.3 Crossings
 --------------
 
-The ECO adds one crossing each way between ``clk`` and ``apb_clk``, and one
+STICKY adds one crossing each way between ``clk`` and ``apb_clk``, and one
 more into the APB domain.
 
 ==========================  ======================  ==========================  =================
@@ -763,61 +772,15 @@ between them. Like the existing crossings, the paths are bounded by the
 1.0 ns maximum delay without hold checks. The APB reset's synchronized state
 in the main domain already exists and gains one load.
 
-14.4 What stays untouched
--------------------------
+14.4 Droop path
+---------------
 
-The droop path is unchanged. The new logic loads the droop register's output
-and never the sensor pin, so the path from the sensor through the droop
-register to ``throttle`` keeps its two cycles, and only the droop register's
-output net gains one input pin. That pin costs ``throttle`` 15 ps of its
-output slack, which is 143.0 ps at SS after the ECO (run 11). The lanes see no change in function or
-ports, so their databases, views and sign-off stay those of release 1.1.
-
-14.5 Size
----------
-
-The ECO adds 12 registers and their logic. ASAP7's flip-flops have only an
-inverted output, so each register that feeds another register or a
-crossing needs an inverter (about 10). The rest of the logic is estimated
-from the functions above: the toggle compare, the clear and the APB reset
-terms of ``droop_sticky`` and a buffer for the APB reset state (about 4
-gates), the port buffer of ``apb_pwdata[1]``, which no logic read before,
-the decode of a clearing write (word 1, select, enable, ready, write and
-data bit 1, about 6 gates), the in-flight compare, the send and hold terms
-(about 6 gates), the settle count (about 6 gates) and the read term of bit
-1 of the read data with its OR into the old input (about 5 gates). That is
-about 48 cells, so the ECO's sign-off allows at most 96 added cells, clock,
-repair and hold cells included.
-
-14.6 Layout
------------
-
-The ECO is a stage on release 1.1's routed top (``flow/eco/sticky_droop.tcl``).
-Synthesis of the patched RTL maps the whole top again. It gives 16,569
-cells against release 1.1's 16,570, but only 183 of them match the frozen
-netlist in name, cell and connections, and the counts of the cell types
-differ by 275 (``make eco-synth-compare``, run 11), so its netlist differs
-from the frozen one far beyond the change. The added cells are therefore written out in the
-stage, with the registers under the names that synthesis gives them, and
-the routed netlist is proved equal to the patched RTL. The table gives
-where they stand.
-
-====================================  =======  ==========================================
-Group                                 Cells    Place
-====================================  =======  ==========================================
-Main domain (4 registers, 7 gates)    11       Free sites within 2 um of the droop
-                                               register, near the sensor (x 187 to 190 um)
-APB domain (8 registers, 27 gates)    35       West port strip beside the APB registers
-                                               (x 0 to 3.3 um, y 66.7 to 69.7 um)
-APB reset state buffer                1        Beside its synchronizer (x 1.5 um)
-Port buffer of ``apb_pwdata[1]``      1        At its pin on the west edge
-====================================  =======  ==========================================
-
-Every start cell keeps its place. The new cells are legalized with the
-start cells locked, after the fill is taken out, and the fill is placed
-again afterwards. Read data bit 1 takes the OR of its old input and the
-STICKY term. The new registers join the nearest clock leaf nets of their
-clock, and the new scan flops join the shortest ``clk`` chains (one each
-on chains 16, 17 and 18) and the ``apb_clk`` chain, ahead of the chain's
-nearest flop. Only the nets of the new cells are routed again, and
-extraction, DEF, netlist and GDS follow. The lanes are not touched.
+The path from the sensor through the droop register to ``throttle`` keeps
+its two cycles. In release 1.2 the set term loaded the droop register's
+output net (2.2 to 3.3 fF), and ``throttle`` lost 15 ps of output slack
+(158.1 to 143.0 ps at SS in flat timing, run 11). In release 1.3 the set
+term comes from ``droop_copy``, so the droop register drives only
+``throttle`` and the DROOP.FLAG synchronizer, as in release 1.1. The copy
+adds one input pin to ``sensor_droop``, whose path has the whole cycle.
+The layout holds the droop register in a region under the ``throttle`` port
+(section 8).
