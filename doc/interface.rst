@@ -117,15 +117,24 @@ from the edge after which ``st_valid`` is high to the edge at which
    ``scan_out``     out    21     Chain outputs (table below)
    ===============  =====  =====  ====================================================
 
-The following table assigns the 21 chains.
+The following table assigns the 21 chains. Lane ``L`` holds chains ``4L``
+to ``4L+3``, each of which starts with a segment of top flops.
 
-=============  ==================================  ===========
-Bits           Chains                              Clock
-=============  ==================================  ===========
-``4L+3:4L``    Lane ``u_laneL``, its four chains   ``clk``
-``19:16``      Top-level chains                    ``clk``
-``20``         APB chain                           ``apb_clk``
-=============  ==================================  ===========
+=============  ==================================================  ===========
+Bits           Chain                                               Clock
+=============  ==================================================  ===========
+``4L+3:4L``    Top segment, then a chain of lane ``u_laneL``       ``clk``
+``19:16``      Top flops                                           ``clk``
+``20``         ``apb_clk`` flops                                   ``apb_clk``
+=============  ==================================================  ===========
+
+Shift runs with ``scan_en`` at 1 and both clocks at up to 100 MHz. The
+twenty ``clk`` chains differ in length by at most one flop. Every stage
+inverts, so a chain of odd length returns its input inverted. A pattern
+takes as many shift cycles as the longest chain, and the ``apb_clk`` chain
+takes leading don't-care bits to match. The integration notes give each
+chain's length and polarity. The reset ports are don't-care during shift,
+and the outputs carry chain data while ``scan_en`` is 1.
 
 3. Store descriptor
 ===================
