@@ -60,10 +60,6 @@ LANE_SDC     ?= constraints/vsu_lane.sdc
 TOP_SDC      ?= constraints/vsu_top.sdc
 SDC_HELPERS  ?= /opt/signoff
 
-# The outline needs both levels' synthesis. OUTLINE_TOP may name another
-# summary of the top while its RTL is not there.
-OUTLINE_TOP  ?= $(TOP_DIR)/synth_summary.tcl
-
 LANE_ESTIMATE := 22000
 TOP_ESTIMATE  := 17000
 
@@ -94,10 +90,7 @@ FLOORPLAN_SCRIPTS := $(READ_SCRIPTS) flow/common/outline.tcl flow/common/query.t
 PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
 CLOSE_SCRIPTS := $(READ_SCRIPTS) flow/common/report_stage.tcl flow/common/extract.tcl
 
-FLOW_ENV = FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(wildcard $(SENSOR_LIB))" \
-           FLOW_DONT_USE="$(DONT_USE)" \
-           LANE_SUMMARY=$(LANE_DIR)/synth_summary.tcl \
-           TOP_SUMMARY=$(OUTLINE_TOP)
+FLOW_ENV = FLOW_DONT_USE="$(DONT_USE)"
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -133,16 +126,17 @@ synth-top:
 # Lane partition
 # ----------------------------------------------------------------------------
 LANE_ENV = $(FLOW_ENV) FLOW_LEVEL=vsu_lane FLOW_RESULTS=$(LANE_DIR) FLOW_SDC=$(LANE_SDC) \
+           FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIB)" \
            FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)"
 LANE_FLOORPLAN := $(FLOORPLAN_SCRIPTS) $(addprefix flow/lane/,settings.tcl floorplan.tcl macros.tcl pins.tcl grid.tcl)
 LANE_PLACE     := $(PLACE_SCRIPTS) flow/lane/settings.tcl flow/lane/place.tcl
 
 .PHONY: floorplan-lane place-lane abstract-lane
-floorplan-lane: synth-lane $(if $(filter $(TOP_DIR)/%,$(OUTLINE_TOP)),synth-top)
+floorplan-lane: synth-lane
 	$(call stage,$(LANE_DIR)/2_floorplan,$(LANE_DIR)/2_floorplan.odb, \
-	  $(LANE_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl $(OUTLINE_TOP) \
-	  $(LANE_SDC) $(SRAM_LIB) $(LANE_FLOORPLAN), \
-	  $(LANE_ENV) FLOW_NETLIST=$(LANE_DIR)/synth.v $(PNR_RUN) flow/lane/floorplan.tcl, \
+	  $(LANE_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl $(LANE_SDC) $(SRAM_LIB) $(LANE_FLOORPLAN), \
+	  $(LANE_ENV) FLOW_NETLIST=$(LANE_DIR)/synth.v FLOW_SUMMARY=$(LANE_DIR)/synth_summary.tcl \
+	  $(PNR_RUN) flow/lane/floorplan.tcl, \
 	  $(DONT_USE))
 
 place-lane: floorplan-lane
@@ -220,9 +214,10 @@ TOP_PLACE     := $(PLACE_SCRIPTS) flow/top/settings.tcl flow/top/place.tcl
 .PHONY: floorplan-top place-top
 floorplan-top: synth-top abstract-lane
 	$(call stage,$(TOP_DIR)/2_floorplan,$(TOP_DIR)/2_floorplan.odb, \
-	  $(TOP_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl $(TOP_DIR)/synth_summary.tcl \
+	  $(TOP_DIR)/synth.v $(TOP_DIR)/synth_summary.tcl \
 	  $(LANE_LEF) $(LANE_LIB) $(SENSOR_LEF) $(SENSOR_LIB) $(SRAM_LIB) $(TOP_SDC) $(TOP_FLOORPLAN), \
-	  $(TOP_ENV) FLOW_NETLIST=$(TOP_DIR)/synth.v $(PNR_RUN) flow/top/floorplan.tcl, \
+	  $(TOP_ENV) FLOW_NETLIST=$(TOP_DIR)/synth.v FLOW_SUMMARY=$(TOP_DIR)/synth_summary.tcl \
+	  $(PNR_RUN) flow/top/floorplan.tcl, \
 	  $(DONT_USE))
 
 place-top: floorplan-top

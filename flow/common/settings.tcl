@@ -16,24 +16,34 @@ set partition_grid     0.432
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# Frozen at the RTL freeze, so that a later synthesis run leaves the hand-off
+# outline where it is. The lane, channel and block widths are odd multiples
+# of half the partition grid, and every lane origin lies on the grid.
+set block_width        404.568
+set block_height       80.730
+set lane_width         70.200
+set lane_height        76.680
+set west_strip         4.320
+set north_strip        4.050
+set channel_width      2.808
+set channel_max        10.0
+
+# Lanes west to east: instance, origin x and y, orientation
+set lane_partitions {
+  u_lane0    4.320  0.000  R0
+  u_lane1   77.328  0.000  R0
+  u_lane2  261.360  0.000  MY
+  u_lane3  334.368  0.000  MY
+}
+
 set lane_utilization   0.52
 set top_utilization    0.50
-set aspect_ratio       5.0
-set north_strip        4.0
-set west_strip         4.0
-set channel_max        10.0
 set lane_count         4
 set lane_srams         4
 set top_srams          10
 set slvt_limit         32.0
 set sram_master        fakeregfile_64x64
 set sensor_master      droop_temp_sensor
-
-# Repeaters that each net crossing a neighbouring lane needs in the channel,
-# and the density at which they are placed there.
-set channel_repeaters  2
-set channel_density    0.50
-set repeater_master    BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Macros and keep-outs

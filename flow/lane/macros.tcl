@@ -22,8 +22,8 @@ foreach mterm [$sram_master_db getMTerms] {
     incr control_pins
   }
 }
-set gap_nets [expr {[dict get $lane_synth::ports wb_even_data] + [dict get $lane_synth::ports wb_odd_data] \
-                    + [dict get $lane_synth::ports chk_data] + $lane_srams * $control_pins}]
+set gap_nets [expr {[dict get $summary::ports wb_even_data] + [dict get $summary::ports wb_odd_data] \
+                    + [dict get $summary::ports chk_data] + $lane_srams * $control_pins}]
 set tech [[ord::get_db] getTech]
 set tracks_per_um [expr {1.0 / [microns [[$tech findLayer M3] getPitch]] + 1.0 / [microns [[$tech findLayer M5] getPitch]]}]
 set route_need   [expr {$gap_nets / ($zip_track_share * $tracks_per_um)}]

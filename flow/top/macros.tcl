@@ -20,7 +20,7 @@ if {abs($abstract_width - $lane_width) > 0.001 || abs($abstract_height - $lane_h
 }
 for {set index 0} {$index < $lane_count} {incr index} {
   set inst [find_instance vsu_lane *u_lane$index]
-  place_macro -macro_name [$inst getName] -location [list $lane_x($index) 0] \
+  place_macro -macro_name [$inst getName] -location [list $lane_x($index) $lane_y($index)] \
               -orientation $lane_orient($index) -exact
   $inst setPlacementStatus FIRM
   set_halo $inst $lane_halo
