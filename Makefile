@@ -305,14 +305,57 @@ check-floorplan-lane: place-lane
 check-floorplan-top: place-top
 	CHECK_LEVEL=vsu_top CHECK_DB=$(CHECK_TOP_DB) $(CHECK_RUN)
 
-# The check must reject a layout that breaks the floorplan and scan rules.
-check-floorplan-fails:
+# The check must reject a layout that breaks the floorplan and scan rules,
+# and a placed top whose outline and lane origins stray from the settings.
+check-floorplan-fails: check-floorplan-outline-fails outline-grid-fails
 	@if CHECK_LEVEL=vsu_lane CHECK_DB=$(BAD_CASE) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	    $(CHECK_RUN); then
 	  echo "check-floorplan-fails: $(BAD_CASE) passed the check"
 	  exit 1
 	fi
 	echo "check-floorplan-fails: $(BAD_CASE) rejected as it must be"
+
+# u_lane1 one grid step east and the die one step wider must give exactly
+# these two misses.
+BAD_OUTLINE      := tests/cases/bad_top_outline.tcl
+BAD_OUTLINE_DB   := $(TOP_DIR)/bad_outline.odb
+BAD_OUTLINE_MISS := die area|u_lane1 origin
+
+.PHONY: check-floorplan-outline-fails
+check-floorplan-outline-fails: place-top
+	@CASE_INPUT_DB=$(TOP_DIR)/3_place.odb CASE_OUTPUT_DB=$(BAD_OUTLINE_DB) $(PNR_RUN) $(BAD_OUTLINE) \
+	  > $(TOP_DIR)/bad_outline_case.log 2>&1
+	if CHECK_LEVEL=vsu_top CHECK_DB=$(BAD_OUTLINE_DB) $(CHECK_RUN) > $(TOP_DIR)/bad_outline.log 2>&1; then
+	  echo "check-floorplan-outline-fails: $(BAD_OUTLINE) passed the check"
+	  exit 1
+	fi
+	misses=$$(grep "^MISS" $(TOP_DIR)/bad_outline.log || true)
+	echo "$$misses"
+	expected=$$(tr '|' '\n' <<< "$(BAD_OUTLINE_MISS)" | sort)
+	found=$$(sed -E 's/^MISS +//; s/ {2,}.*//' <<< "$$misses" | sort)
+	if [ "$$found" != "$$expected" ]; then
+	  echo "check-floorplan-outline-fails: $(BAD_OUTLINE) failed on other items"
+	  tail -n 20 $(TOP_DIR)/bad_outline.log
+	  exit 1
+	fi
+	echo "check-floorplan-outline-fails: $(BAD_OUTLINE) rejected as it must be"
+
+# The outline settings must keep the grid rules. The case moves u_lane2 half
+# a grid step.
+BAD_GRID := tests/cases/outline_off_grid.tcl
+
+.PHONY: outline-grid-fails
+outline-grid-fails:
+	@if output=$$(tclsh $(BAD_GRID) 2>&1); then
+	  echo "outline-grid-fails: $(BAD_GRID) passed the grid rules"
+	  exit 1
+	fi
+	if ! grep -q "outline: u_lane2 at (261.576, 0.000) is off the 0.432 um grid" <<< "$$output"; then
+	  echo "outline-grid-fails: $(BAD_GRID) failed elsewhere"
+	  echo "$$output"
+	  exit 1
+	fi
+	echo "outline-grid-fails: $(BAD_GRID) rejected as it must be"
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels

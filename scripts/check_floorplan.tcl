@@ -114,6 +114,60 @@ proc find_by_name {pattern master} {
 }
 
 # ----------------------------------------------------------------------------
+# Outline and partitions against the settings
+# ----------------------------------------------------------------------------
+proc same_box {box expected} {
+  foreach value [box_um $box] want $expected {
+    if {abs($value - $want) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc format_box {values} {
+  return [format "(%.3f %.3f) (%.3f %.3f)" {*}$values]
+}
+
+# Die and core fill the whole outline at both levels.
+proc check_outline {level} {
+  global block die lane_width lane_height block_width block_height
+  if {$level eq "vsu_lane"} {
+    set outline [list 0 0 $lane_width $lane_height]
+  } else {
+    set outline [list 0 0 $block_width $block_height]
+  }
+  set core [$block getCoreArea]
+  report "die area" [same_box $die $outline] \
+    "[format_box [box_um $die]] (settings [format_box $outline])"
+  report "core area" [same_box $core $outline] \
+    "[format_box [box_um $core]] (settings [format_box $outline])"
+}
+
+proc check_partitions {} {
+  global lane_partitions
+  foreach {name x y orientation} $lane_partitions {
+    set inst [find_by_name $name vsu_lane]
+    if {$inst eq ""} {
+      report "$name origin" 0 "not found"
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set placed_x [microns $inst_x]
+    set placed_y [microns $inst_y]
+    set pass [expr {abs($placed_x - $x) < 0.0005 && abs($placed_y - $y) < 0.0005
+                    && [$inst getOrient] eq $orientation}]
+    report "$name origin" $pass \
+      [format "(%.3f %.3f) %s (settings (%.3f %.3f) %s)" $placed_x $placed_y [$inst getOrient] $x $y $orientation]
+  }
+}
+
+check_outline $level
+if {$level eq "vsu_top"} {
+  check_partitions
+}
+
+# ----------------------------------------------------------------------------
 # Utilization over the level's own area
 # ----------------------------------------------------------------------------
 set die_area   [expr {[microns [$die dx]] * [microns [$die dy]]}]
