@@ -151,6 +151,17 @@ place-lane: floorplan-lane
 LANE_CLOSE_ENV = $(LANE_ENV) FLOW_FAST_LIBS="$(FAST_LIBS)"
 LANE_CLOSE     := $(CLOSE_SCRIPTS) flow/lane/settings.tcl
 
+# Sign-off's func and shift modes on the ECO's database and extraction, one
+# session a mode, apart from the ECO stage so that a report change leaves
+# the database and later stages alone
+MODE_RUN     = $(PNR_RUN) flow/common/report_modes.tcl
+MODE_SCRIPTS := flow/common/report_modes.tcl flow/common/report_stage.tcl flow/common/settings.tcl
+mode_reports  = $(foreach mode,func shift,$(1)/eco_$(mode)_setup.rpt $(1)/eco_$(mode)_hold.rpt)
+eco_modes     = for mode in func shift; do \
+                  TIMING_MODE=$$mode $(1) FLOW_INPUT_DB=$(2)/7_eco.odb FLOW_SPEF=$(2)/7_eco.spef \
+                    FLOW_STAGE=eco $(MODE_RUN); \
+                done
+
 .PHONY: cts-lane groute-lane route-lane eco-lane final-lane
 cts-lane: place-lane
 	$(call stage,$(LANE_DIR)/4_cts,$(LANE_DIR)/4_cts.odb, \
@@ -175,6 +186,10 @@ eco-lane: route-lane
 	  $(LANE_DIR)/6_route.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/eco.tcl flow/lane/eco.tcl, \
 	  $(LANE_CLOSE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/6_route.odb $(PNR_RUN) flow/lane/eco.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
+	$(call stage,$(LANE_DIR)/7_eco_modes,$(call mode_reports,$(LANE_DIR)), \
+	  $(LANE_DIR)/7_eco.odb $(LANE_DIR)/7_eco.spef $(LANE_SDC) $(SRAM_LIB) $(MODE_SCRIPTS), \
+	  $(call eco_modes,$(LANE_CLOSE_ENV),$(LANE_DIR)), \
+	  $(FAST_LIBS))
 
 # GDS merge in KLayout
 GDS_RUN       = klayout -zz -r
@@ -258,6 +273,11 @@ eco-top: route-top
 	  $(TOP_DIR)/6_route.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/eco.tcl flow/top/eco.tcl, \
 	  $(TOP_CLOSE_ENV) FLOW_INPUT_DB=$(TOP_DIR)/6_route.odb $(PNR_RUN) flow/top/eco.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
+	$(call stage,$(TOP_DIR)/7_eco_modes,$(call mode_reports,$(TOP_DIR)), \
+	  $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(TOP_SDC) $(SRAM_LIB) $(SENSOR_LIB) $(SENSOR_FAST) \
+	  $(LANE_LIB) $(LANE_DIR)/vsu_lane_ff.lib $(MODE_SCRIPTS), \
+	  $(call eco_modes,$(TOP_CLOSE_ENV),$(TOP_DIR)), \
+	  $(FAST_LIBS))
 
 TOP_GDS_ENV = GDS_DEF=$(TOP_DIR)/final.def GDS_OUT=$(TOP_DIR)/final.gds \
               GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF) $(LANE_LEF)" \
@@ -273,8 +293,6 @@ final-top: eco-top final-lane
 # ----------------------------------------------------------------------------
 # Placed timing in the sign-off modes
 # ----------------------------------------------------------------------------
-MODE_RUN = $(PNR_RUN) flow/common/report_modes.tcl
-
 .PHONY: timing-lane timing-top
 timing-lane: place-lane
 	for mode in func shift; do

@@ -111,14 +111,7 @@ check_placement
 write_db $results/7_eco.odb
 load_extraction $results/7_eco.spef
 
-# ----------------------------------------------------------------------------
-# Sign-off modes
-# ----------------------------------------------------------------------------
-foreach mode {func shift} {
-  set ::env(TIMING_MODE) $mode
-  read_sdc $::env(FLOW_SDC)
-  report_stage eco_$mode 0 -1
-  unset_case_analysis [get_ports scan_en]
-}
-unset ::env(TIMING_MODE)
+# The sign-off modes are reported from the saved database and extraction,
+# each in a session of its own (report_modes.tcl). Here the flow's
+# constraints are read again after the new extraction.
 read_sdc $::env(FLOW_SDC)
