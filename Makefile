@@ -162,7 +162,7 @@ eco_modes     = for mode in func shift; do \
                     FLOW_STAGE=eco $(MODE_RUN); \
                 done
 
-.PHONY: cts-lane groute-lane route-lane eco-lane final-lane
+.PHONY: cts-lane groute-lane route-lane eco-lane eco-modes-lane final-lane
 cts-lane: place-lane
 	$(call stage,$(LANE_DIR)/4_cts,$(LANE_DIR)/4_cts.odb, \
 	  $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/lane/cts.tcl, \
@@ -186,6 +186,8 @@ eco-lane: route-lane
 	  $(LANE_DIR)/6_route.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/eco.tcl flow/lane/eco.tcl, \
 	  $(LANE_CLOSE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/6_route.odb $(PNR_RUN) flow/lane/eco.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
+
+eco-modes-lane: eco-lane
 	$(call stage,$(LANE_DIR)/7_eco_modes,$(call mode_reports,$(LANE_DIR)), \
 	  $(LANE_DIR)/7_eco.odb $(LANE_DIR)/7_eco.spef $(LANE_SDC) $(SRAM_LIB) $(MODE_SCRIPTS), \
 	  $(call eco_modes,$(LANE_CLOSE_ENV),$(LANE_DIR)), \
@@ -197,7 +199,7 @@ GDS_RUN       = klayout -zz -r
 LANE_GDS_ENV = GDS_DEF=$(LANE_DIR)/final.def GDS_OUT=$(LANE_DIR)/final.gds \
                GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" GDS_CELLS="$(CELL_GDS)"
 
-final-lane: eco-lane
+final-lane: eco-lane eco-modes-lane
 	$(call stage,$(LANE_DIR)/8_final,$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.gds, \
 	  $(LANE_DIR)/7_eco.odb $(READ_SCRIPTS) flow/common/final.tcl scripts/gds_merge.py, \
 	  $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/7_eco.odb $(PNR_RUN) flow/common/final.tcl && \
@@ -249,7 +251,7 @@ TOP_CLOSE_ENV = $(TOP_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(SENSOR_FAST) $(LANE_DI
 TOP_CLOSE    := $(CLOSE_SCRIPTS) flow/top/settings.tcl $(LANE_LIB) $(LANE_DIR)/vsu_lane_ff.lib \
                 flow/top/lane_budgets.tcl flow/common/port_budgets.tcl signoff/vsu_lane.toml $(LANE_CLOCK)
 
-.PHONY: cts-top groute-top route-top eco-top final-top
+.PHONY: cts-top groute-top route-top eco-top eco-modes-top final-top
 cts-top: place-top
 	$(call stage,$(TOP_DIR)/4_cts,$(TOP_DIR)/4_cts.odb, \
 	  $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/top/cts.tcl, \
@@ -273,6 +275,8 @@ eco-top: route-top
 	  $(TOP_DIR)/6_route.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/eco.tcl flow/top/eco.tcl, \
 	  $(TOP_CLOSE_ENV) FLOW_INPUT_DB=$(TOP_DIR)/6_route.odb $(PNR_RUN) flow/top/eco.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
+
+eco-modes-top: eco-top
 	$(call stage,$(TOP_DIR)/7_eco_modes,$(call mode_reports,$(TOP_DIR)), \
 	  $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(TOP_SDC) $(SRAM_LIB) $(SENSOR_LIB) $(SENSOR_FAST) \
 	  $(LANE_LIB) $(LANE_DIR)/vsu_lane_ff.lib $(MODE_SCRIPTS), \
@@ -283,7 +287,7 @@ TOP_GDS_ENV = GDS_DEF=$(TOP_DIR)/final.def GDS_OUT=$(TOP_DIR)/final.gds \
               GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF) $(LANE_LEF)" \
               GDS_CELLS="$(CELL_GDS) $(LANE_DIR)/final.gds"
 
-final-top: eco-top final-lane
+final-top: eco-top eco-modes-top final-lane
 	$(call stage,$(TOP_DIR)/8_final,$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds, \
 	  $(TOP_DIR)/7_eco.odb $(LANE_DIR)/final.gds $(READ_SCRIPTS) flow/common/final.tcl scripts/gds_merge.py, \
 	  $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/7_eco.odb $(PNR_RUN) flow/common/final.tcl && \
