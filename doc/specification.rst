@@ -313,8 +313,16 @@ test enable on ``scan_en``.
 ============
 
 The block is a 5:1 rectangle between the vector execution cluster (north) and
-the L1 data cache (south). Its outline is derived from the synthesis of both
-levels by the floorplan scripts, as follows.
+the L1 data cache (south). Its outline and the positions of the four lane
+partitions are fixed values of the flow's settings. They were derived once
+from the synthesis of both levels at the RTL freeze (commit 3cf23b4), and a
+later synthesis run does not move them. Each level's floorplan reports the
+content that its own synthesis gives and the utilization of that content
+within this outline.
+
+The values were derived by the rules below. The table is kept as the record
+of how they were reached, and is applied again only if the outline is
+reopened.
 
 ======================  ===========================================================
 Quantity                Rule
@@ -323,17 +331,23 @@ Lane area               (lane cell area + scan-flop growth + 4 SRAMs) / 0.52
 Top's own area          (top cell area + scan-flop growth + 10 SRAMs + sensor)
                         / 0.50
 Block area              4 lane areas + the top's own area
-Block height            sqrt(block area / 5), lanes at full height below a north
-                        port strip of about 4 um
-Lane width              lane area / lane height, on a 0.432 um grid
+North port strip        4 um, rounded up to whole rows of 0.270 um
+Block height            sqrt(block area / 5), then lane height + north strip
+Lane height             block height - north strip, rounded to whole rows
+Lane width              lane area / lane height, rounded up to an odd multiple
+                        of 0.216 um
 Channel width           crossing lane bits x 2 repeaters x BUFx4 area / (0.5 x
-                        lane height) + two halos, at most 10 um
+                        lane height) + two halos, rounded up to an odd multiple
+                        of 0.216 um, at most 10 um
+Block width             block area / block height, rounded up to an odd multiple
+                        of 0.216 um
+West port strip         4 um, rounded up to the 0.432 um grid
 Centre region           block width - west strip - 4 lanes - 2 channels
 ======================  ===========================================================
 
 The scan-flop growth is counted because the flops are swapped for larger scan
-flops after the floorplan. The table gives the outline of the run recorded in
-runs/, from the synthesis of commit 3cf23b4.
+flops after the floorplan. The outline that these rules gave at the RTL
+freeze is listed below.
 
 ======================  ==================
 Item                    Size
@@ -350,9 +364,25 @@ From west to east the block holds the west port strip, ``u_lane0``, a channel,
 ``u_lane1``, the centre region, ``u_lane2``, a channel and ``u_lane3``.
 ``u_lane2`` and ``u_lane3`` are mirrored about the vertical axis, so every
 lane's top-level pins face the centre. The channels hold the repeaters of the
-lane buses that cross a neighbouring lane. Each lane keeps its edges on a grid
-offset by half a step, so the mirrored copies keep their M5 pins on the top's
-tracks.
+lane buses that cross a neighbouring lane. The lanes are placed at the
+origins below, given as the lower-left corner of each placed lane.
+
+==============  ==========  ==========  ===========
+Instance        x (um)      y (um)      Orientation
+==============  ==========  ==========  ===========
+``u_lane0``     4.320       0.000       R0
+``u_lane1``     77.328      0.000       R0
+``u_lane2``     261.360     0.000       MY
+``u_lane3``     334.368     0.000       MY
+==============  ==========  ==========  ===========
+
+Every lane origin lies on the 0.432 um partition grid, the least common
+multiple of the site width and the M5 pitch. The lane, channel and block
+widths are odd multiples of half that grid, so the mirrored copies keep their
+M5 pins on the top's tracks. The floorplan refuses settings that break these
+rules. The floorplan check fails a placed or routed level whose die or core
+area differs from the outline above, and a top whose lane origins or
+orientations differ from the table.
 
 Lane writeback pins lie on the lane's north edge. Command, chunk, clock, reset
 and scan pins lie on the inner edge, in bands at the height of the logic they
