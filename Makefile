@@ -60,10 +60,6 @@ LANE_SDC     ?= constraints/vsu_lane.sdc
 TOP_SDC      ?= constraints/vsu_top.sdc
 SDC_HELPERS  ?= /opt/signoff
 
-# The outline needs both levels' synthesis. OUTLINE_TOP may name another
-# summary of the top while its RTL is not there.
-OUTLINE_TOP  ?= $(TOP_DIR)/synth_summary.tcl
-
 LANE_ESTIMATE := 22000
 TOP_ESTIMATE  := 17000
 
@@ -94,10 +90,7 @@ FLOORPLAN_SCRIPTS := $(READ_SCRIPTS) flow/common/outline.tcl flow/common/query.t
 PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
 CLOSE_SCRIPTS := $(READ_SCRIPTS) flow/common/report_stage.tcl flow/common/extract.tcl
 
-FLOW_ENV = FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIB) $(wildcard $(SENSOR_LIB))" \
-           FLOW_DONT_USE="$(DONT_USE)" \
-           LANE_SUMMARY=$(LANE_DIR)/synth_summary.tcl \
-           TOP_SUMMARY=$(OUTLINE_TOP)
+FLOW_ENV = FLOW_DONT_USE="$(DONT_USE)"
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -133,16 +126,17 @@ synth-top:
 # Lane partition
 # ----------------------------------------------------------------------------
 LANE_ENV = $(FLOW_ENV) FLOW_LEVEL=vsu_lane FLOW_RESULTS=$(LANE_DIR) FLOW_SDC=$(LANE_SDC) \
+           FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIB)" \
            FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)"
 LANE_FLOORPLAN := $(FLOORPLAN_SCRIPTS) $(addprefix flow/lane/,settings.tcl floorplan.tcl macros.tcl pins.tcl grid.tcl)
 LANE_PLACE     := $(PLACE_SCRIPTS) flow/lane/settings.tcl flow/lane/place.tcl
 
 .PHONY: floorplan-lane place-lane abstract-lane
-floorplan-lane: synth-lane $(if $(filter $(TOP_DIR)/%,$(OUTLINE_TOP)),synth-top)
+floorplan-lane: synth-lane
 	$(call stage,$(LANE_DIR)/2_floorplan,$(LANE_DIR)/2_floorplan.odb, \
-	  $(LANE_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl $(OUTLINE_TOP) \
-	  $(LANE_SDC) $(SRAM_LIB) $(LANE_FLOORPLAN), \
-	  $(LANE_ENV) FLOW_NETLIST=$(LANE_DIR)/synth.v $(PNR_RUN) flow/lane/floorplan.tcl, \
+	  $(LANE_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl $(LANE_SDC) $(SRAM_LIB) $(LANE_FLOORPLAN), \
+	  $(LANE_ENV) FLOW_NETLIST=$(LANE_DIR)/synth.v FLOW_SUMMARY=$(LANE_DIR)/synth_summary.tcl \
+	  $(PNR_RUN) flow/lane/floorplan.tcl, \
 	  $(DONT_USE))
 
 place-lane: floorplan-lane
@@ -157,7 +151,18 @@ place-lane: floorplan-lane
 LANE_CLOSE_ENV = $(LANE_ENV) FLOW_FAST_LIBS="$(FAST_LIBS)"
 LANE_CLOSE     := $(CLOSE_SCRIPTS) flow/lane/settings.tcl
 
-.PHONY: cts-lane groute-lane route-lane eco-lane final-lane
+# Sign-off's func and shift modes on the ECO's database and extraction, one
+# session a mode, apart from the ECO stage so that a report change leaves
+# the database and later stages alone
+MODE_RUN     = $(PNR_RUN) flow/common/report_modes.tcl
+MODE_SCRIPTS := flow/common/report_modes.tcl flow/common/report_stage.tcl flow/common/settings.tcl
+mode_reports  = $(foreach mode,func shift,$(1)/eco_$(mode)_setup.rpt $(1)/eco_$(mode)_hold.rpt)
+eco_modes     = for mode in func shift; do \
+                  TIMING_MODE=$$mode $(1) FLOW_INPUT_DB=$(2)/7_eco.odb FLOW_SPEF=$(2)/7_eco.spef \
+                    FLOW_STAGE=eco $(MODE_RUN); \
+                done
+
+.PHONY: cts-lane groute-lane route-lane eco-lane eco-modes-lane final-lane
 cts-lane: place-lane
 	$(call stage,$(LANE_DIR)/4_cts,$(LANE_DIR)/4_cts.odb, \
 	  $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_CLOSE) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/lane/cts.tcl, \
@@ -182,13 +187,19 @@ eco-lane: route-lane
 	  $(LANE_CLOSE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/6_route.odb $(PNR_RUN) flow/lane/eco.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
 
+eco-modes-lane: eco-lane
+	$(call stage,$(LANE_DIR)/7_eco_modes,$(call mode_reports,$(LANE_DIR)), \
+	  $(LANE_DIR)/7_eco.odb $(LANE_DIR)/7_eco.spef $(LANE_SDC) $(SRAM_LIB) $(MODE_SCRIPTS), \
+	  $(call eco_modes,$(LANE_CLOSE_ENV),$(LANE_DIR)), \
+	  $(FAST_LIBS))
+
 # GDS merge in KLayout
 GDS_RUN       = klayout -zz -r
 
 LANE_GDS_ENV = GDS_DEF=$(LANE_DIR)/final.def GDS_OUT=$(LANE_DIR)/final.gds \
                GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" GDS_CELLS="$(CELL_GDS)"
 
-final-lane: eco-lane
+final-lane: eco-lane eco-modes-lane
 	$(call stage,$(LANE_DIR)/8_final,$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.gds, \
 	  $(LANE_DIR)/7_eco.odb $(READ_SCRIPTS) flow/common/final.tcl scripts/gds_merge.py, \
 	  $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/7_eco.odb $(PNR_RUN) flow/common/final.tcl && \
@@ -220,9 +231,10 @@ TOP_PLACE     := $(PLACE_SCRIPTS) flow/top/settings.tcl flow/top/place.tcl
 .PHONY: floorplan-top place-top
 floorplan-top: synth-top abstract-lane
 	$(call stage,$(TOP_DIR)/2_floorplan,$(TOP_DIR)/2_floorplan.odb, \
-	  $(TOP_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl $(TOP_DIR)/synth_summary.tcl \
+	  $(TOP_DIR)/synth.v $(TOP_DIR)/synth_summary.tcl \
 	  $(LANE_LEF) $(LANE_LIB) $(SENSOR_LEF) $(SENSOR_LIB) $(SRAM_LIB) $(TOP_SDC) $(TOP_FLOORPLAN), \
-	  $(TOP_ENV) FLOW_NETLIST=$(TOP_DIR)/synth.v $(PNR_RUN) flow/top/floorplan.tcl, \
+	  $(TOP_ENV) FLOW_NETLIST=$(TOP_DIR)/synth.v FLOW_SUMMARY=$(TOP_DIR)/synth_summary.tcl \
+	  $(PNR_RUN) flow/top/floorplan.tcl, \
 	  $(DONT_USE))
 
 place-top: floorplan-top
@@ -239,7 +251,7 @@ TOP_CLOSE_ENV = $(TOP_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(SENSOR_FAST) $(LANE_DI
 TOP_CLOSE    := $(CLOSE_SCRIPTS) flow/top/settings.tcl $(LANE_LIB) $(LANE_DIR)/vsu_lane_ff.lib \
                 flow/top/lane_budgets.tcl flow/common/port_budgets.tcl signoff/vsu_lane.toml $(LANE_CLOCK)
 
-.PHONY: cts-top groute-top route-top eco-top final-top
+.PHONY: cts-top groute-top route-top eco-top eco-modes-top final-top
 cts-top: place-top
 	$(call stage,$(TOP_DIR)/4_cts,$(TOP_DIR)/4_cts.odb, \
 	  $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_CLOSE) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/top/cts.tcl, \
@@ -264,11 +276,18 @@ eco-top: route-top
 	  $(TOP_CLOSE_ENV) FLOW_INPUT_DB=$(TOP_DIR)/6_route.odb $(PNR_RUN) flow/top/eco.tcl, \
 	  $(DONT_USE) $(FAST_LIBS))
 
+eco-modes-top: eco-top
+	$(call stage,$(TOP_DIR)/7_eco_modes,$(call mode_reports,$(TOP_DIR)), \
+	  $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(TOP_SDC) $(SRAM_LIB) $(SENSOR_LIB) $(SENSOR_FAST) \
+	  $(LANE_LIB) $(LANE_DIR)/vsu_lane_ff.lib $(MODE_SCRIPTS), \
+	  $(call eco_modes,$(TOP_CLOSE_ENV),$(TOP_DIR)), \
+	  $(FAST_LIBS))
+
 TOP_GDS_ENV = GDS_DEF=$(TOP_DIR)/final.def GDS_OUT=$(TOP_DIR)/final.gds \
               GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF) $(LANE_LEF)" \
               GDS_CELLS="$(CELL_GDS) $(LANE_DIR)/final.gds"
 
-final-top: eco-top final-lane
+final-top: eco-top eco-modes-top final-lane
 	$(call stage,$(TOP_DIR)/8_final,$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds, \
 	  $(TOP_DIR)/7_eco.odb $(LANE_DIR)/final.gds $(READ_SCRIPTS) flow/common/final.tcl scripts/gds_merge.py, \
 	  $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/7_eco.odb $(PNR_RUN) flow/common/final.tcl && \
@@ -278,8 +297,6 @@ final-top: eco-top final-lane
 # ----------------------------------------------------------------------------
 # Placed timing in the sign-off modes
 # ----------------------------------------------------------------------------
-MODE_RUN = $(PNR_RUN) flow/common/report_modes.tcl
-
 .PHONY: timing-lane timing-top
 timing-lane: place-lane
 	for mode in func shift; do
@@ -310,14 +327,57 @@ check-floorplan-lane: place-lane
 check-floorplan-top: place-top
 	CHECK_LEVEL=vsu_top CHECK_DB=$(CHECK_TOP_DB) $(CHECK_RUN)
 
-# The check must reject a layout that breaks the floorplan and scan rules.
-check-floorplan-fails:
+# The check must reject a layout that breaks the floorplan and scan rules,
+# and a placed top whose outline and lane origins stray from the settings.
+check-floorplan-fails: check-floorplan-outline-fails outline-grid-fails
 	@if CHECK_LEVEL=vsu_lane CHECK_DB=$(BAD_CASE) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	    $(CHECK_RUN); then
 	  echo "check-floorplan-fails: $(BAD_CASE) passed the check"
 	  exit 1
 	fi
 	echo "check-floorplan-fails: $(BAD_CASE) rejected as it must be"
+
+# u_lane1 one grid step east and the die one step wider must give exactly
+# these two misses.
+BAD_OUTLINE      := tests/cases/bad_top_outline.tcl
+BAD_OUTLINE_DB   := $(TOP_DIR)/bad_outline.odb
+BAD_OUTLINE_MISS := die area|u_lane1 origin
+
+.PHONY: check-floorplan-outline-fails
+check-floorplan-outline-fails: place-top
+	@CASE_INPUT_DB=$(TOP_DIR)/3_place.odb CASE_OUTPUT_DB=$(BAD_OUTLINE_DB) $(PNR_RUN) $(BAD_OUTLINE) \
+	  > $(TOP_DIR)/bad_outline_case.log 2>&1
+	if CHECK_LEVEL=vsu_top CHECK_DB=$(BAD_OUTLINE_DB) $(CHECK_RUN) > $(TOP_DIR)/bad_outline.log 2>&1; then
+	  echo "check-floorplan-outline-fails: $(BAD_OUTLINE) passed the check"
+	  exit 1
+	fi
+	misses=$$(grep "^MISS" $(TOP_DIR)/bad_outline.log || true)
+	echo "$$misses"
+	expected=$$(tr '|' '\n' <<< "$(BAD_OUTLINE_MISS)" | sort)
+	found=$$(sed -E 's/^MISS +//; s/ {2,}.*//' <<< "$$misses" | sort)
+	if [ "$$found" != "$$expected" ]; then
+	  echo "check-floorplan-outline-fails: $(BAD_OUTLINE) failed on other items"
+	  tail -n 20 $(TOP_DIR)/bad_outline.log
+	  exit 1
+	fi
+	echo "check-floorplan-outline-fails: $(BAD_OUTLINE) rejected as it must be"
+
+# The outline settings must keep the grid rules. The case moves u_lane2 half
+# a grid step.
+BAD_GRID := tests/cases/outline_off_grid.tcl
+
+.PHONY: outline-grid-fails
+outline-grid-fails:
+	@if output=$$(tclsh $(BAD_GRID) 2>&1); then
+	  echo "outline-grid-fails: $(BAD_GRID) passed the grid rules"
+	  exit 1
+	fi
+	if ! grep -q "outline: u_lane2 at (261.576, 0.000) is off the 0.432 um grid" <<< "$$output"; then
+	  echo "outline-grid-fails: $(BAD_GRID) failed elsewhere"
+	  echo "$$output"
+	  exit 1
+	fi
+	echo "outline-grid-fails: $(BAD_GRID) rejected as it must be"
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
