@@ -412,6 +412,10 @@ the middle of a row, so that the rails beside it stay whole.
 Top-level pins follow the requirements: writeback, issue, throttle, clock
 and reset on the north edge, the store port on the south edge, and APB and
 scan on the west edge. Every top-level port has a buffer in top-level rows.
+The droop register is held in a region 8 um wide under the ``throttle``
+port, 1.08 to 6.48 um below the north edge, so that the wire from the
+sensor lies on its input side, which has the whole cycle, and not on the
+port's 550 ps output budget.
 
 Utilization is counted over each level's own area by the floorplan check
 script. The sign-off figure counts the hardened lanes as macros of the top, so
