@@ -10,6 +10,7 @@ package vsu_model_pkg;
   localparam int LINE_BYTES  = 64;
   localparam int CREDITS     = 16;
   localparam int RESET_EDGES = 8;
+  localparam int VERSIONS    = 64;
 
   // ==========================================================================
   // Store descriptor
@@ -86,8 +87,7 @@ package vsu_model_pkg;
     logic [63:0]  be;
     logic [511:0] data;
     logic [63:0]  unknown;
-    logic [63:0]  either;
-    logic [511:0] alternate;
+    logic [7:0]   newer [64][$];
     int           field [64];
     int           offset [64];
 
@@ -99,8 +99,6 @@ package vsu_model_pkg;
       be        = '0;
       data      = '0;
       unknown   = '0;
-      either    = '0;
-      alternate = '0;
       foreach (field[b]) begin
         field[b]  = -1;
         offset[b] = 0;
@@ -112,15 +110,15 @@ package vsu_model_pkg;
   // Register copy and line generator
   // ==========================================================================
   class vsu_model;
-    logic [511:0]    registers [REGISTERS];
-    bit              written [REGISTERS];
-    vsu_line         expected [$];
-    int unsigned     next_store_id;
-    int unsigned     lines_checked;
-    longint unsigned bytes_checked;
-    longint unsigned bytes_unknown;
-    longint unsigned bytes_either;
-    int              choice [longint unsigned];
+    logic [511:0]      registers [REGISTERS];
+    bit                written [REGISTERS];
+    vsu_line           expected [$];
+    int unsigned       next_store_id;
+    int unsigned       lines_checked;
+    longint unsigned   bytes_checked;
+    longint unsigned   bytes_unknown;
+    longint unsigned   bytes_either;
+    bit [VERSIONS-1:0] versions_left [longint unsigned];
 
     function new();
       next_store_id = 0;
@@ -140,7 +138,7 @@ package vsu_model_pkg;
         written[r] = 1'b0;
       end
       expected.delete();
-      choice.delete();
+      versions_left.delete();
     endfunction
 
     function void writeback(int number, logic [511:0] value);
@@ -200,8 +198,10 @@ package vsu_model_pkg;
       return id;
     endfunction
 
-    // A writeback that a test lands on purpose before the read-done pulse
-    // makes the bytes of that register either old or new, 8-byte word by word.
+    // A writeback that a test lands on purpose before the read-done pulse is
+    // kept beside the earlier ones. Each 8-byte word of that register is then
+    // the old word or the word of one of these writebacks, since the copy can
+    // be read between any two of them.
     function void late_writeback(int unsigned store_id, int number, logic [511:0] value);
       foreach (expected[l]) begin
         if (expected[l].store_id != store_id) begin
@@ -213,8 +213,7 @@ package vsu_model_pkg;
           if (field < 0 || field_register(expected[l].desc, field) != number) begin
             continue;
           end
-          expected[l].either[b]             = 1'b1;
-          expected[l].alternate[8*b +: 8]   = value[8*expected[l].offset[b] +: 8];
+          expected[l].newer[b].push_back(value[8*expected[l].offset[b] +: 8]);
         end
       end
     endfunction
@@ -245,11 +244,11 @@ package vsu_model_pkg;
       end
 
       for (int b = 0; b < LINE_BYTES; b++) begin
-        logic [7:0]      actual;
-        logic [7:0]      old_byte;
-        logic [7:0]      new_byte;
-        longint unsigned group;
-        int              pick;
+        logic [7:0]        actual;
+        logic [7:0]        old_byte;
+        longint unsigned   group;
+        bit [VERSIONS-1:0] allowed;
+        string             newer_text;
         if (!item.be[b]) begin
           continue;
         end
@@ -261,7 +260,7 @@ package vsu_model_pkg;
         old_byte = item.data[8*b +: 8];
         bytes_checked++;
 
-        if (!item.either[b]) begin
+        if (item.newer[b].size() == 0) begin
           if (actual !== old_byte) begin
             message = $sformatf({"store %0d (%s) line %0d addr=0x%0h byte %0d (field %0d, ",
                                  "register byte %0d): expected 0x%02h, got 0x%02h"},
@@ -272,29 +271,37 @@ package vsu_model_pkg;
           continue;
         end
 
+        // Versions of the word that this byte still allows, old first
         bytes_either++;
-        new_byte = item.alternate[8*b +: 8];
-        group    = 64'(item.store_id) * 64 + 64'(item.field[b] * 8 + item.offset[b] / 8);
-        if (actual === old_byte && actual === new_byte) begin
-          continue;
-        end
-        if (actual === old_byte) begin
-          pick = 0;
-        end else if (actual === new_byte) begin
-          pick = 1;
-        end else begin
-          message = $sformatf({"store %0d line %0d byte %0d: got 0x%02h, neither old 0x%02h ",
-                               "nor new 0x%02h"},
-                              item.store_id, item.index, b, actual, old_byte, new_byte);
+        if (item.newer[b].size() >= VERSIONS) begin
+          message = $sformatf("store %0d line %0d byte %0d: more than %0d early writebacks",
+                              item.store_id, item.index, b, VERSIONS - 1);
           return 1'b0;
         end
-        if (choice.exists(group) && choice[group] != pick) begin
-          message = $sformatf({"store %0d line %0d byte %0d: field %0d word %0d mixes old and ",
-                               "new data"},
+        allowed    = '0;
+        allowed[0] = actual === old_byte;
+        newer_text = "";
+        foreach (item.newer[b][w]) begin
+          allowed[w + 1] = actual === item.newer[b][w];
+          newer_text     = {newer_text, $sformatf(" 0x%02h", item.newer[b][w])};
+        end
+        if (allowed == 0) begin
+          message = $sformatf("store %0d line %0d byte %0d: got 0x%02h, neither old 0x%02h nor new%s",
+                              item.store_id, item.index, b, actual, old_byte, newer_text);
+          return 1'b0;
+        end
+
+        group = 64'(item.store_id) * 64 + 64'(item.field[b] * 8 + item.offset[b] / 8);
+        if (versions_left.exists(group)) begin
+          allowed &= versions_left[group];
+        end
+        if (allowed == 0) begin
+          message = $sformatf({"store %0d line %0d byte %0d: field %0d word %0d mixes two ",
+                               "versions of the register"},
                               item.store_id, item.index, b, item.field[b], item.offset[b] / 8);
           return 1'b0;
         end
-        choice[group] = pick;
+        versions_left[group] = allowed;
       end
       return 1'b1;
     endfunction
