@@ -129,12 +129,12 @@ temps_run = $(SIM_RUN) $(TOP_RTL) $(TEMPS_BENCH) $(2) > $(1) 2>&1 \
 bench-temps4:
 	mkdir -p $(TEMPS_DIR)
 	status=0
-	for run in "$(TEMPS_STALL)" "+test=rate_mix" "+test=random +seed=1"; do
+	for run in "$(TEMPS_STALL)" "+test=rate_mix" "+test=random +seed=1" "+test=read_done"; do
 	  log=$(TEMPS_DIR)/temps4_$$(echo $$run | sed 's/+test=//; s/ .*//').log
 	  $(call temps_run,$$log,$(TEMPS_FOUR) $$run) \
 	    || { echo "bench-temps4: $$run failed"; grep -v warning $$log | tail -n 20; status=1; }
 	  echo "bench-temps4: $$run"
-	  grep -h -E "^RATE|^FIGURE|temporaries:|^INFO stores=" $$log || true
+	  grep -h -E "^RATE|^FIGURE|temporaries:|^INFO stores=|^INFO hazard_writes=" $$log || true
 	done
 	exit $$status
 
