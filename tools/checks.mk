@@ -125,7 +125,7 @@ TEMPS_STALL = +test=field_streams +require_stall
 temps_run = $(SIM_RUN) $(TOP_RTL) $(TEMPS_BENCH) $(2) > $(1) 2>&1 \
             && grep -q "^BENCH PASS" $(1) && ! grep -q "BENCH FAIL" $(1)
 
-.PHONY: bench-temps4 bench-temps4-fails bench-temps12
+.PHONY: bench-temps4 bench-temps4-fails bench-temps4-model-fails bench-temps12
 bench-temps4:
 	mkdir -p $(TEMPS_DIR)
 	status=0
@@ -154,6 +154,31 @@ bench-temps4-fails:
 	  exit 1
 	fi
 	echo "bench-temps4-fails: zero stall count rejected as it must be"
+
+# A copy of the RTL whose SRAM read at the edge of a write to the same entry
+# returns half of each word. read_done with four temporaries must fail on the
+# model's early-writeback check alone.
+TEMPS_BUG = tests/cases/temps4_sram_half_bypass.patch
+
+bench-temps4-model-fails:
+	rm -rf $(TEMPS_DIR)/bug
+	mkdir -p $(TEMPS_DIR)/bug
+	cp -r rtl $(TEMPS_DIR)/bug/
+	patch -s -d $(TEMPS_DIR)/bug -p1 < $(TEMPS_BUG)
+	log=$(TEMPS_DIR)/temps4_read_done_bug.log
+	if $(SIM_RUN) $(addprefix $(TEMPS_DIR)/bug/,$(TOP_RTL)) $(TEMPS_BENCH) $(TEMPS_FOUR) +test=read_done \
+	    > $$log 2>&1 && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then
+	  echo "bench-temps4-model-fails: $(TEMPS_BUG) passed read_done"
+	  exit 1
+	fi
+	grep -h "^INFO hazard_writes=" $$log
+	grep "^ERROR" $$log | grep -E "mixes two versions|neither old" \
+	  || { echo "bench-temps4-model-fails: the run failed without an early-writeback error"; tail -n 20 $$log; exit 1; }
+	if grep "^ERROR" $$log | grep -v -E "mixes two versions|neither old"; then
+	  echo "bench-temps4-model-fails: the run failed elsewhere too"
+	  exit 1
+	fi
+	echo "bench-temps4-model-fails: $(TEMPS_BUG) rejected as it must be"
 
 # Occupancy and rates with the lanes as built
 bench-temps12:
