@@ -598,8 +598,9 @@ fields waits for free temporaries, and the most temporaries held. With
 with the RTL unchanged, and fails if no head waits. ``make bench-temps4-fails``
 shows the same run failing with the lanes as built. Only the simulator runs it,
 because Verilator refuses a defparam path of more than one level. The table
-gives its figures (commit 54942eb, ``random`` with seed 1), which are equal in
-the four lanes because they run in lockstep.
+gives its figures (commit 54942eb, and commit 3143d65 for ``read_done``, with
+``random`` at seed 1), which are equal in the four lanes because they run in
+lockstep.
 
 ====================  =======  ===============  ==========
 Run                   TEMPS    Waiting cycles   Most held
@@ -607,6 +608,7 @@ Run                   TEMPS    Waiting cycles   Most held
 ``field_streams``     4        734              4
 ``rate_mix``          4        456              4
 ``random``            4        1671             4
+``read_done``         4        225              4
 ``seg8_workload``     12       0                8
 ``rate_mix``          12       0                8
 ``random``            12       0                8
@@ -620,13 +622,25 @@ first row of the table in section 3.3, and with twelve 1.000 for all but
 0.500 in one bank. With four temporaries ``rate_mix`` gives 0.565 lines a
 cycle for the mixed 8,4 stream and 0.517 for the 1,2,4,8 stream.
 
-The ``read_done`` run fails with four temporaries (stores 120 and 124, seed
-1), which is a fault of the reference model and not of the RTL. There a store
-waits long enough for its field register to take two deliberate early
-writebacks, and the model keeps only the last of them, while the RTL may
-legally return the first. With twelve temporaries no store waits that long.
-The model is not corrected, and ``read_done`` is not part of
-``make bench-temps4``.
+With four temporaries a store of ``read_done`` can wait long enough for one of
+its field registers to take two deliberate early writebacks (stores 120 and
+124 at seed 1). The interface document (section 5) lets each 8-byte word of
+that register be the old word or the word of either writeback. The RTL returns
+the first writeback in some words and the second in others. The model keeps
+every early writeback of a store and accepts a word when all its enabled bytes
+agree with one of these versions. A byte that matches none of them, or a word
+whose bytes match different versions, fails the run. ``read_done`` passes in
+``make bench-temps4`` with 14 early writebacks and 1,216 bytes checked against
+more than one version. With twelve temporaries no store takes two early
+writebacks of one register.
+
+``make bench-temps4-model-fails`` shows that the model still rejects a
+forbidden word. It applies a deliberate bug to a copy of the RTL, in which an
+SRAM read at the edge of a write to the same entry returns the new upper half
+and the old lower half of the word. ``read_done`` with four temporaries then
+fails at store 124 on words that mix its two early writebacks (four errors),
+and on nothing else. The same bug passes ``read_done`` with twelve
+temporaries and ``field_streams``, ``rate_mix`` and ``random`` with four.
 
 The sign-off command also draws mutants of the RTL and measures coverage from
 the same runs. Survivors and their tests are listed in runs/.
