@@ -91,9 +91,15 @@ set scan_exclude       {*first_stage*}
 # Chains by clock domain, each with the scan_in and scan_out bits it uses
 set lane_chains        {clk {0 1 2 3}}
 set top_chains         {clk {16 17 18 19} apb_clk {20}}
+# Top chains that pass through a lane chain, each behind a segment of top
+# flops of the lane chain's domain. The lane pin that a bit reaches is the
+# one that the netlist gives its scan_in port.
 set lane_chain_ports   {0 15}
-# Longest chain over shortest, in flops
+# Longest chain over shortest, in flops, over all chains of a domain in the
+# block, lane chains counted with their segments
 set chain_balance      1
+# Chain lengths that each level's stitch writes into its results folder
+set chain_table_name   scan_chains.tsv
 # Loads on any one net of the scan enable tree
 set scan_enable_fanout 64
 # Band of leaf clock arrival at FF, in ps, within which the reordered chains
