@@ -7,10 +7,19 @@
 # the latest to the earliest, so that a crossing is captured no later than
 # it is launched by more than a band. Within a band the next leaf is the
 # nearest, which keeps the scan wires short: taken in tree order, the leaves
-# doubled the lane's scan wire.
+# doubled the lane's scan wire. At the top, a segment ahead of a lane chain
+# is reordered alike between its first flop and its last, which stays
+# beside the lane pin.
 
 set block [ord::get_db_block]
 set chain_plan [expr {$level eq "vsu_lane" ? $lane_chains : $top_chains}]
+set segment_bits {}
+if {$level eq "vsu_top"} {
+  lassign $lane_chain_ports first_bit last_bit
+  for {set bit $first_bit} {$bit <= $last_bit} {incr bit} {
+    lappend segment_bits $bit
+  }
+}
 
 proc reorder_driver {net} {
   foreach iterm [$net getITerms] {
@@ -21,8 +30,8 @@ proc reorder_driver {net} {
   return NULL
 }
 
-# Scan input pins and scan output ports reached from a net through buffers
-# and inverters alone
+# Scan input pins, lane scan input pins and scan output ports reached from
+# a net through buffers and inverters alone
 proc reorder_loads {net} {
   set loads {}
   set queue [list $net]
@@ -39,8 +48,11 @@ proc reorder_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
         lappend loads [list flop $inst]
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        lappend loads [list lane $iterm]
       } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
@@ -154,27 +166,33 @@ proc remove_dead_buffers {net} {
 # Chains as stitched
 # ----------------------------------------------------------------------------
 set stitched {}
-foreach {domain bits} $chain_plan {
-  foreach bit $bits {
-    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
-    set flops {}
-    while {1} {
-      set loads [reorder_loads $net]
-      if {[llength $loads] != 1} {
-        error "scan reorder: chain $bit has [llength $loads] loads after [llength $flops] flops"
-      }
-      lassign [lindex $loads 0] kind object
-      if {$kind eq "port"} {
-        if {[$object getName] ne "scan_out\[$bit\]"} {
-          error "scan reorder: chain $bit ends on [$object getName]"
-        }
-        break
-      }
-      lappend flops $object
-      set net [[$object findITerm QN] getNet]
+set lane_pin_of [dict create]
+foreach bit [concat $segment_bits {*}[dict values $chain_plan]] {
+  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set flops {}
+  while {1} {
+    set loads [reorder_loads $net]
+    if {[llength $loads] != 1} {
+      error "scan reorder: chain $bit has [llength $loads] loads after [llength $flops] flops"
     }
-    lappend stitched $bit $flops
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      if {$bit in $segment_bits || [$object getName] ne "scan_out\[$bit\]"} {
+        error "scan reorder: chain $bit ends on [$object getName]"
+      }
+      break
+    }
+    if {$kind eq "lane"} {
+      if {$bit ni $segment_bits} {
+        error "scan reorder: chain $bit enters [[$object getInst] getName]"
+      }
+      dict set lane_pin_of $bit $object
+      break
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
   }
+  lappend stitched $bit $flops
 }
 
 # ----------------------------------------------------------------------------
@@ -302,8 +320,17 @@ foreach {bit flops} $stitched {
   }
 
   lassign [hop_counts $order] crossings_after length_after
-  puts [format "scan reorder: chain %2d, %4d flops on %3d leaves, %4d leaf crossings before, %3d after, hops %.0f um before, %.0f um after" \
-          $bit [llength $order] [llength $leaves] $crossings_before $crossings_after $length_before $length_after]
+  set lane_hop ""
+  if {[dict exists $lane_pin_of $bit]} {
+    set pin [dict get $lane_pin_of $bit]
+    lassign [flop_location $last] x y
+    set box [$pin getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set lane_hop [format ", %.1f um to %s/%s" [ord::dbu_to_microns $distance] \
+                    [[$pin getInst] getName] [[$pin getMTerm] getName]]
+  }
+  puts [format "scan reorder: chain %2d, %4d flops on %3d leaves, %4d leaf crossings before, %3d after, hops %.0f um before, %.0f um after%s" \
+          $bit [llength $order] [llength $leaves] $crossings_before $crossings_after $length_before $length_after $lane_hop]
 }
 
 set removed [llength [$block getInsts]]
