@@ -45,6 +45,8 @@ LANE_LEF     := $(LANE_DIR)/vsu_lane.lef
 LANE_LIB     := $(LANE_DIR)/vsu_lane_ss.lib
 LANE_VIEWS   := $(foreach corner,ss tt ff,$(LANE_DIR)/vsu_lane_$(corner).lib)
 LANE_CLOCK   := $(LANE_DIR)/vsu_lane_ss_clock.tcl
+# Lane chain lengths, written by the lane's scan stitch
+LANE_CHAINS  := $(LANE_DIR)/scan_chains.tsv
 
 # Cells without a scan twin or off the rising edge, and the fractional drives
 # that crowd ASAP7 pin access
@@ -146,7 +148,7 @@ floorplan-lane: synth-lane $(if $(filter $(TOP_DIR)/%,$(OUTLINE_TOP)),synth-top)
 	  $(DONT_USE))
 
 place-lane: floorplan-lane
-	$(call stage,$(LANE_DIR)/3_place,$(LANE_DIR)/3_place.odb, \
+	$(call stage,$(LANE_DIR)/3_place,$(LANE_DIR)/3_place.odb $(LANE_CHAINS), \
 	  $(LANE_DIR)/2_floorplan.odb $(LANE_SDC) $(SRAM_LIB) $(LANE_PLACE), \
 	  $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/2_floorplan.odb $(PNR_RUN) flow/lane/place.tcl, \
 	  $(DONT_USE))
@@ -226,9 +228,9 @@ floorplan-top: synth-top abstract-lane
 	  $(DONT_USE))
 
 place-top: floorplan-top
-	$(call stage,$(TOP_DIR)/3_place,$(TOP_DIR)/3_place.odb, \
-	  $(TOP_DIR)/2_floorplan.odb $(LANE_LIB) $(SENSOR_LIB) $(SRAM_LIB) $(TOP_SDC) $(TOP_PLACE), \
-	  $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/2_floorplan.odb $(PNR_RUN) flow/top/place.tcl, \
+	$(call stage,$(TOP_DIR)/3_place,$(TOP_DIR)/3_place.odb $(TOP_DIR)/scan_chains.tsv, \
+	  $(TOP_DIR)/2_floorplan.odb $(LANE_LIB) $(SENSOR_LIB) $(SRAM_LIB) $(TOP_SDC) $(LANE_CHAINS) $(TOP_PLACE), \
+	  $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/2_floorplan.odb FLOW_LANE_CHAINS=$(LANE_CHAINS) $(PNR_RUN) flow/top/place.tcl, \
 	  $(DONT_USE))
 
 # ----------------------------------------------------------------------------
