@@ -515,83 +515,126 @@ proc scan_loads {net} {
   return $loads
 }
 
-proc bit_of {name} {
-  regexp {\[(\d+)\]} $name -> bit
-  return $bit
+# Lane chain lengths from the chain table that the lane's stitch wrote
+proc read_lane_chains {path} {
+  set stream [open $path]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set header [split [lindex $lines 0] \t]
+  set columns [lmap name {chain clock flops} {lsearch -exact $header $name}]
+  if {-1 in $columns} {
+    error "check: $path has no chain, clock and flops columns"
+  }
+  set table {}
+  foreach line [lrange $lines 1 end] {
+    lassign [lmap column $columns {lindex [split $line \t] $column}] chain clock flops
+    if {![string is integer -strict $chain] || ![string is integer -strict $flops]} {
+      error "check: unparsed line in $path: $line"
+    }
+    dict set table $chain [list $clock $flops]
+  }
+  if {[dict size $table] == 0} {
+    error "check: no chains in $path"
+  }
+  return $table
 }
 
 set chain_plan [expr {$level eq "vsu_lane" ? $lane_chains : $top_chains}]
-set chained {}
-set lengths {}
-set chain_faults {}
+set domain_of [dict create]
 foreach {domain bits} $chain_plan {
   foreach bit $bits {
-    set bterm [$block findBTerm "scan_in\[$bit\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      lappend chain_faults "$bit:no scan_in"
-      continue
-    }
-    set net [$bterm getNet]
-    set length 0
-    set last ""
-    while {1} {
-      set loads [scan_loads $net]
-      if {[llength $loads] != 1} {
-        lappend chain_faults "$bit:[llength $loads] scan loads after $length flops"
-        break
-      }
-      lassign [lindex $loads 0] kind object
-      if {$kind eq "port"} {
-        if {$object ne "scan_out\[$bit\]"} {
-          lappend chain_faults "$bit:ends on $object"
-        }
-        break
-      }
-      if {$kind eq "lane"} {
-        lappend chain_faults "$bit:enters [$object getName]"
-        break
-      }
-      set source [clock_source [$object findITerm CLK]]
-      if {$source ne $domain} {
-        lappend chain_faults "$bit:[$object getName] on $source"
-      }
-      if {[dict exists $chained $object]} {
-        lappend chain_faults "$bit:loops at [$object getName]"
-        break
-      }
-      dict set chained $object $bit
-      set last $object
-      incr length
-      set net [[$object findITerm QN] getNet]
-    }
-    foreach pattern $scan_exclude {
-      if {$last ne "" && [string match $pattern [$last getName]]} {
-        lappend chain_faults "$bit:ends on [$last getName]"
-      }
-    }
-    dict lappend lengths $domain $length
+    dict set domain_of $bit $domain
   }
 }
 
-# Lane chains pass through the top from its ports to the lane ports.
+# At the top, the chains of lane_chain_ports run through a segment of top
+# flops into a lane chain and count its flops.
+set segment_bits {}
 if {$level eq "vsu_top"} {
+  if {![info exists ::env(CHECK_LANE_CHAINS)]} {
+    error "check: CHECK_LANE_CHAINS names no lane chain table"
+  }
+  set lane_table [read_lane_chains $::env(CHECK_LANE_CHAINS)]
   lassign $lane_chain_ports first_bit last_bit
   for {set bit $first_bit} {$bit <= $last_bit} {incr bit} {
-    set lane [expr {$bit / 4}]
-    set lane_bit [expr {$bit % 4}]
-    set bterm [$block findBTerm "scan_in\[$bit\]"]
-    set loads [expr {$bterm eq "NULL" ? {} : [scan_loads [$bterm getNet]]}]
-    lassign [lindex $loads 0] kind inst pin
-    if {[llength $loads] != 1 || $kind ne "lane" || ![string match *u_lane$lane [$inst getName]] \
-        || $pin ne "scan_in\[$lane_bit\]"} {
-      lappend chain_faults "$bit:scan_in does not reach u_lane$lane"
-      continue
+    lappend segment_bits $bit
+  }
+}
+
+set chained {}
+set lengths {}
+set chain_faults {}
+foreach bit [concat $segment_bits [dict keys $domain_of]] {
+  set segment [expr {$bit in $segment_bits}]
+  set domain [expr {$segment ? "" : [dict get $domain_of $bit]}]
+  set bterm [$block findBTerm "scan_in\[$bit\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "$bit:no scan_in"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set sources {}
+  set entered 0
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "$bit:[llength $loads] scan loads after $length flops"
+      break
     }
-    set loads [scan_loads [[$inst findITerm "scan_out\[$lane_bit\]"] getNet]]
-    if {[llength $loads] != 1 || [lindex $loads 0] ne [list port "scan_out\[$bit\]"]} {
-      lappend chain_faults "$bit:u_lane$lane does not reach scan_out"
+    lassign [lindex $loads 0] kind object pin
+    if {$kind eq "port"} {
+      if {$segment || $object ne "scan_out\[$bit\]"} {
+        lappend chain_faults "$bit:ends on $object"
+      }
+      break
+    }
+    if {$kind eq "lane"} {
+      if {!$segment} {
+        lappend chain_faults "$bit:enters [$object getName]"
+        break
+      }
+      regexp {\[(\d+)\]} $pin -> lane_bit
+      if {![dict exists $lane_table $lane_bit]} {
+        lappend chain_faults "$bit:lane chain $lane_bit not in the lane's table"
+        break
+      }
+      lassign [dict get $lane_table $lane_bit] domain lane_flops
+      set out_loads [scan_loads [[$object findITerm "scan_out\[$lane_bit\]"] getNet]]
+      if {$out_loads ne [list [list port "scan_out\[$bit\]"]]} {
+        lappend chain_faults "$bit:[$object getName] scan_out\[$lane_bit\] does not reach scan_out\[$bit\]"
+      }
+      incr length $lane_flops
+      set entered 1
+      break
+    }
+    lappend sources [list $object [clock_source [$object findITerm CLK]]]
+    if {[dict exists $chained $object]} {
+      lappend chain_faults "$bit:loops at [$object getName]"
+      break
+    }
+    dict set chained $object $bit
+    set last $object
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$segment && !$entered} {
+    lappend chain_faults "$bit:reaches no lane"
+    continue
+  }
+  foreach entry $sources {
+    lassign $entry flop source
+    if {$source ne $domain} {
+      lappend chain_faults "$bit:[$flop getName] on $source"
     }
   }
+  foreach pattern $scan_exclude {
+    if {!$segment && $last ne "" && [string match $pattern [$last getName]]} {
+      lappend chain_faults "$bit:ends on [$last getName]"
+    }
+  }
+  dict lappend lengths $domain [list $bit $length]
 }
 
 set loose {}
@@ -616,9 +659,13 @@ foreach inst [$block getInsts] {
 report "scan chains" [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
 report "scan flops on a chain" [expr {[llength $loose] == 0 && [llength $plain] == 0}] \
   "[dict size $chained] chained, [llength $loose] off the chains, [llength $plain] not swapped"
-dict for {domain counts} $lengths {
-  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
-  report "chain balance on $domain" [expr {$spread <= $chain_balance}] "[llength $counts] chains: $counts"
+dict for {domain chains} $lengths {
+  set longest  [lindex [lsort -integer -index 1 $chains] end]
+  set shortest [lindex [lsort -integer -index 1 $chains] 0]
+  set spread [expr {[lindex $longest 1] - [lindex $shortest 1]}]
+  report "chain balance on $domain" [expr {$spread <= $chain_balance}] \
+    [format "%d chains of %d to %d flops, longest chain %d, shortest chain %d (at most %d apart)" \
+       [llength $chains] [lindex $shortest 1] [lindex $longest 1] [lindex $longest 0] [lindex $shortest 0] $chain_balance]
 }
 
 # ----------------------------------------------------------------------------
