@@ -310,7 +310,7 @@ check-floorplan-lane: place-lane
 	CHECK_LEVEL=vsu_lane CHECK_DB=$(CHECK_LANE_DB) $(CHECK_RUN)
 
 check-floorplan-top: place-top
-	CHECK_LEVEL=vsu_top CHECK_DB=$(CHECK_TOP_DB) $(CHECK_RUN)
+	CHECK_LEVEL=vsu_top CHECK_DB=$(CHECK_TOP_DB) CHECK_LANE_CHAINS=$(LANE_CHAINS) $(CHECK_RUN)
 
 # The check must reject a layout that breaks the floorplan and scan rules.
 check-floorplan-fails:
@@ -320,6 +320,21 @@ check-floorplan-fails:
 	  exit 1
 	fi
 	echo "check-floorplan-fails: $(BAD_CASE) rejected as it must be"
+
+# The top's chains must fall out of balance against a lane chain table
+# whose chain 2 holds two flops more than the lane's own.
+BAD_LANE_CHAINS := tests/cases/lane_chain_two_long.tsv
+
+.PHONY: check-chain-balance-fails
+check-chain-balance-fails: place-top
+	if CHECK_LEVEL=vsu_top CHECK_DB=$(CHECK_TOP_DB) CHECK_LANE_CHAINS=$(BAD_LANE_CHAINS) \
+	    $(CHECK_RUN) > $(TOP_DIR)/chain_balance_fails.log 2>&1; then
+	  echo "check-chain-balance-fails: $(BAD_LANE_CHAINS) passed the check"
+	  exit 1
+	fi
+	grep "^MISS  chain balance on clk .*longest chain 2," $(TOP_DIR)/chain_balance_fails.log \
+	  || { echo "check-chain-balance-fails: the check failed elsewhere"; tail -n 20 $(TOP_DIR)/chain_balance_fails.log; exit 1; }
+	echo "check-chain-balance-fails: $(BAD_LANE_CHAINS) rejected as it must be"
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
