@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# scan_chains.py: scan chains traced through a placed netlist
+# scan_chains.py: scan chains traced through a routed netlist
 # ----------------------------------------------------------------------------
 # Usage: scan_chains.py trace NETLIST TOP CHAINS.svh --models FILE...
 #                              [--segments CELL=CHAINS.svh...]
 #        scan_chains.py break NETLIST TOP BROKEN.v --models FILE... [--chain N]
+#                              [--segments CELL=CHAINS.svh...] [--into-block]
+#        scan_chains.py rejoin NETLIST TOP OUT.v --models FILE...
+#                              --reference REF.v --cell CELL --pin PIN
 
 import argparse
 import re
@@ -199,6 +202,8 @@ def trace(netlist, segments, report):
 
         stages_in_chain = forward + backward
         length = sum(stage_length(stage, netlist, segments) for stage in stages_in_chain)
+        inner = sum(stage_length(stage, netlist, segments) for stage in stages_in_chain
+                    if stage[1] is not None)
         placed.update(stages_in_chain)
         if backward or end != (forward[-1] if forward else ("port", bit)):
             last = stage_name(forward[-1]) if forward else "none"
@@ -208,7 +213,7 @@ def trace(netlist, segments, report):
             inversions = None
         else:
             inversions += tail_inversions
-        chains.append((bit, length, inversions))
+        chains.append((bit, length, inversions, inner))
 
     orphans = [stage for stage in stages if stage not in placed]
     if orphans:
@@ -217,19 +222,21 @@ def trace(netlist, segments, report):
     with open(report, "w") as out:
         out.write("// Written by scan_chains.py from the netlist under test\n")
         out.write(f"localparam int CHAIN_COUNT = {len(chains)};\n")
-        lengths = ", ".join(str(length) for _, length, _ in chains)
+        lengths = ", ".join(str(length) for _, length, _, _ in chains)
         out.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{lengths}}};\n")
         # A broken chain is written with no inversion, so that the
         # simulation still runs and shows the break.
-        counts = ", ".join(str(inversions or 0) for _, _, inversions in chains)
+        counts = ", ".join(str(inversions or 0) for _, _, inversions, _ in chains)
         out.write(f"localparam int CHAIN_INVERSIONS [CHAIN_COUNT] = '{{{counts}}};\n")
 
-    print(f"{'chain':>5}  {'flops':>6}  {'inversions':>10}  polarity")
-    for bit, length, inversions in chains:
+    print(f"{'chain':>5}  {'flops':>6}  {'own':>6}  {'blocks':>6}  {'inversions':>10}  polarity")
+    for bit, length, inversions, inner in chains:
+        own = length - inner
         if inversions is None:
-            print(f"{bit:>5}  {length:>6}  {'broken':>10}  -")
+            print(f"{bit:>5}  {length:>6}  {own:>6}  {inner:>6}  {'broken':>10}  -")
         else:
-            print(f"{bit:>5}  {length:>6}  {inversions:>10}  {'inverted' if inversions % 2 else 'true'}")
+            print(f"{bit:>5}  {length:>6}  {own:>6}  {inner:>6}  {inversions:>10}  "
+                  f"{'inverted' if inversions % 2 else 'true'}")
     for fault in faults:
         print(f"scan_chains: {fault}")
     return 1 if faults else 0
@@ -271,8 +278,10 @@ def read_segments(items):
 # ============================================================================
 # Broken link
 # ============================================================================
-def break_link(netlist, chain, target):
-    tracer = Tracer(netlist, {})
+# The scan input of the middle flop of a chain is left open, or with
+# into_block, the bit of the first hardened block's scan input on the chain.
+def break_link(netlist, segments, chain, into_block, target):
+    tracer = Tracer(netlist, segments)
     stage, _, stop = tracer.back(f"scan_out[{chain}]")
     order = []
     while stage is not None and stage[0] != "port":
@@ -280,35 +289,135 @@ def break_link(netlist, chain, target):
         stage, _, stop = tracer.back(tracer.input_net(stage))
     if stage is None:
         sys.exit(f"scan_chains: chain {chain} is already broken ({stop})")
-    victim = order[len(order) // 2][0]
-    net = netlist.cells[victim][1]["SI"]
-    pattern = re.compile(re.escape(victim) + r"\s*\((.*?)\);", re.S)
-    match = pattern.search(netlist.text)
-    pins = re.sub(r"\.SI\(\s*" + re.escape(net) + r"\s*\)", ".SI()", match.group(1))
-    text = netlist.text[:match.start(1)] + pins + netlist.text[match.end(1):]
+    if into_block:
+        blocks = [stage for stage in order if stage[1] is not None]
+        if not blocks:
+            sys.exit(f"scan_chains: chain {chain} passes through no block")
+        victim, bit = blocks[-1]
+        connections = netlist.cells[victim][1]
+        bits = sorted((int(re.fullmatch(r"scan_in\[(\d+)\]", key).group(1)), net)
+                      for key, net in connections.items() if key.startswith("scan_in["))
+        nets = ["1'bz" if index == bit else net for index, net in bits]
+        replacement = ".scan_in({" + ", ".join(reversed(nets)) + "})"
+        text = replace_pin(netlist.text, victim, "scan_in", replacement)
+        where = f"scan_in[{bit}] of {stage_name((victim, None))}"
+    else:
+        flops = [stage for stage in order if stage[1] is None]
+        victim = flops[len(flops) // 2][0]
+        net = netlist.cells[victim][1]["SI"]
+        text = replace_pin(netlist.text, victim, "SI", ".SI()", net)
+        where = f"scan input of {stage_name((victim, None))}, flop {len(flops) - len(flops) // 2} of {len(flops)}"
     with open(target, "w") as out:
         out.write(text)
-    print(f"scan_chains: chain {chain}: scan input of {stage_name((victim, None))}, "
-          f"stage {len(order) - len(order) // 2} of {len(order)}, left open in {target}")
+    print(f"scan_chains: chain {chain}: {where}, left open in {target}")
+
+
+# Text of a netlist with one pin connection of an instance replaced
+def replace_pin(text, instance, pin, replacement, net=None):
+    match = re.search(r"(?:^|\s)" + re.escape(instance) + r"\s*\((.*?)\);", text, re.S | re.M)
+    if match is None:
+        sys.exit(f"scan_chains: no instance {instance}")
+    value = re.escape(net) if net is not None else r"(?:\{[^}]*\}|\\\S+|[^()\s]*)"
+    pins, count = re.subn(r"\." + pin + r"\(\s*" + value + r"\s*\)", lambda _: replacement, match.group(1))
+    if count != 1:
+        sys.exit(f"scan_chains: {instance} has {count} connections of {pin}")
+    return text[:match.start(1)] + pins + text[match.end(1):]
+
+
+# ============================================================================
+# Block scan inputs as the reference connects them
+# ============================================================================
+PART_SELECT = re.compile(r"^(\\\S+|[A-Za-z_]\w*)\[(\d+):(\d+)\]$")
+
+
+# Bit names of a connection, least significant first, part selects included
+def reference_bits(expression, width):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        bits = []
+        for part in reversed(re.findall(r"\\\S+|[^\s,{}]+", expression[1:-1])):
+            bits.extend(reference_bits(part, None))
+        return bits
+    match = PART_SELECT.match(expression)
+    if match:
+        name, msb, lsb = match.group(1), int(match.group(2)), int(match.group(3))
+        step = 1 if msb >= lsb else -1
+        return [f"{name}[{bit}]" for bit in range(lsb, msb + step, step)]
+    if width is None or re.search(r"\[\d+\]$", expression):
+        return [expression]
+    msb, lsb = width
+    return [f"{expression}[{bit}]" for bit in range(lsb, msb + 1)]
+
+
+def top_body(text, top, path):
+    for name, body in MODULE.findall(text):
+        if name == top:
+            return body
+    sys.exit(f"scan_chains: no module {top} in {path}")
+
+
+def rejoin(netlist_path, top, target, reference_path, cell, pin, models):
+    if cell not in models or pin not in models[cell]:
+        sys.exit(f"scan_chains: no model of {cell} with a pin {pin}")
+    width = models[cell][pin][1]
+    with open(reference_path) as stream:
+        reference = top_body(stream.read(), top, reference_path)
+    inputs = {port for direction, _, port in DIRECTION.findall(reference) if direction == "input"}
+    with open(netlist_path) as stream:
+        text = stream.read()
+    top_body(text, top, netlist_path)
+
+    joined = 0
+    for instance_cell, name, pins in INSTANCE.findall(reference):
+        if instance_cell != cell:
+            continue
+        connections = dict(PIN.findall(pins))
+        if pin not in connections:
+            sys.exit(f"scan_chains: {name} has no {pin} in {reference_path}")
+        bits = reference_bits(connections[pin], width)
+        if len(bits) != width[0] - width[1] + 1:
+            sys.exit(f"scan_chains: {name}.{pin} has {len(bits)} bits in {reference_path}")
+        for bit in bits:
+            if re.sub(r"\[\d+\]$", "", bit) not in inputs:
+                sys.exit(f"scan_chains: {name}.{pin} takes {bit}, not an input port, in {reference_path}")
+        replacement = f".{pin}({{" + ", ".join(reversed(bits)) + "})"
+        text = replace_pin(text, name, pin, replacement)
+        print(f"scan_chains: {name}.{pin} from {{{', '.join(reversed(bits))}}}")
+        joined += 1
+    if joined == 0:
+        sys.exit(f"scan_chains: no instance of {cell} in {reference_path}")
+    with open(target, "w") as out:
+        out.write(text)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["trace", "break"])
+    parser.add_argument("action", choices=["trace", "break", "rejoin"])
     parser.add_argument("netlist")
     parser.add_argument("top")
     parser.add_argument("output")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--segments", nargs="*", default=[])
     parser.add_argument("--chain", type=int, default=1)
+    parser.add_argument("--into-block", action="store_true")
+    parser.add_argument("--reference")
+    parser.add_argument("--cell")
+    parser.add_argument("--pin")
     arguments = parser.parse_args()
+
+    if arguments.action == "rejoin":
+        if not (arguments.reference and arguments.cell and arguments.pin):
+            sys.exit("scan_chains: rejoin needs --reference, --cell and --pin")
+        rejoin(arguments.netlist, arguments.top, arguments.output, arguments.reference,
+               arguments.cell, arguments.pin, read_ports(arguments.models))
+        return 0
 
     segments = read_segments(arguments.segments)
     models = read_ports(arguments.models + [arguments.netlist])
     netlist = Netlist(arguments.netlist, arguments.top, models)
     if arguments.action == "trace":
         return trace(netlist, segments, arguments.output)
-    break_link(netlist, arguments.chain, arguments.output)
+    break_link(netlist, segments, arguments.chain, arguments.into_block, arguments.output)
     return 0
 
 
