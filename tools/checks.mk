@@ -36,7 +36,7 @@ xcheck-fails:
 	echo "xcheck-fails: $(XCHECK_BUG) rejected as it must be"
 
 # ----------------------------------------------------------------------------
-# Scan shift on the placed netlists
+# Scan shift on the routed netlists
 # ----------------------------------------------------------------------------
 SCAN_DIR    = $(BUILD)/scan
 SCAN_CELLS  = $(SCAN_DIR)/asap7_cells.v
@@ -44,9 +44,8 @@ SCAN_MODELS = $(SCAN_CELLS) tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICG_ASAP7_75t
 SCAN_BENCH  = tests/scan/vsu_scan_shift_tb.sv --top vsu_scan_shift_tb
 SCAN_TRACE  = python3 scripts/scan_chains.py
 SCAN_SIM    = $(SIM_RUN) -nospecify
-# Placed databases by default; the whole sign-off passes the routed ones.
-SCAN_LANE_DB ?= $(LANE_DIR)/3_place.odb
-SCAN_TOP_DB  ?= $(TOP_DIR)/3_place.odb
+SCAN_LANE_DB ?= $(LANE_DIR)/7_eco.odb
+SCAN_TOP_DB  ?= $(TOP_DIR)/7_eco.odb
 
 # Cell models come from the Liberty views at run time. The clock gate has
 # no function there, so the project's own model stands in for it.
@@ -61,7 +60,7 @@ scan_netlist = mkdir -p $(dir $(2)) && FLOW_HOOKS= NETLIST_DB=$(1) NETLIST_OUT=$
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-fails
 scan-shift: scan-shift-lane scan-shift-top
 
-scan-shift-lane: place-lane $(SCAN_CELLS)
+scan-shift-lane: eco-lane $(SCAN_CELLS)
 	$(call scan_netlist,$(SCAN_LANE_DB),$(SCAN_DIR)/vsu_lane/netlist.v)
 	$(SCAN_TRACE) trace $(SCAN_DIR)/vsu_lane/netlist.v vsu_lane $(SCAN_DIR)/vsu_lane/scan_chains.svh \
 	  --models $(SCAN_MODELS)
@@ -69,11 +68,12 @@ scan-shift-lane: place-lane $(SCAN_CELLS)
 	  > $(SCAN_DIR)/vsu_lane/shift.log 2>&1 || { grep -v warning $(SCAN_DIR)/vsu_lane/shift.log | tail -n 30; exit 1; }
 	grep -h -A 6 "^chain *flops" $(SCAN_DIR)/vsu_lane/shift.log
 
-# The lanes are their placed netlist, and each lane chain counts as one
-# segment of the top chain that passes through it.
+# The lanes are their routed netlist, and each lane chain counts as one
+# stage of the top chain that passes through it, after that chain's own
+# segment of top flops.
 SCAN_TOP_MODELS = $(SCAN_MODELS) tb/sensor_stimulus_pkg.sv views/droop_temp_sensor.sv
 
-scan-shift-top: scan-shift-lane place-top
+scan-shift-top: scan-shift-lane eco-top
 	$(call scan_netlist,$(SCAN_TOP_DB),$(SCAN_DIR)/vsu_top/netlist.v)
 	$(SCAN_TRACE) trace $(SCAN_DIR)/vsu_top/netlist.v vsu_top $(SCAN_DIR)/vsu_top/scan_chains.svh \
 	  --models $(SCAN_TOP_MODELS) $(SCAN_DIR)/vsu_lane/netlist.v \
@@ -83,29 +83,44 @@ scan-shift-top: scan-shift-lane place-top
 	  > $(SCAN_DIR)/vsu_top/shift.log 2>&1 || { grep -v warning $(SCAN_DIR)/vsu_top/shift.log | tail -n 30; exit 1; }
 	grep -h -A 23 "^chain *flops" $(SCAN_DIR)/vsu_top/shift.log
 
-# A copy of the lane netlist with one link of chain 1 left open. Both the
-# trace and the simulation must reject it.
-SCAN_BROKEN = $(SCAN_DIR)/broken
+# Broken copies of the routed netlists: the lane's chain 1 with the scan
+# input of a middle flop left open, and the top's chain 5 with the lane pin
+# after its segment left open. Both the trace and the simulation must
+# reject each, the simulation on that chain alone.
+SCAN_BROKEN     = $(SCAN_DIR)/broken
+SCAN_BROKEN_TOP = $(SCAN_DIR)/broken_top
+SCAN_LANE_CHAINS = --segments vsu_lane=$(SCAN_DIR)/vsu_lane/scan_chains.svh
 
-scan-shift-fails: scan-shift-lane
-	mkdir -p $(SCAN_BROKEN)
+# $(call broken_chain,DIR,TOP,MODELS,TRACE_FLAGS,SIM_FLAGS,CHAIN)
+define broken_chain
+	if $(SCAN_TRACE) trace $(1)/netlist.v $(2) $(1)/scan_chains.svh --models $(3) $(4) \
+	    > $(1)/trace.log 2>&1; then
+	  echo "scan-shift-fails: the trace passed the broken chain in $(1)"
+	  exit 1
+	fi
+	grep -h "broken," $(1)/trace.log
+	if $(SCAN_SIM) +incdir+$(1) $(5) $(3) $(1)/netlist.v $(SCAN_BENCH) > $(1)/shift.log 2>&1; then
+	  echo "scan-shift-fails: the simulation passed the broken chain in $(1)"
+	  exit 1
+	fi
+	grep -q "chain $(6) does not shift" $(1)/shift.log \
+	  || { echo "scan-shift-fails: the simulation of $(1) failed elsewhere"; tail -n 20 $(1)/shift.log; exit 1; }
+	if grep "does not shift" $(1)/shift.log | grep -v "chain $(6) does not shift"; then
+	  echo "scan-shift-fails: the simulation of $(1) failed on other chains too"
+	  exit 1
+	fi
+	grep -h -A 30 "^chain *flops *inversions *polarity *early" $(1)/shift.log | grep -E "^ *(chain|$(6)) "
+endef
+
+scan-shift-fails: scan-shift-lane scan-shift-top
+	mkdir -p $(SCAN_BROKEN) $(SCAN_BROKEN_TOP)
 	$(SCAN_TRACE) break $(SCAN_DIR)/vsu_lane/netlist.v vsu_lane $(SCAN_BROKEN)/netlist.v \
 	  --models $(SCAN_MODELS) --chain 1
-	if $(SCAN_TRACE) trace $(SCAN_BROKEN)/netlist.v vsu_lane $(SCAN_BROKEN)/scan_chains.svh \
-	    --models $(SCAN_MODELS) > $(SCAN_BROKEN)/trace.log 2>&1; then
-	  echo "scan-shift-fails: the trace passed the broken chain"
-	  exit 1
-	fi
-	grep -h "broken," $(SCAN_BROKEN)/trace.log
-	if $(SCAN_SIM) +incdir+$(SCAN_BROKEN) $(SCAN_MODELS) $(SCAN_BROKEN)/netlist.v $(SCAN_BENCH) \
-	    > $(SCAN_BROKEN)/shift.log 2>&1; then
-	  echo "scan-shift-fails: the simulation passed the broken chain"
-	  exit 1
-	fi
-	grep -q "chain 1 does not shift" $(SCAN_BROKEN)/shift.log \
-	  || { echo "scan-shift-fails: the simulation failed elsewhere"; tail -n 20 $(SCAN_BROKEN)/shift.log; exit 1; }
-	grep -h -A 6 "^chain *flops" $(SCAN_BROKEN)/shift.log | grep -v ERROR | grep -v Time
-	echo "scan-shift-fails: broken chain rejected by trace and simulation"
+	$(call broken_chain,$(SCAN_BROKEN),vsu_lane,$(SCAN_MODELS),,,1)
+	$(SCAN_TRACE) break $(SCAN_DIR)/vsu_top/netlist.v vsu_top $(SCAN_BROKEN_TOP)/netlist.v \
+	  --models $(SCAN_TOP_MODELS) $(SCAN_DIR)/vsu_lane/netlist.v $(SCAN_LANE_CHAINS) --chain 5 --into-block
+	$(call broken_chain,$(SCAN_BROKEN_TOP),vsu_top,$(SCAN_TOP_MODELS) $(SCAN_DIR)/vsu_lane/netlist.v,$(SCAN_LANE_CHAINS),+define+SCAN_TOP,5)
+	echo "scan-shift-fails: broken chains rejected by trace and simulation"
 
 # ----------------------------------------------------------------------------
 # Lane temporaries: stall and occupancy
