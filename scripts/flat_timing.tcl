@@ -528,6 +528,46 @@ puts $table [join $register_rows \n]
 close $table
 
 # ----------------------------------------------------------------------------
+# Scan hops
+# ----------------------------------------------------------------------------
+# The first hop of each chain from its scan_in port, and the hop from a top
+# segment into each lane chain, timed at the first cell pin inside the lane.
+set table [open $out_dir/${run}_scan_hops.tsv w]
+puts $table "hop\tfrom\tto\tsetup_slack_ps\thold_slack_ps"
+set hop_holds {}
+foreach port [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]] {
+  set ends [get_fanout -from [get_ports $port] -endpoints_only -flat]
+  set setup [value [get_property [get_ports $port] slack_max]]
+  set hold  [value [get_property [get_ports $port] slack_min]]
+  puts $table "port\t$port\t[join [lmap pin $ends {get_full_name $pin}] { }]\t[ps $setup]\t[ps $hold]"
+  if {$hold ne ""} {
+    lappend hop_holds [list $hold $port]
+  }
+}
+foreach lane $lanes {
+  foreach lane_pin [get_pins $lane/scan_in*] {
+    set pin [lane_side_pin $lane_pin]
+    if {$pin eq ""} {
+      continue
+    }
+    set starts [get_fanin -to $lane_pin -startpoints_only -flat]
+    set setup [value [get_property $pin slack_max]]
+    set hold  [value [get_property $pin slack_min]]
+    puts $table "lane\t[join [lmap start $starts {get_full_name $start}] { }]\t[get_full_name $lane_pin]\t[ps $setup]\t[ps $hold]"
+    if {$hold ne ""} {
+      lappend hop_holds [list $hold [get_full_name $lane_pin]]
+    }
+  }
+}
+close $table
+if {[llength $hop_holds]} {
+  note [format "scan hops, least hold slack %.1f ps (%s) over %d timed hops" \
+          {*}[lindex [lsort -real -index 0 $hop_holds] 0] [llength $hop_holds]]
+} else {
+  note "scan hops, none timed"
+}
+
+# ----------------------------------------------------------------------------
 # Verdict and path record
 # ----------------------------------------------------------------------------
 set failures {}
