@@ -47,6 +47,13 @@ equiv-lane: place-lane
 # compared with its enable held at 0, as the chains exist only in the
 # layout. With two clocks the checker's control rule is off, so glitches
 # and crossings are left to the sign-off command's crossing check.
+#
+# A black box's inputs are compared as outputs, and in the layout each
+# lane's scan_in pins take the last flop of a top segment in place of the
+# scan_in port bits. In the compared copy of the netlist only, those pins
+# are joined back to the port bits that the reference gives them, so the
+# segments and the hops into the lanes are not proved here. The scan shift
+# simulation of the routed netlists (make scan-shift) checks that path.
 EQUIV_TOP_DIR  = $(TOP_DIR)/equiv
 EQUIV_TOP_LIBS = $(CELL_LIBS) $(realpath $(SRAM_LIB)) $(realpath $(SENSOR_LIB))
 
@@ -54,11 +61,13 @@ EQUIV_TOP_LIBS = $(CELL_LIBS) $(realpath $(SRAM_LIB)) $(realpath $(SENSOR_LIB))
 equiv-top: final-top
 	rm -rf $(EQUIV_TOP_DIR)
 	mkdir -p $(EQUIV_TOP_DIR)/in
-	tclsh scripts/drop_ports.tcl $(TOP_DIR)/final.v $(EQUIV_TOP_DIR)/in/net.v scan_out
 	$(SYNTH) ref --top vsu_top $(addprefix --lib ,$(EQUIV_TOP_LIBS)) \
 	  --blackbox fakeregfile_64x64 --blackbox droop_temp_sensor --blackbox vsu_lane \
 	  --remove-port scan_out --findings $(EQUIV_TOP_DIR)/in/findings.txt -o $(EQUIV_TOP_DIR)/in/ref.v \
 	  $(TOP_RTL) > $(EQUIV_TOP_DIR)/ref.log 2>&1
+	tclsh scripts/drop_ports.tcl $(TOP_DIR)/final.v $(EQUIV_TOP_DIR)/routed.v scan_out
+	python3 scripts/scan_chains.py rejoin $(EQUIV_TOP_DIR)/routed.v vsu_top $(EQUIV_TOP_DIR)/in/net.v \
+	  --reference $(EQUIV_TOP_DIR)/in/ref.v --cell vsu_lane --pin scan_in --models $(LANE_DIR)/final.v
 	{
 	  echo "input_paths:"
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
