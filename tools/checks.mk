@@ -86,7 +86,8 @@ scan-shift-top: scan-shift-lane eco-top
 # Broken copies of the routed netlists: the lane's chain 1 with the scan
 # input of a middle flop left open, and the top's chain 5 with the lane pin
 # after its segment left open. Both the trace and the simulation must
-# reject each, the simulation on that chain alone.
+# reject each, the simulation on that chain alone. The top's case needs the
+# routed top, which the lane's does not.
 SCAN_BROKEN     = $(SCAN_DIR)/broken
 SCAN_BROKEN_TOP = $(SCAN_DIR)/broken_top
 SCAN_LANE_CHAINS = --segments vsu_lane=$(SCAN_DIR)/vsu_lane/scan_chains.svh
@@ -112,15 +113,20 @@ define broken_chain
 	grep -h -A 30 "^chain *flops *inversions *polarity *early" $(1)/shift.log | grep -E "^ *(chain|$(6)) "
 endef
 
-scan-shift-fails: scan-shift-lane scan-shift-top
-	mkdir -p $(SCAN_BROKEN) $(SCAN_BROKEN_TOP)
+.PHONY: scan-shift-top-fails
+scan-shift-fails: scan-shift-lane
+	mkdir -p $(SCAN_BROKEN)
 	$(SCAN_TRACE) break $(SCAN_DIR)/vsu_lane/netlist.v vsu_lane $(SCAN_BROKEN)/netlist.v \
 	  --models $(SCAN_MODELS) --chain 1
 	$(call broken_chain,$(SCAN_BROKEN),vsu_lane,$(SCAN_MODELS),,,1)
+	echo "scan-shift-fails: broken lane chain rejected by trace and simulation"
+
+scan-shift-top-fails: scan-shift-top
+	mkdir -p $(SCAN_BROKEN_TOP)
 	$(SCAN_TRACE) break $(SCAN_DIR)/vsu_top/netlist.v vsu_top $(SCAN_BROKEN_TOP)/netlist.v \
 	  --models $(SCAN_TOP_MODELS) $(SCAN_DIR)/vsu_lane/netlist.v $(SCAN_LANE_CHAINS) --chain 5 --into-block
 	$(call broken_chain,$(SCAN_BROKEN_TOP),vsu_top,$(SCAN_TOP_MODELS) $(SCAN_DIR)/vsu_lane/netlist.v,$(SCAN_LANE_CHAINS),+define+SCAN_TOP,5)
-	echo "scan-shift-fails: broken chains rejected by trace and simulation"
+	echo "scan-shift-top-fails: broken top chain rejected by trace and simulation"
 
 # ----------------------------------------------------------------------------
 # Lane temporaries: stall and occupancy
