@@ -428,7 +428,9 @@ signoff: final-top
 	step=flat-timing;     run $$step $(MAKE) flat-timing
 	step=flat-timing-fails; run $$step $(MAKE) flat-timing-fails
 	step=check-floorplan; run $$step $(MAKE) check-floorplan CHECK_LANE_DB=$(LANE_DIR)/7_eco.odb CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb
-	step=scan-shift;      run $$step $(MAKE) scan-shift SCAN_LANE_DB=$(LANE_DIR)/7_eco.odb SCAN_TOP_DB=$(TOP_DIR)/7_eco.odb
+	step=check-chain-balance-fails; run $$step $(MAKE) check-chain-balance-fails CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb
+	step=scan-shift;      run $$step $(MAKE) scan-shift
+	step=scan-shift-top-fails; run $$step $(MAKE) scan-shift-top-fails
 	step=xcheck;          run $$step $(MAKE) xcheck
 	step=handoff;         run $$step $(MAKE) handoff
 	step=handoff-gds-fails; run $$step $(MAKE) handoff-gds-fails
