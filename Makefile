@@ -45,6 +45,8 @@ LANE_LEF     := $(LANE_DIR)/vsu_lane.lef
 LANE_LIB     := $(LANE_DIR)/vsu_lane_ss.lib
 LANE_VIEWS   := $(foreach corner,ss tt ff,$(LANE_DIR)/vsu_lane_$(corner).lib)
 LANE_CLOCK   := $(LANE_DIR)/vsu_lane_ss_clock.tcl
+# Lane chain lengths, written by the lane's scan stitch
+LANE_CHAINS  := $(LANE_DIR)/scan_chains.tsv
 
 # Cells without a scan twin or off the rising edge, and the fractional drives
 # that crowd ASAP7 pin access
@@ -140,7 +142,7 @@ floorplan-lane: synth-lane
 	  $(DONT_USE))
 
 place-lane: floorplan-lane
-	$(call stage,$(LANE_DIR)/3_place,$(LANE_DIR)/3_place.odb, \
+	$(call stage,$(LANE_DIR)/3_place,$(LANE_DIR)/3_place.odb $(LANE_CHAINS), \
 	  $(LANE_DIR)/2_floorplan.odb $(LANE_SDC) $(SRAM_LIB) $(LANE_PLACE), \
 	  $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/2_floorplan.odb $(PNR_RUN) flow/lane/place.tcl, \
 	  $(DONT_USE))
@@ -238,9 +240,9 @@ floorplan-top: synth-top abstract-lane
 	  $(DONT_USE))
 
 place-top: floorplan-top
-	$(call stage,$(TOP_DIR)/3_place,$(TOP_DIR)/3_place.odb, \
-	  $(TOP_DIR)/2_floorplan.odb $(LANE_LIB) $(SENSOR_LIB) $(SRAM_LIB) $(TOP_SDC) $(TOP_PLACE), \
-	  $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/2_floorplan.odb $(PNR_RUN) flow/top/place.tcl, \
+	$(call stage,$(TOP_DIR)/3_place,$(TOP_DIR)/3_place.odb $(TOP_DIR)/scan_chains.tsv, \
+	  $(TOP_DIR)/2_floorplan.odb $(LANE_LIB) $(SENSOR_LIB) $(SRAM_LIB) $(TOP_SDC) $(LANE_CHAINS) $(TOP_PLACE), \
+	  $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/2_floorplan.odb FLOW_LANE_CHAINS=$(LANE_CHAINS) $(PNR_RUN) flow/top/place.tcl, \
 	  $(DONT_USE))
 
 # ----------------------------------------------------------------------------
@@ -325,11 +327,11 @@ check-floorplan-lane: place-lane
 	CHECK_LEVEL=vsu_lane CHECK_DB=$(CHECK_LANE_DB) $(CHECK_RUN)
 
 check-floorplan-top: place-top
-	CHECK_LEVEL=vsu_top CHECK_DB=$(CHECK_TOP_DB) $(CHECK_RUN)
+	CHECK_LEVEL=vsu_top CHECK_DB=$(CHECK_TOP_DB) CHECK_LANE_CHAINS=$(LANE_CHAINS) $(CHECK_RUN)
 
 # The check must reject a layout that breaks the floorplan and scan rules,
 # and a placed top whose outline and lane origins stray from the settings.
-check-floorplan-fails: check-floorplan-outline-fails outline-grid-fails
+check-floorplan-fails: check-floorplan-outline-fails outline-grid-fails check-chain-balance-fails
 	@if CHECK_LEVEL=vsu_lane CHECK_DB=$(BAD_CASE) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	    $(CHECK_RUN); then
 	  echo "check-floorplan-fails: $(BAD_CASE) passed the check"
@@ -347,7 +349,7 @@ BAD_OUTLINE_MISS := die area|u_lane1 origin
 check-floorplan-outline-fails: place-top
 	@CASE_INPUT_DB=$(TOP_DIR)/3_place.odb CASE_OUTPUT_DB=$(BAD_OUTLINE_DB) $(PNR_RUN) $(BAD_OUTLINE) \
 	  > $(TOP_DIR)/bad_outline_case.log 2>&1
-	if CHECK_LEVEL=vsu_top CHECK_DB=$(BAD_OUTLINE_DB) $(CHECK_RUN) > $(TOP_DIR)/bad_outline.log 2>&1; then
+	if CHECK_LEVEL=vsu_top CHECK_DB=$(BAD_OUTLINE_DB) CHECK_LANE_CHAINS=$(LANE_CHAINS) $(CHECK_RUN) > $(TOP_DIR)/bad_outline.log 2>&1; then
 	  echo "check-floorplan-outline-fails: $(BAD_OUTLINE) passed the check"
 	  exit 1
 	fi
@@ -378,6 +380,21 @@ outline-grid-fails:
 	  exit 1
 	fi
 	echo "outline-grid-fails: $(BAD_GRID) rejected as it must be"
+
+# The top's chains must fall out of balance against a lane chain table
+# whose chain 2 holds two flops more than the lane's own.
+BAD_LANE_CHAINS := tests/cases/lane_chain_two_long.tsv
+
+.PHONY: check-chain-balance-fails
+check-chain-balance-fails: place-top
+	if CHECK_LEVEL=vsu_top CHECK_DB=$(CHECK_TOP_DB) CHECK_LANE_CHAINS=$(BAD_LANE_CHAINS) \
+	    $(CHECK_RUN) > $(TOP_DIR)/chain_balance_fails.log 2>&1; then
+	  echo "check-chain-balance-fails: $(BAD_LANE_CHAINS) passed the check"
+	  exit 1
+	fi
+	grep "^MISS  chain balance on clk .*longest chain 2," $(TOP_DIR)/chain_balance_fails.log \
+	  || { echo "check-chain-balance-fails: the check failed elsewhere"; tail -n 20 $(TOP_DIR)/chain_balance_fails.log; exit 1; }
+	echo "check-chain-balance-fails: $(BAD_LANE_CHAINS) rejected as it must be"
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
@@ -471,7 +488,10 @@ signoff: final-top
 	step=flat-timing;     run $$step $(MAKE) flat-timing
 	step=flat-timing-fails; run $$step $(MAKE) flat-timing-fails
 	step=check-floorplan; run $$step $(MAKE) check-floorplan CHECK_LANE_DB=$(LANE_DIR)/7_eco.odb CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb
-	step=scan-shift;      run $$step $(MAKE) scan-shift SCAN_LANE_DB=$(LANE_DIR)/7_eco.odb SCAN_TOP_DB=$(TOP_DIR)/7_eco.odb
+	step=check-floorplan-fails; run $$step $(MAKE) check-floorplan-fails CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb
+	step=equiv-top;       run $$step $(MAKE) equiv-top
+	step=scan-shift;      run $$step $(MAKE) scan-shift
+	step=scan-shift-top-fails; run $$step $(MAKE) scan-shift-top-fails
 	step=xcheck;          run $$step $(MAKE) xcheck
 	step=handoff;         run $$step $(MAKE) handoff
 	step=handoff-gds-fails; run $$step $(MAKE) handoff-gds-fails
