@@ -217,6 +217,9 @@ if {[info exists fixed_port_nets] && $fixed_port_nets} {
 if {[llength [info procs apply_lane_budgets]]} {
   apply_lane_budgets
 }
+if {[llength [info procs apply_top_limits]]} {
+  apply_top_limits
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -34,6 +34,9 @@ report_stage eco_before 0 [drc_markers $results/6_route_drc.rpt]
 if {[llength [info procs apply_lane_budgets]]} {
   apply_lane_budgets
 }
+if {[llength [info procs apply_top_limits]]} {
+  apply_top_limits
+}
 set before [net_signatures]
 remove_fillers
 global_route -start_incremental
@@ -63,6 +66,9 @@ repair_eco_hold
 foreach mode {func shift} {
   set ::env(TIMING_MODE) $mode
   read_sdc $::env(FLOW_SDC)
+  if {[llength [info procs apply_top_limits]]} {
+    apply_top_limits
+  }
   repair_eco_hold
   unset_case_analysis [get_ports scan_en]
 }
@@ -72,6 +78,9 @@ foreach mode {func shift} {
 # again, so it keeps the placement stages' margin.
 set ::env(TIMING_MODE) func
 read_sdc $::env(FLOW_SDC)
+if {[llength [info procs apply_top_limits]]} {
+  apply_top_limits
+}
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 unset ::env(TIMING_MODE)
@@ -115,3 +124,6 @@ load_extraction $results/7_eco.spef
 # each in a session of its own (report_modes.tcl). Here the flow's
 # constraints are read again after the new extraction.
 read_sdc $::env(FLOW_SDC)
+if {[llength [info procs remove_output_guards]]} {
+  remove_output_guards
+}

@@ -15,6 +15,9 @@ report_stage groute_first 0 -1
 # Repair at both corners on routed wires
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+if {[llength [info procs apply_top_limits]]} {
+  apply_top_limits
+}
 if {$routed_design_repair} {
   repair_design
 }

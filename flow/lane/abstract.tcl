@@ -42,6 +42,7 @@ if {$count == 0} {
 set stream [open $results/vsu_lane_${corner}_clock.tcl w]
 puts $stream "# Mean late clock arrival at the lane's $count registers, ps"
 puts $stream [format "set lane_register_clock %.1f" [expr {$total / $count}]]
+puts $stream "set lane_register_count $count"
 close $stream
 
 # ----------------------------------------------------------------------------

@@ -126,3 +126,11 @@ set fixed_port_nets    1
 # ----------------------------------------------------------------------------
 # Paths into the lanes are repaired to this much inside their budgets.
 set lane_budget_margin 10
+# Inputs whose minimum delay counts from the block's reference register,
+# lanes included, in the top's hold repair
+set port_hold_ports    {iss_valid iss_desc[*] iss_mask[*] rst_n st_credit}
+for {set bit 0} {$bit < 20} {incr bit} {
+  lappend port_hold_ports "scan_in\[$bit\]"
+}
+# Outputs repaired against the period less a guard, in ps
+set port_output_guards {throttle 160}
