@@ -52,6 +52,11 @@ LANE_CHAINS  := $(LANE_DIR)/scan_chains.tsv
 # that crowd ASAP7 pin access
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
+# The layout tool's timing views leave out the full adder's arc from CON to
+# SN, so a port path through a top adder reads optimistic in the top's view
+# (st_credit through the credit counter, 6.2 ps at SS). The lane's view is
+# checked in flat timing only.
+TOP_DONT_USE := FAx1*
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -106,7 +111,8 @@ LANE_SYNTH = $(SYNTH_ENV) SYNTH_TOP=vsu_lane SYNTH_NETLIST=$(LANE_DIR)/synth.v \
              scripts/netlist_area.tcl $(LANE_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl \
                $(LANE_ESTIMATE) "" $(CELL_LEFS) $(SRAM_LEF)
 
-TOP_SYNTH  = $(SYNTH_ENV) SYNTH_TOP=vsu_top SYNTH_NETLIST=$(TOP_DIR)/synth.v \
+TOP_SYNTH  = $(SYNTH_ENV) SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(TOP_DONT_USE)" \
+             SYNTH_TOP=vsu_top SYNTH_NETLIST=$(TOP_DIR)/synth.v \
              SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=vsu_lane \
              SYNTH_MACRO_LIBS="$(SRAM_LIB) $(wildcard $(SENSOR_LIB))" \
              SYNTH_SDC=$(TOP_SDC) $(SYNTH_RUN) && \
@@ -122,7 +128,7 @@ synth-lane:
 synth-top:
 	$(call stage,$(TOP_DIR)/synth,$(TOP_DIR)/synth.v $(TOP_DIR)/synth_summary.tcl, \
 	  $(TOP_RTL) $(TOP_SDC) $(SRAM_LIB) $(SENSOR_LIB) $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_area.tcl, \
-	  $(TOP_SYNTH),$(CELL_LIBS) $(SYNTH_DONT_USE))
+	  $(TOP_SYNTH),$(CELL_LIBS) $(SYNTH_DONT_USE) $(TOP_DONT_USE))
 
 # ----------------------------------------------------------------------------
 # Lane partition
