@@ -53,11 +53,15 @@ lib  = { slow = "build/vsu_lane/vsu_lane_ss.lib", typical = "build/vsu_lane/vsu_
 # Scan
 # ============================================================================
 
+# The layout stitches top segments ahead of the lane chains, so each lane's
+# scan_in pin takes a segment's last flop in place of the port. With
+# scan_en at 0 a lane never reads scan_in, so the pins are held at 0 on
+# both sides; the segments are checked by the scan shift simulation.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "vsu_lane/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops and stitched by the layout scripts"
+reason = "flops are swapped for scan flops and stitched by the layout scripts, and the lanes' scan inputs are rewired to the top segments"
 
 # ============================================================================
 # Ports that the register map and the descriptor leave unused
