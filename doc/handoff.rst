@@ -16,10 +16,10 @@ thermal sensor (``droop_temp_sensor``, instance ``u_sensor``), which is a
 black box. Ports and budgets are given in the interface document and the
 integration notes (Baghlan-VSU interface; Baghlan-VSU integration notes).
 
-Every file here is built from the routed databases of one run. From release
-1.2 on, the top's files come from the ECO's database (``make eco-handoff``),
-which is release 1.1's routed top with the sticky droop bit added
-(specification, release 1.2), and the lane's files are release 1.1's.
+Every file here is built from the routed databases of one run. In release
+1.3 both levels are built from the RTL with the sticky droop bit
+(specification, section 14), and the top's scan chains pass through top
+segments into the lanes (integration notes, section 8).
 ``manifest.tsv`` names that run and the commit of the repository, and gives
 the size and SHA-256 checksum of every other file.
 
@@ -89,21 +89,24 @@ The APB ports, ``scan_in[20]`` and ``scan_out[20]`` keep their budgets of
 
 The tool that writes the views leaves a cell's arc between two outputs out
 of its paths. In the kit only the adder cells ``FAx1`` and ``HAxp5`` have
-one (``CON`` to ``SN``). In release 1.1 no port's worst path at SS or FF
-runs through such an arc at either level (run 10), so the views are not
-affected; a later netlist may differ, and the model check of each build is
-what shows it for the top's views.
+one (``CON`` to ``SN``). ``HAxp5`` is not used at either level. In the first
+release 1.3 build ``st_credit``'s path crossed that arc of an ``FAx1`` in
+the credit counter, and the top's SS view read its slack 6.2 ps high, which
+the model check rejected. The top is therefore synthesized without
+``FAx1``. The lane keeps it, so its views can be optimistic on such a path,
+which flat timing covers and the model check does not.
 
 5. Ports without an arc or a check
 ==================================
 
-Of the block's 1,988 signal ports, 64 have no arc in any of the three timing
-views, and 66 have no slack in flat timing at SS and FF in either mode, which
-therefore times 1,922. The table lists these ports with the cause of each, as
+Of the block's 1,988 signal ports, 63 have no arc in any of the three timing
+views, and 65 have no slack in flat timing at SS and FF in either mode, which
+therefore times 1,923. The table lists these ports with the cause of each, as
 ``make port-coverage`` found it in the final netlist and the written
-constraints of the release 1.0 build (run 09), and what the chip must do with
-them. The release 1.1 build (run 10) gave the same ports. The model writer
-warns only of the 21 outputs among them.
+constraints of the release 1.3 build (run 12), and what the chip must do with
+them. Releases 1.0 and 1.1 had one port more in each count,
+``apb_pwdata[1]``, which DROOP's clear bit now reads. The model writer warns
+only of the 21 outputs among them.
 
 ==================================  ====  =======  =====================================  ================================
 Ports                               Dir   Missing  Cause                                  Chip
@@ -117,8 +120,9 @@ Ports                               Dir   Missing  Cause                        
                                                    bit is a port buffer on a tie cell.    timing needed
 ``apb_paddr[1:0]``                  in    both     No cell connected. The registers       Tie or drive with the bus, no
                                                    decode ``apb_paddr[11:2]`` only.       timing needed
-``apb_pwdata[31:8]``, ``[3:1]``     in    both     No cell connected. Only bits 0 and     Tie or drive with the bus, no
-                                                   7:4 of CTRL are written.               timing needed
+``apb_pwdata[31:8]``, ``[3:2]``     in    both     No cell connected. Only bits 0 and     Tie or drive with the bus, no
+                                                   7:4 of CTRL and bit 1 of DROOP are     timing needed
+                                                   written.
 ``iss_desc[127:120]``, ``[63:59]``  in    both     No cell connected. The bits are        Tie or drive with the bus, no
                                                    reserved.                              timing needed
 ==================================  ====  =======  =====================================  ================================

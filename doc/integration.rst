@@ -16,7 +16,7 @@ SRAMs of its own and the droop and thermal sensor ``u_sensor``. Its ports,
 registers and ordering rules are given in the interface document
 (Baghlan-VSU interface). This document gives what the chip receives and what
 it must provide around the block. Figures name the run that measured them;
-run 10 is the release run of release 1.1.
+run 12 is the release run of release 1.3.
 
 2. Views
 ========
@@ -55,7 +55,7 @@ and must match the LEF's outline (20.034 x 14.040 um) and pins.
 ``make model-check`` reads the Liberty view and the LEF in a session of their
 own with the block's constraints, times every port against its budget (setup
 at SS, hold at FF) and compares each port's slack with the flat run's, both
-counted from the block's reference register. In run 10 every one of the 1,922
+counted from the block's reference register. In run 12 every one of the 1,923
 timed ports agreed within the allowed 5 ps of optimism and 50 ps of
 pessimism (the flat run's clock reconvergence credit). The check rejects the
 SS view given in place of the FF one.
@@ -102,12 +102,13 @@ apart from VDD in the chip's grid. The sign-off LVS extracts it as a net of
 its own from the sensor's pins to its straps (release record).
 
 Static drop on the sustained workload, from the sign-off analysis with these
-feed points as ideal sources, is given below (run 10).
+feed points as ideal sources, is given below (run 12).
 
 ======  ==========  ==========  ===============================================
 Net     Top         Lane        Worst point
 ======  ==========  ==========  ===============================================
-VDD     1.05%       0.64%       top, SRAM clock buffer at (174.0, 45.1) um
+VDD     1.73%       0.64%       top, port buffer in the north-east edge row at
+                                (390.7, 80.7) um
 VSS     1.89%       0.53%       sensor, whose column has no VSS bump below 65 um
 VDDS    1.16%       n/a         sensor
 ======  ==========  ==========  ===============================================
@@ -127,27 +128,27 @@ routing below M6 over the sensor.
 ``clk`` enters at the north edge of the centre region and ``apb_clk`` on the
 west edge. The block carries its own clock trees, built of LVT buffers. The
 table gives the clock arrival (insertion delay) from each clock pin of the
-block, without the driving cell of the pin, from flat timing of run 10.
+block, without the driving cell of the pin, from flat timing of run 12.
 
 ==========================  =========================  =========================
 Where                       SS (min / mean / max ps)   FF (min / mean / max ps)
 ==========================  =========================  =========================
-``clk``, all registers      275.3 / 297.5 / 325.5      172.3 / 188.8 / 217.6
-``clk``, top registers      285.9 / 309.3 / 325.5      182.7 / 195.1 / 217.6
-``clk``, lane clock pins    75.9 / 83.2 / 90.8         48.3 / 55.2 / 62.3
-``clk``, lane registers     275.3 / 293.2 / 307.6      172.3 / 186.5 / 200.1
-``clk``, top SRAM clocks    243.9 / 260.8 / 272.2      145.0 / 160.9 / 171.9
-``clk``, lane SRAM clocks   223.4 / 243.2 / 259.4      136.1 / 152.2 / 163.5
-``clk``, sensor clock       327.7                      221.6
-``apb_clk``, registers      104.6 / 108.4 / 112.8      65.6 / 68.4 / 73.4
+``clk``, all registers      287.6 / 310.9 / 341.6      178.9 / 200.0 / 219.9
+``clk``, top registers      287.6 / 321.3 / 341.6      178.9 / 203.6 / 219.9
+``clk``, lane clock pins    93.7 / 96.8 / 99.8         64.2 / 67.2 / 70.2
+``clk``, lane registers     293.6 / 307.1 / 316.8      188.5 / 198.6 / 208.0
+``clk``, top SRAM clocks    253.5 / 268.1 / 277.5      150.9 / 166.2 / 175.9
+``clk``, lane SRAM clocks   241.7 / 257.1 / 268.6      152.3 / 164.4 / 171.5
+``clk``, sensor clock       290.0                      190.2
+``apb_clk``, registers      93.2 / 104.8 / 119.0       58.2 / 65.8 / 80.8
 ==========================  =========================  =========================
 
 The block's port budgets count from the clock arrival at one register near
-the mean (``u_lane0/u_cmd_queue.g_entry[3].stored[23]`` at SS, 307.5 ps late
-with the port's driver), which the view's reference file gives at each
+the mean (``u_lane3/u_temps.g_entry[6].stored[82]`` at SS, 321.0 ps late
+with the port's driver, run 12), which the view's reference file gives at each
 corner. A chip tree that balances the block's ``clk`` pin against its own
-registers must allow for about 300 ps of insertion at SS. In release 1.0
-(run 09) the mean was 378 ps.
+registers must allow for about 310 ps of insertion at SS. In release 1.0
+(run 09) the mean was 378 ps, and in release 1.1 (run 10) 297.5 ps.
 
 7. Resets
 =========
@@ -165,23 +166,30 @@ follows the droop flag from the first edges after power-up.
 8. Scan
 =======
 
-The block has 21 scan chains, selected by ``scan_en``. The lengths below are
-those of release 1.2, which added one flop to chains 16, 17 and 18 and six
-to chain 20. Each starts at
-``scan_in[n]`` and ends at ``scan_out[n]`` on the west edge, and inverts,
-since the scan flops give QN. The table lists them.
+The block has 21 scan chains, selected by ``scan_en``. Each starts at
+``scan_in[n]`` and ends at ``scan_out[n]`` on the west edge. Every stage
+inverts, since the scan flops give only QN, so a chain of odd length
+returns its input inverted. Chains 0 to 15 start with a segment of top
+flops and go on through a chain of lane ``L`` = n div 4. The lengths below
+are those of release 1.3 (run 12).
 
-============  ====================================  ================  ===========
-Chains        Registers                             Length            Clock
-============  ====================================  ================  ===========
-0 to 15       Lane ``L`` holds chains 4L to 4L+3    844 each          ``clk``
-16 to 19      Top registers                         1,235 each        ``clk``
-20            APB registers                         48                ``apb_clk``
-============  ====================================  ================  ===========
+============  ===============================  ===========  ===========  ===========  ===========
+Chains        Flops                            Top flops    Lane flops   Length       Polarity
+============  ===============================  ===========  ===========  ===========  ===========
+0 to 4        Top segment, then lane chain     79           844          923          inverted
+5 to 15       Top segment, then lane chain     78           844          922          true
+16 to 19      Top flops                        922                       922          true
+20            ``apb_clk`` flops                48                        48           true
+============  ===============================  ===========  ===========  ===========  ===========
 
-Shift runs at 100 MHz (mode ``shift``, ``clk`` at 10 ns), with every port of
-``clk`` budgeted at half the period. ``scan_en`` must be 0 in functional
-mode, and no chain ends on a synchronizer's first stage.
+A pattern takes 923 shift cycles, where release 1.2 took 1,235 (its four
+top chains held 1,235 flops and the lane chains 844). Chain 20 takes 875
+leading don't-care bits when both clocks shift together. Shift runs at up
+to 100 MHz (mode ``shift``, both clocks at 10 ns), with every scan port
+budgeted at half the period of its clock. ``scan_en`` must be 0 in
+functional mode, the reset ports are don't-care during shift, and the
+outputs carry chain data while ``scan_en`` is 1. No chain ends on a
+synchronizer's first stage.
 
 9. Timing budgets
 =================
@@ -202,10 +210,13 @@ Ports                                  Input delay     Output delay
 ``scan_*``                             half the clock  half the clock
 =====================================  ==============  ==============
 
-The worst slacks in flat timing of run 10 are +58.5 ps setup at SS and
-+9.1 ps hold at FF over both levels, the hold on ``wb_even_data[81]`` into
-lane 0 with its zero minimum delay counted from the flat run's reference
-register. In mode ``shift`` they are +761.6 ps and +9.1 ps.
+The worst slacks in flat timing of run 12 are +63.6 ps setup at SS and
++8.9 ps hold at FF over both levels, the hold on a scan hop between two top
+registers (``u_output.st_addr[37]`` into ``u_output.carry_data[316]``). In
+mode ``shift`` they are +752.0 ps and +8.9 ps. The top's hold repair counts
+inputs with a zero minimum delay from the block's reference register,
+lanes included, as flat timing does, so those inputs are no longer the
+worst hold paths.
 
 9.2 Lane ports
 --------------
@@ -222,7 +233,7 @@ block's own ports take half of it and their wires reach the far lanes up to
 
 The top's flow limits every lane input path to 10 ps inside its budget once
 the tree is built, and flat timing fails on any lane port that misses its
-budget. The table compares the budgets with flat timing of run 10 at SS.
+budget. The table compares the budgets with flat timing of run 12 at SS.
 The margin is the budget less the arrival at the lane pin, both counted from
 the lane's mean register clock (uncertainty left out), and the slack is that
 of the flat path through the pin. Release 1.0 missed the command budget at
@@ -232,27 +243,27 @@ lane 0 by 12 ps.
 Lane ports         Budget       Derivation               Margin, lanes    Flat slack
                                                          0 / 1 / 2 / 3    (worst lane)
 =================  ===========  =======================  ===============  ==============
-``wb_*_data``      480 ps in    400 top + 35 + 10 um     +58 / +51 /      +341.3 ps
-                                wire, measured 449        +44 / +48
-``wb_*_valid``,    600 ps in    400 top + 35 + 130 um    +59 / +102 /     +174.7 ps
-``wb_*_idx``                    + 25, measured 565        +89 / +53
-``cmd_*``,         480 ps in    80 + 25 + 200 um wire,   +133 / +122 /    +173.0 ps
-``rst_n``,                      measured 441             +125 / +108
+``wb_*_data``      480 ps in    400 top + 35 + 10 um     +52 / +46 /      +338.0 ps
+                                wire, measured 449        +47 / +53
+``wb_*_valid``,    600 ps in    400 top + 35 + 130 um    +49 / +89 /      +174.8 ps
+``wb_*_idx``                    + 25, measured 565        +102 / +59
+``cmd_*``,         480 ps in    80 + 25 + 200 um wire,   +134 / +121 /    +184.5 ps
+``rst_n``,                      measured 441             +143 / +129
 ``lane_id``
-``chk_*``          200 ps out   200 um wire + 25 setup   +419 / +419 /    +447.9 ps
-                                                         +428 / +429
-``scan_*``         700 ps       500 top + 35 + 156 wire  +152 / +78 /     +58.5 ps
-                                                         +33 / +26
+``chk_*``          200 ps out   200 um wire + 25 setup   +427 / +426 /    +333.4 ps
+                                                         +425 / +415
+``scan_*``         700 ps       from release 1.3 a top   +551 / +551 /    +111.2 ps
+                                segment flop at the pin  +544 / +550
 =================  ===========  =======================  ===============  ==============
 
-At FF the least hold margin at a lane pin is +6.1 ps (``wb_*_data`` of
-lane 0), with +9.1 ps of flat hold slack.
+At FF the least hold margin at a lane pin is +9.5 ps (``wb_*_data`` of
+lane 3), with +11.9 ps of flat hold slack.
 
 10. Power
 =========
 
 On the sustained 8-field workload at TT and 1.0 GHz the block draws
-76.6 mW (run 10), of which each lane draws 10.85 mW. Each SRAM counts
+76.8 mW (run 12), of which each lane draws 10.85 mW. Each SRAM counts
 1.5 mW and the sensor 1.4 mW (2 mA). The SRAMs have only a typical view in
 the kit, so these figures are estimates.
 
