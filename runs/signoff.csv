@@ -1,6 +1,7 @@
 name,figure,value
 vsu_lane,bench_droop_cycles,2
 vsu_lane,bench_seg8_lines_per_cycle,1
+vsu_lane,bench_sticky_first_kept_offset,2
 vsu_lane,bench_unit_latency_cycles,10
 vsu_lane,bench_unit_lines_per_cycle,1
 vsu_lane,cell_area_um2,2095.48
@@ -17,21 +18,22 @@ vsu_lane,timed_endpoints,14490
 vsu_lane,wire_length_um,109100
 vsu_top,bench_droop_cycles,2
 vsu_top,bench_seg8_lines_per_cycle,1
+vsu_top,bench_sticky_first_kept_offset,2
 vsu_top,bench_unit_latency_cycles,10
 vsu_top,bench_unit_lines_per_cycle,1
-vsu_top,cell_area_um2,3912.63
+vsu_top,cell_area_um2,3961.58
 vsu_top,core_area_um2,32660.8
 vsu_top,die_area_um2,32660.8
-vsu_top,excepted_endpoints,88
+vsu_top,excepted_endpoints,100
 vsu_top,exceptions,6
-vsu_top,hold_slack_ns,0.010541
+vsu_top,hold_slack_ns,0.007677
 vsu_top,max_delays_ns,1
 vsu_top,period_ns,1
-vsu_top,power_mw,76.5968
-vsu_top,setup_slack_ns,0.073105
-vsu_top,synth_cells,16570
-vsu_top,timed_endpoints,26080
-vsu_top,wire_length_um,316074
+vsu_top,power_mw,76.8018
+vsu_top,setup_slack_ns,0.114639
+vsu_top,synth_cells,16525
+vsu_top,timed_endpoints,26126
+vsu_top,wire_length_um,325114
 vsu_top_eco,bench_droop_cycles,2
 vsu_top_eco,bench_seg8_lines_per_cycle,1
 vsu_top_eco,bench_sticky_first_kept_offset,2

@@ -279,18 +279,58 @@ something are linked in the last column.
      - 0
      - 3,920
      - 11-release-1.2
+   * - 12
+     - lane
+     - ECO, flow's view
+     - +47.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 2,096
+     - 12-release-1.3
+   * - 12
+     - top
+     - ECO, flow's mode func / shift
+     - +96.5 / +752.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,962
+     - 12-release-1.3
+   * - 12
+     - lane
+     - whole sign-off (PASS)
+     - +51.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,096
+     - 12-release-1.3
+   * - 12
+     - top
+     - whole sign-off (PASS)
+     - +114.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,962
+     - 12-release-1.3
 
 The pictures ``vsu_lane.png`` and ``vsu_top.png`` beside this table are
 written by ``make pictures`` (``scripts/picture.tcl``) from the routed lane
-and the routed top of run 10, and ``vsu_top_eco.png`` by ``make
+and the routed top of run 12, and ``vsu_top_eco.png`` by ``make
 eco-pictures`` from the ECO's top of run 11. Run 05 was built by flow stages that were not
 yet in the repository; from run 06 on, every figure rebuilds from the
 committed files. In run 07 the sign-off rows give the command's own figures
 (setup at SS and hold over all corners).
 
 ``signoff.csv`` beside this table is written by the sign-off command with
-``--record`` (``make signoff``), from the whole runs of the lane, the top
-and the ECO's top in run 11; the command's record check compares later runs
+``--record`` (``make signoff``), from the whole runs of the lane and the
+top in run 12; the command's record check compares later runs
 with it. The first ECO row of run 11 is the flow's own timing after the ECO
 stage, in the flow's mode with ``scan_en`` free, as the ECO rows of run 10. The top's
 ECO row of run 10 reads its slack with the lane budget limits of the flow,
