@@ -7,17 +7,18 @@ keeps a store-side copy of the 128-entry vector register file, interleaves the
 the result to the L1 data cache as masked 64-byte lines. It is built as four
 hardened lanes (`vsu_lane`) and a top level (`vsu_top`) with 26 SRAMs.
 
-![vsu_top routed, release 1.2](runs/vsu_top_eco.png)
+![vsu_top routed, release 1.3](runs/vsu_top.png)
 
-**Status.** Release 1.2, which adds the sticky droop bit DROOP.STICKY as a
-functional ECO on release 1.1's routed top. `vsu_lane`, `vsu_top` and the
-ECO's configuration `vsu_top_eco` are signed off (`SIGNOFF PASS` in run 11),
-and `signoff run --release` passed on all three (29, 30 and 31 checks
-passed; `runs/11-release-1.2.rst`).
-Every own script of the project passes on the routed design and on the
-ECO's. The ECO cost `throttle` 15 ps of its output slack, which stays 143 ps
-inside its budget (run record, section 4). Release 1.1's utilization targets, equal scan chains and three power
-groups stand open in `signoff/pending`, each with its figure and cause.
+**Status.** Release 1.3, a respin of both levels from the RTL with the
+sticky droop bit DROOP.STICKY in it, a block outline held by the settings
+and balanced scan chains. `vsu_lane` and `vsu_top` are signed off
+(`SIGNOFF PASS` in run 12), and `signoff run --release` passed on both
+(`runs/12-release-1.3.rst`). Every own script of the project passes on the
+routed design. The twenty `clk` scan chains hold 922 or 923 flops, so a
+pattern shifts in 923 cycles where release 1.2 took 1,235, and `throttle`
+has 240.4 ps of output slack at SS in flat timing. Release 1.1's
+utilization targets and three power groups stand open in `signoff/pending`,
+each with its figure and cause.
 Figures that rest on the SRAM's typical-only view, on its 1.5 mW power or on
 the sensor's estimated TT and FF views are marked as estimates.
 
@@ -26,30 +27,32 @@ the sensor's estimated TT and FF views are marked as estimates.
 Each release column is headed with the run that measured it and the
 release's commit. The testbench figures are printed by the sign-off bench
 check. In release 1.2 the lane is release 1.1's, and the top is the ECO's
-database.
+database. Release 1.3's lane is the same routed lane again.
 
-| Target | Requirement | Release 1.0 (run 09, ee3d27d) | Release 1.1 (run 10, 45e1718) | Release 1.2 (run 11, ea85db4) | Source |
-|---|---|---|---|---|---|
-| Unit-stride rate | >= 1.0 line a cycle | 1.000 | 1.000 | 1.000 | testbench run `unit_stream` |
-| 8-field rate (fields alternate banks) | >= 1.0 line a cycle | 1.000 | 1.000 | 1.000 | testbench run `seg8_workload` |
-| Unit-stride latency | <= 14 cycles | 10 | 10 | 10 | testbench run `unit_stream` |
-| Droop flag to `throttle` | <= 2 cycles | 2, on the RTL and the routed netlist | 2, on the RTL and the routed netlist | 2, on the RTL and the routed netlist | testbench run `droop` (`droop_sticky` in release 1.2), sign-off `bench` and `gatesim` |
-| Clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup lane +39.9 ps, top +40.7 ps; flat +62.9 ps (estimate through the SRAMs) | setup lane +51.2 ps, top +73.1 ps; flat +58.5 ps (estimate through the SRAMs) | setup lane +51.2 ps, top +73.1 ps; flat +58.4 ps (estimate through the SRAMs) | sign-off `slack`; flat timing |
-| Hold, every corner and mode | >= 0 | lane +12.7 ps, top +6.3 ps; flat +3.1 ps at FF | lane +11.7 ps, top +10.5 ps; flat +9.1 ps at FF | lane +11.7 ps, top +10.5 ps; flat +8.9 ps at FF | sign-off `slack`; flat timing |
-| Static IR drop | 1% lane, 2% top, 2% VDDS | lane 0.64% VDD, 0.59% VSS; top 1.29% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | lane 0.64% VDD, 0.53% VSS; top 1.05% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | lane 0.64% VDD, 0.53% VSS; top 1.05% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | sign-off `ir` |
-| Power, sustained workload (TT) | reported | lane 10.95 mW; top 78.1 mW with the four lanes (estimate: SRAMs at 1.5 mW) | lane 10.85 mW; top 76.6 mW with the four lanes (estimate: SRAMs at 1.5 mW) | lane 10.85 mW; top 76.6 mW with the four lanes (estimate: SRAMs at 1.5 mW) | sign-off `power` |
-| Utilization, lane / top own area | 52% / 50% at the floorplan, 12 points for tree, repair and ECO | 58.2% / 61.7% routed | 56.3% / 58.7% routed (release 1.1 aims at 55% / 56%, open) | 56.3% / 58.8% routed (release 1.1's 55% / 56%, open) | floorplan check |
-| Block outline | <= 33,000 um2 (lane <= 5,440 um2) | 32,661 um2 (lane 5,383 um2) | 32,661 um2 (lane 5,383 um2) | 32,661 um2 (lane 5,383 um2) | sign-off `goals` |
-| Channels | <= 10 um | 2.808 um | 2.808 um | 2.808 um | floorplan check |
-| Sensor from block centre | <= 25 um | 14.0 um | 14.0 um | 14.0 um | floorplan check |
-| SLVT share, lane / top | <= 32% | 0.3% / 3.4% routed | 0.4% / 2.4% routed | 0.4% / 2.4% routed | floorplan check |
-| Cells, lane / top | <= 17,400 / 34,000 (twice the plan) | 8,703 / 16,570 synthesized; 12,366 / 30,888 routed | 8,703 / 16,570 synthesized; 10,897 / 26,592 routed | 8,703 / 16,569 synthesized (patched RTL); 10,897 / 26,640 routed | synthesis, sign-off `size` |
-| Coverage of the bench | 90% lines and branches | lane 100% / 100%, top 100% / 100% | lane 100% / 100%, top 100% / 100% | lane 100% / 100%, top 100% / 100% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | lane 100% / 85%, top 100% / 95% | lane 100% / 85%, top 100% / 95% | lane 100% / 85%, top 100% / 95% | sign-off `mutants` |
-| Layers | lane M1-M5, top M1-M7, M8/M9 power | met | met | met | floorplan check, sign-off `routing` |
-| Timing model of the block | within 0.5% / 5% of flat at every port | 1,922 ports at SS and FF | 1,922 ports at SS and FF | 1,923 ports at SS and FF | model check |
-| DROOP.STICKY | interface document, section 7 | – | – | every `sticky_*` test passes; a droop in the clear's own cycle is kept (`sticky_first_kept_offset` 2) | testbench run `droop_sticky` |
-| ECO on the routed top | <= 96 cells added, none moved or removed, <= 90 nets rerouted | – | – | 48 added, 0 moved, 0 removed, 80 rerouted | sign-off `frozen` and `goals` of `vsu_top_eco` |
+| Target | Requirement | Release 1.0 (run 09, ee3d27d) | Release 1.1 (run 10, 45e1718) | Release 1.2 (run 11, ea85db4) | Release 1.3 (run 12, b6271c1) | Source |
+|---|---|---|---|---|---|---|
+| Unit-stride rate | >= 1.0 line a cycle | 1.000 | 1.000 | 1.000 | 1.000 | testbench run `unit_stream` |
+| 8-field rate (fields alternate banks) | >= 1.0 line a cycle | 1.000 | 1.000 | 1.000 | 1.000 | testbench run `seg8_workload` |
+| Unit-stride latency | <= 14 cycles | 10 | 10 | 10 | 10 | testbench run `unit_stream` |
+| Droop flag to `throttle` | <= 2 cycles | 2, on the RTL and the routed netlist | 2, on the RTL and the routed netlist | 2, on the RTL and the routed netlist | 2, on the RTL and the routed netlist | testbench run `droop` (`droop_sticky` from release 1.2 on), sign-off `bench` and `gatesim` |
+| Clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup lane +39.9 ps, top +40.7 ps; flat +62.9 ps (estimate through the SRAMs) | setup lane +51.2 ps, top +73.1 ps; flat +58.5 ps (estimate through the SRAMs) | setup lane +51.2 ps, top +73.1 ps; flat +58.4 ps (estimate through the SRAMs) | setup lane +51.2 ps, top +114.6 ps; flat +63.6 ps (estimate through the SRAMs) | sign-off `slack`; flat timing |
+| Hold, every corner and mode | >= 0 | lane +12.7 ps, top +6.3 ps; flat +3.1 ps at FF | lane +11.7 ps, top +10.5 ps; flat +9.1 ps at FF | lane +11.7 ps, top +10.5 ps; flat +8.9 ps at FF | lane +11.7 ps, top +7.7 ps; flat +8.9 ps at FF | sign-off `slack`; flat timing |
+| Static IR drop | 1% lane, 2% top, 2% VDDS | lane 0.64% VDD, 0.59% VSS; top 1.29% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | lane 0.64% VDD, 0.53% VSS; top 1.05% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | lane 0.64% VDD, 0.53% VSS; top 1.05% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | lane 0.64% VDD, 0.53% VSS; top 1.73% VDD, 1.89% VSS, 1.16% VDDS (estimate: SRAMs at 1.5 mW) | sign-off `ir` |
+| Power, sustained workload (TT) | reported | lane 10.95 mW; top 78.1 mW with the four lanes (estimate: SRAMs at 1.5 mW) | lane 10.85 mW; top 76.6 mW with the four lanes (estimate: SRAMs at 1.5 mW) | lane 10.85 mW; top 76.6 mW with the four lanes (estimate: SRAMs at 1.5 mW) | lane 10.85 mW; top 76.8 mW with the four lanes (estimate: SRAMs at 1.5 mW) | sign-off `power` |
+| Utilization, lane / top own area | 52% / 50% at the floorplan, 12 points for tree, repair and ECO | 58.2% / 61.7% routed | 56.3% / 58.7% routed (release 1.1 aims at 55% / 56%, open) | 56.3% / 58.8% routed (release 1.1's 55% / 56%, open) | 56.3% / 59.2% routed (release 1.1's 55% / 56%, open) | floorplan check |
+| Block outline | <= 33,000 um2 (lane <= 5,440 um2) | 32,661 um2 (lane 5,383 um2) | 32,661 um2 (lane 5,383 um2) | 32,661 um2 (lane 5,383 um2) | 32,661 um2 (lane 5,383 um2), held by the settings | sign-off `goals` |
+| Channels | <= 10 um | 2.808 um | 2.808 um | 2.808 um | 2.808 um | floorplan check |
+| Sensor from block centre | <= 25 um | 14.0 um | 14.0 um | 14.0 um | 14.0 um | floorplan check |
+| SLVT share, lane / top | <= 32% | 0.3% / 3.4% routed | 0.4% / 2.4% routed | 0.4% / 2.4% routed | 0.4% / 2.5% routed | floorplan check |
+| Cells, lane / top | <= 17,400 / 34,000 (twice the plan) | 8,703 / 16,570 synthesized; 12,366 / 30,888 routed | 8,703 / 16,570 synthesized; 10,897 / 26,592 routed | 8,703 / 16,569 synthesized (patched RTL); 10,897 / 26,640 routed | 8,703 / 16,525 synthesized; 10,897 / 27,520 routed | synthesis, sign-off `size` |
+| Coverage of the bench | 90% lines and branches | lane 100% / 100%, top 100% / 100% | lane 100% / 100%, top 100% / 100% | lane 100% / 100%, top 100% / 100% | lane 100% / 100%, top 100% / 100% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 100% / 85%, top 100% / 95% | lane 100% / 85%, top 100% / 95% | lane 100% / 85%, top 100% / 95% | lane 100% / 85%, top 100% / 95% | sign-off `mutants` |
+| Layers | lane M1-M5, top M1-M7, M8/M9 power | met | met | met | met | floorplan check, sign-off `routing` |
+| Timing model of the block | within 0.5% / 5% of flat at every port | 1,922 ports at SS and FF | 1,922 ports at SS and FF | 1,923 ports at SS and FF | 1,923 ports at SS and FF | model check |
+| DROOP.STICKY | interface document, section 7 | – | – | every `sticky_*` test passes; a droop in the clear's own cycle is kept (`sticky_first_kept_offset` 2) | in the RTL; every `sticky_*` test passes (`sticky_first_kept_offset` 2) | testbench run `droop_sticky` |
+| ECO on the routed top | <= 96 cells added, none moved or removed, <= 90 nets rerouted | – | – | 48 added, 0 moved, 0 removed, 80 rerouted | – (STICKY is in the RTL) | sign-off `frozen` and `goals` of `vsu_top_eco` |
+| Longest scan chain (shift cycles a pattern) | – | 1,235 | 1,235 | 1,235 | 923; twenty `clk` chains of 922 or 923 | floorplan check, scan shift |
+| `throttle` output slack, SS flat | inside its 550 ps budget | – | 158.1 ps | 143.0 ps | 240.4 ps | flat timing |
 
 ## RTL freeze
 
@@ -57,11 +60,12 @@ The RTL is frozen at the RTL of commit 05cddeb, from which both levels were
 built and signed off in run 07: lane 8,683 cells and top 16,570 at synthesis,
 block outline 404.568 x 80.730 um (die area 32,661 um2), lane 70.200 x
 76.680 um. From here on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit message. Coverage runs in CI. The RTL
-is unchanged since the freeze; runs 09 and 10 were built from it, and with
-the project's SRAM views the lane synthesizes to 8,703 cells. Release 1.2's
-change is a patch in `eco/` that the build applies to a copy, so `rtl/`,
-`tb/` and `model/` stay as locked.
+or a failing test, named in its commit message. Coverage runs in CI.
+Releases 1.0 and 1.1 were built from the frozen RTL, and release 1.2 added
+DROOP.STICKY as a patch that the build applied to a copy. Release 1.3 takes
+that change into `rtl/` and sets STICKY from a copy of the droop register
+(specification, sections 13 and 14). The outline of the freeze is now held
+by the layout settings, so a synthesis run no longer moves it.
 
 ## Using it
 
@@ -79,20 +83,18 @@ the only output folder.
 | `make flat-timing` | Flat timing of both levels with their extracted wires, SS and FF in modes func and shift, port slacks, clock insertion and the lane budgets against the arrivals at their pins |
 | `make model-check` | The top's SS and FF timing views against the flat run's slack at every port, setup and hold |
 | `make port-coverage` | Every port without an arc in the top's views or a check in flat timing, with its cause from the netlist and constraints |
-| `make check-floorplan` | The project's floorplan and scan check (placed databases; `make signoff` passes the routed ones) |
-| `make scan-shift` | Scan shift simulation through every chain of both levels |
+| `make check-floorplan` | The project's floorplan and scan check: outline and lane origins against the settings, chain balance over the twenty `clk` chains (placed databases; `make signoff` passes the routed ones) |
+| `make scan-shift` | Scan shift simulation through all 21 chains of the routed netlists, top segments into the lanes |
 | `make xcheck` | Four-state simulation: no control output unknown after reset |
-| `make bench-temps4` | The testbench with four temporaries a lane, which must reach the wait for free temporaries |
+| `make bench-temps4` | The testbench with four temporaries a lane, which must reach the wait for free temporaries, with `read_done` against the model's early-writeback rule |
 | `make bench-temps12` | Most temporaries held and stream rates with the lanes as built |
 | `make *-fails` | Each own check rejecting its bad input kept in `tests/cases` |
-| `make eco-final` | Release 1.2: the patched RTL and testbench in `build/eco/src`, synthesis of the patched top, and the ECO stage on release 1.1's routed top to DEF, netlist and GDS in `build/vsu_top_eco` |
-| `make equiv-eco` | The ECO's routed netlist proved equal to the patched RTL |
-| `make eco-flat-timing eco-check-floorplan eco-scan-shift eco-xcheck eco-handoff eco-model-check eco-port-coverage` | The own checks above on the ECO's database; `eco-handoff` writes release 1.2's views into `build/handoff` |
-| `make signoff` | Both levels to GDS, the own checks, the hand-off views and the sign-off command on the lane and the top, then the ECO, its own checks and its sign-off; each sign-off recorded in `runs/signoff.csv` |
+| `make equiv-lane equiv-top` | The placed lane and the routed top proved equal to their RTL |
+| `make signoff` | Both levels to GDS, the own checks, the hand-off views and the sign-off command on the lane and the top, each sign-off recorded in `runs/signoff.csv` |
 | `make cell-growth` | Cells and area of both levels by stage and class |
 | `make clock-tree` | The routed clock tree of each level by level, at SS and FF: cells, fanout, wire and arrivals |
 | `make hold-classes` | Hold cells of both levels by the pin they end on and the clock leaves of launch and capture, after the tree, global route and ECO |
-| `make pictures` | Layout pictures of the routed levels (`make eco-pictures` for the ECO's top) |
+| `make pictures` | Layout pictures of the routed levels |
 | `bash .ci/run` | What CI runs on every landing (about 15 minutes) |
 
 The tools that each step uses, and their versions, are listed in
@@ -101,16 +103,18 @@ The tools that each step uses, and their versions, are listed in
 ## Sign-off
 
 The installed `signoff` command is the project's sign-off, configured in
-`signoff/vsu_lane.toml`, `signoff/vsu_top.toml` and, for the ECO of release
-1.2, `signoff/vsu_top_eco.toml`, which include the locked limits of the
-specification. The ECO's configuration also holds the `[frozen]` table that
-compares its top with release 1.1's routed top, and its own goals. The command is a tool that this project needs
+`signoff/vsu_lane.toml` and `signoff/vsu_top.toml`, which include the locked
+limits of the specification. The command is a tool that this project needs
 and does not contain. Only a run that ends with SIGNOFF PASS is signed off.
 Open items stand in `signoff/pending`, each with its figure and cause.
+Release 1.2's ECO configuration, `signoff/vsu_top_eco.toml`, is kept in its
+commit.
 
 The lane must be signed off first: the top's `levels` check reads the lane's
 own run, and the top's IR analysis takes each lane's power from it. The
-same holds for the ECO's configuration.
+top's `equiv` and `rtl` checks compare with `scan_en` and the lanes' scan
+inputs held at 0, since the layout rewires those inputs to the top's scan
+segments. The segments are checked by `make scan-shift`.
 
 ## Documents
 
@@ -132,6 +136,7 @@ The repository carries no tags, so each release is named by its commit.
 | 1.0 | ee3d27d | run 09, from a clean clone of 0079e03 | first release |
 | 1.1 | 45e1718 | run 10, from a clean clone of 45e1718 | shorter LVT clock trees, scan chains reordered after the tree, the lanes' budgets met by the top, 8% less cell area at the top and 5% in the lane |
 | 1.2 | ea85db4 | run 11, from a clean clone of ea85db4 | DROOP.STICKY, a write-one-to-clear record of droops, added as a functional ECO of 48 cells on release 1.1's routed top; lanes unchanged |
+| 1.3 | b6271c1 | run 12, from a clean clone of b6271c1 | both levels rebuilt from the RTL with DROOP.STICKY in it, the outline held by the settings, twenty `clk` scan chains of 922 or 923 flops, `throttle` at 240 ps of output slack |
 
 The commits from 0079e03 to ee3d27d change only documents and
 `tools/README.rst`, so release 1.0's layout inputs are those of the clone
@@ -156,7 +161,10 @@ them, and is signed off with the two commands above and
 `signoff run signoff/vsu_top_eco.toml --release`. Release 1.2's layout
 inputs for the lane and the base top are those of release 1.1: the commits
 after 45e1718 leave the flow scripts, constraints and settings of both
-levels as they were.
+levels as they were. Release 1.3 is rebuilt with `git checkout b6271c1` and
+`make signoff RUN=12`, and signed off with the two commands above. The
+commits after b6271c1 change only documents, run records and
+`signoff/pending`.
 
 `make signoff` also builds the hand-off views into `build/handoff`, as the
 integration notes describe. The sign-off command (`signoff`) and the design
