@@ -74,7 +74,9 @@ TOP_ESTIMATE  := 17000
 # Stage runner
 # ----------------------------------------------------------------------------
 # $(call stage,NAME,OUTPUTS,INPUTS,COMMAND,SETTINGS): runs COMMAND unless the
-# outputs exist and the content of INPUTS and SETTINGS is unchanged.
+# outputs exist and the content of INPUTS and SETTINGS is unchanged. The
+# inputs' content is recorded as the stage starts, so an input edited while
+# the stage runs makes the next call run it again.
 define stage
 	@stamp=$(1).stamp
 	export STAMP_SETTINGS='$(strip $(5))'
@@ -83,9 +85,10 @@ define stage
 	  exit 0
 	fi
 	mkdir -p $(dir $(1))
+	scripts/stamp.sh start $$stamp -- $(3)
 	start=$$SECONDS
 	( $(4) ) 2>&1 | tee $(1).log
-	scripts/stamp.sh write $$stamp -- $(3)
+	scripts/stamp.sh write $$stamp
 	echo "$(1): $$((SECONDS - start)) s" | tee -a $(1).log
 endef
 

@@ -4,8 +4,12 @@
 # ----------------------------------------------------------------------------
 # stamp.sh check STAMP OUTPUT... -- INPUT...
 #   exit 0 when every output exists and the inputs hash to the stamp
-# stamp.sh write STAMP -- INPUT...
-#   record the hash of the inputs after a stage has run
+# stamp.sh start STAMP -- INPUT...
+#   record the hash of the inputs as a stage starts, into STAMP.started, and
+#   remove the old stamp, so that a stage that fails leaves none
+# stamp.sh write STAMP
+#   keep the hash recorded at the start once the stage has run, so that an
+#   input edited while the stage ran is seen as changed by the next check
 # STAMP_SETTINGS (if set) is hashed with the inputs, so a change of an
 # option re-runs the stage as a change of a file does.
 set -euo pipefail
@@ -42,9 +46,17 @@ case $mode in
     done
     [[ $(cat "$stamp") == "$(digest "$@")" ]]
     ;;
-  write)
+  start)
     mkdir -p "$(dirname "$stamp")"
-    digest "$@" > "$stamp"
+    rm -f "$stamp"
+    digest "$@" > "$stamp.started"
+    ;;
+  write)
+    if [[ ! -f $stamp.started ]]; then
+      echo "stamp.sh: no start record $stamp.started" >&2
+      exit 2
+    fi
+    mv "$stamp.started" "$stamp"
     ;;
   *)
     echo "stamp.sh: unknown mode $mode" >&2
