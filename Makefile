@@ -53,10 +53,12 @@ LANE_CHAINS  := $(LANE_DIR)/scan_chains.tsv
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 # The layout tool's timing views leave out the full adder's arc from CON to
-# SN, so a port path through a top adder reads optimistic in the top's view
-# (st_credit through the credit counter, 6.2 ps at SS). The lane's view is
-# checked in flat timing only.
-TOP_DONT_USE := FAx1*
+# SN, so a port path through an adder reads optimistic in a view (st_credit
+# through the top's credit counter, 6.2 ps at SS). Neither level uses the
+# cell, so that the top's sign-off and flat timing, which read the lanes
+# through their views, and integration, which reads the top's, take no
+# optimistic arc.
+ADDER_DONT_USE := FAx1*
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -66,6 +68,14 @@ TOP_RTL      ?= $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 LANE_SDC     ?= constraints/vsu_lane.sdc
 TOP_SDC      ?= constraints/vsu_top.sdc
 SDC_HELPERS  ?= /opt/signoff
+
+# Speed grades. One layout serves both; synthesis and layout work against
+# the faster grade's constraints (CLOCK_GRADE in the SDCs), and sign-off and
+# flat timing run at both.
+GRADE        := 1100mhz
+GRADES       := 1000mhz 1100mhz
+# Sign-off configuration of each level and grade
+grade_config  = signoff/$(1)$(if $(filter 1100mhz,$(2)),_1100mhz).toml
 
 LANE_ESTIMATE := 22000
 TOP_ESTIMATE  := 17000
@@ -79,7 +89,7 @@ TOP_ESTIMATE  := 17000
 # the stage runs makes the next call run it again.
 define stage
 	@stamp=$(1).stamp
-	export STAMP_SETTINGS='$(strip $(5))'
+	export STAMP_SETTINGS='$(strip $(5)) grade=$(GRADE)'
 	if scripts/stamp.sh check $$stamp $(2) -- $(3); then
 	  echo "$(1): inputs unchanged"
 	  exit 0
@@ -100,21 +110,21 @@ FLOORPLAN_SCRIPTS := $(READ_SCRIPTS) flow/common/outline.tcl flow/common/query.t
 PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
 CLOSE_SCRIPTS := $(READ_SCRIPTS) flow/common/report_stage.tcl flow/common/extract.tcl
 
-FLOW_ENV = FLOW_DONT_USE="$(DONT_USE)"
+FLOW_ENV = FLOW_DONT_USE="$(DONT_USE)" CLOCK_GRADE=$(GRADE)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-SYNTH_ENV = SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+SYNTH_ENV = CLOCK_GRADE=$(GRADE) SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
             SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" SYNTH_SDC_DIR=$(SDC_HELPERS)
 
-LANE_SYNTH = $(SYNTH_ENV) SYNTH_TOP=vsu_lane SYNTH_NETLIST=$(LANE_DIR)/synth.v \
+LANE_SYNTH = $(SYNTH_ENV) SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(ADDER_DONT_USE)" SYNTH_TOP=vsu_lane SYNTH_NETLIST=$(LANE_DIR)/synth.v \
              SYNTH_RTL="$(LANE_RTL)" SYNTH_MACRO_LIBS="$(SRAM_LIB)" \
              SYNTH_SDC=$(LANE_SDC) $(SYNTH_RUN) && \
              scripts/netlist_area.tcl $(LANE_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl \
                $(LANE_ESTIMATE) "" $(CELL_LEFS) $(SRAM_LEF)
 
-TOP_SYNTH  = $(SYNTH_ENV) SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(TOP_DONT_USE)" \
+TOP_SYNTH  = $(SYNTH_ENV) SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(ADDER_DONT_USE)" \
              SYNTH_TOP=vsu_top SYNTH_NETLIST=$(TOP_DIR)/synth.v \
              SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=vsu_lane \
              SYNTH_MACRO_LIBS="$(SRAM_LIB) $(wildcard $(SENSOR_LIB))" \
@@ -126,12 +136,12 @@ TOP_SYNTH  = $(SYNTH_ENV) SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(TOP_DONT_USE)" \
 synth-lane:
 	$(call stage,$(LANE_DIR)/synth,$(LANE_DIR)/synth.v $(LANE_DIR)/synth_summary.tcl, \
 	  $(LANE_RTL) $(LANE_SDC) $(SRAM_LIB) $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_area.tcl, \
-	  $(LANE_SYNTH),$(CELL_LIBS) $(SYNTH_DONT_USE))
+	  $(LANE_SYNTH),$(CELL_LIBS) $(SYNTH_DONT_USE) $(ADDER_DONT_USE))
 
 synth-top:
 	$(call stage,$(TOP_DIR)/synth,$(TOP_DIR)/synth.v $(TOP_DIR)/synth_summary.tcl, \
 	  $(TOP_RTL) $(TOP_SDC) $(SRAM_LIB) $(SENSOR_LIB) $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_area.tcl, \
-	  $(TOP_SYNTH),$(CELL_LIBS) $(SYNTH_DONT_USE) $(TOP_DONT_USE))
+	  $(TOP_SYNTH),$(CELL_LIBS) $(SYNTH_DONT_USE) $(ADDER_DONT_USE))
 
 # ----------------------------------------------------------------------------
 # Lane partition
@@ -258,9 +268,9 @@ place-top: floorplan-top
 # Top clock tree, routing and ECO
 # ----------------------------------------------------------------------------
 TOP_CLOSE_ENV = $(TOP_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(SENSOR_FAST) $(LANE_DIR)/vsu_lane_ff.lib" \
-                FLOW_LANE_CLOCK=$(LANE_CLOCK) FLOW_LANE_CONFIG=signoff/vsu_lane.toml
+                FLOW_LANE_CLOCK=$(LANE_CLOCK) FLOW_LANE_CONFIG=$(call grade_config,vsu_lane,$(GRADE))
 TOP_CLOSE    := $(CLOSE_SCRIPTS) flow/top/settings.tcl $(LANE_LIB) $(LANE_DIR)/vsu_lane_ff.lib \
-                flow/top/lane_budgets.tcl flow/common/port_budgets.tcl signoff/vsu_lane.toml $(LANE_CLOCK)
+                flow/top/lane_budgets.tcl flow/common/port_budgets.tcl $(call grade_config,vsu_lane,$(GRADE)) $(LANE_CLOCK)
 
 .PHONY: cts-top groute-top route-top eco-top eco-modes-top final-top
 cts-top: place-top
@@ -408,9 +418,12 @@ check-chain-balance-fails: place-top
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
 # ----------------------------------------------------------------------------
-# One session a corner and mode, each with its own views, two at a time. Both
+# One session a corner and mode, each with its own views, two at a time, at
+# each grade: build/flat at 1.0 GHz and build/flat_1100mhz at 1.1 GHz. Both
 # corners read the same extraction, since one set of RC rules serves them.
+# The margins are the grade's: setup at least 10 ps and hold at least 3 ps.
 FLAT_DIR = $(BUILD)/flat
+flat_dir = $(BUILD)/flat$(if $(filter 1100mhz,$(1)),_1100mhz)
 FLAT_ENV = FLAT_LANE_CONFIG=signoff/vsu_lane.toml \
            FLAT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SENSOR_LEF)" \
            FLAT_LANE_NETLIST=$(LANE_DIR)/final.v FLAT_TOP_NETLIST=$(TOP_DIR)/final.v \
@@ -418,31 +431,39 @@ FLAT_ENV = FLAT_LANE_CONFIG=signoff/vsu_lane.toml \
 FLAT_LIBS_ss = $(CELL_LIBS) $(SRAM_LIB) $(SENSOR_LIB)
 FLAT_LIBS_ff = $(FAST_LIBS) $(SENSOR_FAST)
 FLAT_RUN = $(PNR_RUN) scripts/flat_timing.tcl
+FLAT_MARGINS = FLAT_SETUP_MARGIN=10 FLAT_HOLD_MARGIN=3
 
 # $(call flat_session,CORNER,MODE,OUT,SDC[,LANE_CONFIG]): one session in the
-# background
+# background, at the grade in the shell variable grade (1000mhz if unset)
 flat_session = $(FLAT_ENV) FLAT_OUT=$(3) FLAT_SDC=$(4) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+               CLOCK_GRADE=$${grade:-1000mhz} \
                $(if $(5),FLAT_LANE_CONFIG=$(5)) \
                FLAT_LIBS="$(FLAT_LIBS_$(1))" $(FLAT_RUN) > $(3)/$(1)_$(2).log 2>&1 &
 
 .PHONY: flat-timing
 flat-timing: final-top
-	mkdir -p $(FLAT_DIR)
 	status=0
-	for mode in func shift; do
-	  $(call flat_session,ss,$$mode,$(FLAT_DIR),$(TOP_SDC))
-	  slow=$$!
-	  $(call flat_session,ff,$$mode,$(FLAT_DIR),$(TOP_SDC))
-	  fast=$$!
-	  wait $$slow || status=1
-	  wait $$fast || status=1
-	done
-	for run in ss_func ff_func ss_shift ff_shift; do
-	  grep -h "^flat" $(FLAT_DIR)/$$run.log || true
-	  corner=$${run%_*}
-	  mode=$${run#*_}
-	  grep -q "^flat $$corner $$mode: pass" $(FLAT_DIR)/$$run.log \
-	    || { echo "flat-timing: $$run did not pass"; grep -m 5 "Error" $(FLAT_DIR)/$$run.log || true; status=1; }
+	for grade in $(GRADES); do
+	  case $$grade in
+	    1100mhz) out=$(call flat_dir,1100mhz); lane_config=$(call grade_config,vsu_lane,1100mhz) ;;
+	    *)       out=$(call flat_dir,1000mhz); lane_config=$(call grade_config,vsu_lane,1000mhz) ;;
+	  esac
+	  mkdir -p $$out
+	  for mode in func shift; do
+	    $(FLAT_MARGINS) $(call flat_session,ss,$$mode,$$out,$(TOP_SDC),$$lane_config)
+	    slow=$$!
+	    $(FLAT_MARGINS) $(call flat_session,ff,$$mode,$$out,$(TOP_SDC),$$lane_config)
+	    fast=$$!
+	    wait $$slow || status=1
+	    wait $$fast || status=1
+	  done
+	  for run in ss_func ff_func ss_shift ff_shift; do
+	    grep -h "^flat" $$out/$$run.log | sed "s/^flat /flat $$grade /" || true
+	    corner=$${run%_*}
+	    mode=$${run#*_}
+	    grep -q "^flat $$corner $$mode: pass" $$out/$$run.log \
+	      || { echo "flat-timing: $$grade $$run did not pass"; grep -m 5 "Error" $$out/$$run.log || true; status=1; }
+	  done
 	done
 	exit $$status
 
@@ -467,7 +488,7 @@ flat-timing-fails: final-top
 	  if wait $$1; then
 	    echo "flat-timing-fails: $$2 passed the check"
 	    status=1
-	  elif grep -q "FAIL, negative.*$$3" $$4; then
+	  elif grep -q "FAIL,.*$$3" $$4; then
 	    grep -h "^flat.*\(slack\|margin\)" $$4
 	    echo "flat-timing-fails: $$2 rejected as it must be"
 	  else

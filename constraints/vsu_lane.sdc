@@ -24,10 +24,24 @@ if {[info exists ::env(PORT_DRIVERS)]} {
 # Clock
 # ============================================================================
 
+# Speed grade: 1000mhz by default, 1100mhz where sign-off's mode or the
+# implementation flow sets CLOCK_GRADE. One layout serves both grades; it is
+# built against the faster one (specification, section 15).
+if {[info exists ::env(CLOCK_GRADE)]} {
+    set clock_grade $::env(CLOCK_GRADE)
+} else {
+    set clock_grade 1000mhz
+}
+switch -- $clock_grade {
+    1000mhz { set main_period 1000 }
+    1100mhz { set main_period 909 }
+    default { error "vsu_lane.sdc: unknown CLOCK_GRADE $clock_grade" }
+}
+
 if {$timing_mode eq "shift"} {
     set clock_period 10000
 } else {
-    set clock_period 1000
+    set clock_period $main_period
 }
 
 create_clock -name clk -period $clock_period [get_ports clk]
@@ -115,23 +129,35 @@ proc main_budget {func_budget} {
     return $func_budget
 }
 
+# Budgets of each grade in ps: at 1.1 GHz the top's writeback and scan
+# ports take 36.4 and 45.5 ps less of the period than at 1.0 GHz, so those
+# arrive that much earlier at the lane pins; the command and chunk paths run
+# between registers of the two levels and keep their delays (specification,
+# section 15).
+set lane_budgets {
+    1000mhz { wb_data 480 wb_ctrl 600 cmd 480 chk 200 scan 700 }
+    1100mhz { wb_data 444 wb_ctrl 564 cmd 480 chk 200 scan 655 }
+}
+set budget [dict get $lane_budgets $clock_grade]
+
 # Writeback from the north ports above the lane
-port_delay input  $main_clock [main_budget 480] [get_ports {wb_even_data[*] wb_odd_data[*]}]
-port_delay input  $main_clock [main_budget 600] \
+port_delay input  $main_clock [main_budget [dict get $budget wb_data]] \
+    [get_ports {wb_even_data[*] wb_odd_data[*]}]
+port_delay input  $main_clock [main_budget [dict get $budget wb_ctrl]] \
     [get_ports {wb_even_valid wb_even_idx[*] wb_odd_valid wb_odd_idx[*]}]
 
 # Commands, reset and lane number from top registers
-port_delay input  $main_clock [main_budget 480] [get_ports {cmd_* rst_n lane_id[*]}]
+port_delay input  $main_clock [main_budget [dict get $budget cmd]] [get_ports {cmd_* rst_n lane_id[*]}]
 
 # Chunks to the top flight registers
-port_delay output $main_clock [main_budget 200] [get_ports chk_*]
+port_delay output $main_clock [main_budget [dict get $budget chk]] [get_ports chk_*]
 
 # Scan chains. The top times its scan ports at half the period in every
 # mode, and a lane's chain ends travel up to 260 um to the west edge (500 +
-# 35 buffer + 156 wire, rounded to 700), so the lane keeps 300 ps for its own
-# first and last stage in func mode.
-port_delay input  $main_clock [main_budget 700] [get_ports scan_in[*]]
-port_delay output $main_clock [main_budget 700] [get_ports scan_out[*]]
+# 35 buffer + 156 wire, rounded to 700 at 1.0 GHz), so the lane keeps 300 ps
+# for its own first and last stage in func mode.
+port_delay input  $main_clock [main_budget [dict get $budget scan]] [get_ports scan_in[*]]
+port_delay output $main_clock [main_budget [dict get $budget scan]] [get_ports scan_out[*]]
 
 # scan_en is held by case analysis in both sign-off modes and is left free
 # and untimed in the flow, as at the top.

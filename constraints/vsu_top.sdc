@@ -24,10 +24,24 @@ if {[info exists ::env(PORT_DRIVERS)]} {
 # Clocks
 # ============================================================================
 
+# Speed grade: 1000mhz by default, 1100mhz where sign-off's mode or the
+# implementation flow sets CLOCK_GRADE. One layout serves both grades; it is
+# built against the faster one (specification, section 15).
+if {[info exists ::env(CLOCK_GRADE)]} {
+    set clock_grade $::env(CLOCK_GRADE)
+} else {
+    set clock_grade 1000mhz
+}
+switch -- $clock_grade {
+    1000mhz { set main_period 1000 }
+    1100mhz { set main_period 909 }
+    default { error "vsu_top.sdc: unknown CLOCK_GRADE $clock_grade" }
+}
+
 if {$timing_mode eq "shift"} {
     set clock_period 10000
 } else {
-    set clock_period 1000
+    set clock_period $main_period
 }
 set apb_period 10000
 
@@ -85,25 +99,28 @@ proc port_delay {direction clock budget ports} {
     set_${direction}_delay {*}$clock -min 0 $ports
 }
 
-# In shift mode every port of clk gets half the period
-proc main_budget {func_budget} {
+# Functional budgets are shares of the period: 400, 550 and 450 ps at
+# 1.0 GHz, and 363.6, 500.0 and 409.1 ps at 1.1 GHz, rounded up to 0.1 ps so
+# that a budget is never below its share. In shift mode every port of clk
+# gets half the period.
+proc main_budget {share} {
     global timing_mode clock_period
     if {$timing_mode eq "shift"} {
         return [expr {$clock_period / 2}]
     }
-    return $func_budget
+    return [expr {ceil($share * $clock_period * 10.0 - 1e-6) / 10.0}]
 }
 
-# Writeback from the vector execution cluster
-port_delay input  $main_clock [main_budget 400] [get_ports {wb_even_* wb_odd_*}]
+# Writeback from the vector execution cluster, 40% of the period
+port_delay input  $main_clock [main_budget 0.40] [get_ports {wb_even_* wb_odd_*}]
 
-# Issue, throttle and main reset
-port_delay input  $main_clock [main_budget 550] [get_ports {iss_valid iss_desc[*] iss_mask[*] rst_n}]
-port_delay output $main_clock [main_budget 550] [get_ports {iss_ready iss_read_done throttle}]
+# Issue, throttle and main reset, 55%
+port_delay input  $main_clock [main_budget 0.55] [get_ports {iss_valid iss_desc[*] iss_mask[*] rst_n}]
+port_delay output $main_clock [main_budget 0.55] [get_ports {iss_ready iss_read_done throttle}]
 
-# Store line port to the L1 data cache
-port_delay input  $main_clock [main_budget 450] [get_ports st_credit]
-port_delay output $main_clock [main_budget 450] [get_ports {st_valid st_addr[*] st_data[*] st_be[*]}]
+# Store line port to the L1 data cache, 45%
+port_delay input  $main_clock [main_budget 0.45] [get_ports st_credit]
+port_delay output $main_clock [main_budget 0.45] [get_ports {st_valid st_addr[*] st_data[*] st_be[*]}]
 
 # APB
 port_delay input  $apb_clock [expr {$apb_period / 2}] \
@@ -134,12 +151,13 @@ port_delay output $apb_clock  [expr {$apb_period / 2}]   [get_ports {scan_out[20
 
 # The two clocks are asynchronous. Every crossing ends on a two-stage
 # synchronizer or on a held word whose enable comes through one, so each is
-# bounded to one clk period and has no hold check.
+# bounded to one clk period of the grade (1,000 or 909 ps), in both modes,
+# and has no hold check.
 
 # Bound on crossings from clk into apb_clk
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $main_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # Bound on crossings from apb_clk into clk
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $main_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # No hold check on asynchronous crossings into apb_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # No hold check on asynchronous crossings into clk

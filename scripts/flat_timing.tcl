@@ -570,20 +570,25 @@ if {[llength $hop_holds]} {
 # ----------------------------------------------------------------------------
 # Verdict and path record
 # ----------------------------------------------------------------------------
+# Margins that the grade asks of flat timing (FLAT_SETUP_MARGIN and
+# FLAT_HOLD_MARGIN, in ps; 0 where unset)
+set setup_margin [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0.0}]
+set hold_margin  [expr {[info exists ::env(FLAT_HOLD_MARGIN)]  ? $::env(FLAT_HOLD_MARGIN)  : 0.0}]
+note [format "margins asked: setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin]
 set failures {}
-if {$setup_worst < 0} {
-  lappend failures "setup slack"
+if {$setup_worst < $setup_margin} {
+  lappend failures [format "setup slack under %.1f ps" $setup_margin]
 }
-if {$hold_worst < 0} {
-  lappend failures "hold slack"
+if {$hold_worst < $hold_margin} {
+  lappend failures [format "hold slack under %.1f ps" $hold_margin]
 }
 # A lane is signed off against its budgets, so a top path that misses one
 # fails here whatever its slack through the lane.
 if {[lindex $least_margin 0] < 0 || [lindex $least_early_margin 0] < 0} {
-  lappend failures "lane budget margin"
+  lappend failures "negative lane budget margin"
 }
 if {[llength $failures]} {
-  note "FAIL, negative [join $failures { and }]"
+  note "FAIL, [join $failures { and }]"
 } else {
   note pass
 }
