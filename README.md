@@ -162,9 +162,11 @@ them, and is signed off with the two commands above and
 inputs for the lane and the base top are those of release 1.1: the commits
 after 45e1718 leave the flow scripts, constraints and settings of both
 levels as they were. Release 1.3 is rebuilt with `git checkout b6271c1` and
-`make signoff RUN=12`, and signed off with the two commands above. The
-commits after b6271c1 change only documents, run records and
-`signoff/pending`.
+`make signoff RUN=12`, and signed off with the two commands above. Of the
+commits after b6271c1 up to release 1.4's work, b5e5a28, ed34a6d and 9ac5279 change
+documents, run records and `signoff/pending`, and f79f2c9 changes `.ci/run`,
+which runs the top's function checks beside the lane's. None of them
+changes the RTL, the constraints or the flow's scripts and settings.
 
 `make signoff` also builds the hand-off views into `build/handoff`, as the
 integration notes describe. The sign-off command (`signoff`) and the design
