@@ -24,7 +24,10 @@ TOP_LEF       := $(TOP_DIR)/vsu_top.lef
 TOP_LIBS      := $(foreach corner,$(CORNERS),$(TOP_DIR)/vsu_top_$(corner).lib)
 TOP_SPEFS     := $(TOP_LIBS:.lib=.spef)
 TOP_CLOCKS    := $(TOP_LIBS:.lib=_clocks.tsv)
-TOP_MODE_SDCS := $(TOP_DIR)/vsu_top_func.sdc $(TOP_DIR)/vsu_top_shift.sdc
+# Constraints of each grade and mode: vsu_top_func.sdc at 1.0 GHz and
+# vsu_top_1100mhz_func.sdc at 1.1 GHz, and so on
+TOP_MODE_SDCS := $(foreach grade,$(GRADES),$(foreach mode,func shift, \
+                   $(TOP_DIR)/vsu_top$(if $(filter 1100mhz,$(grade)),_1100mhz)_$(mode).sdc))
 
 # $(call TOP_VIEW,CORNER,MODE,SCRIPT,SETTINGS): one session on the routed top
 TOP_VIEW = $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/7_eco.odb FLOW_VIEWS=$(TOP_DIR) \
@@ -35,14 +38,18 @@ TOP_VIEW = $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/7_eco.odb FLOW_VIEWS=$(TOP_DIR) \
 # clock-to-output, and each constraint session with the extraction of its
 # corner. Mode shift has no view of its own: written at SS, it equalled the
 # func view to 0.001 ps, since the model keeps the scan paths whatever
-# scan_en holds and the clock period enters no arc.
-TOP_VIEWS_RUN = $(call TOP_VIEW,ss,func,abstract,FLOW_ABSTRACT_LEF=$(TOP_LEF)) && \
-                $(call TOP_VIEW,tt,func,abstract) && \
-                $(call TOP_VIEW,ff,func,abstract) && \
-                $(call TOP_VIEW,ss,func,constraints,FLOW_WRITE_SDC=$(TOP_DIR)/vsu_top_func.sdc) && \
-                $(call TOP_VIEW,tt,func,constraints) && \
-                $(call TOP_VIEW,ff,func,constraints) && \
-                $(call TOP_VIEW,ss,shift,constraints,FLOW_WRITE_SDC=$(TOP_DIR)/vsu_top_shift.sdc)
+# scan_en holds and the clock period enters no arc. For the same reason one
+# set of views serves both grades; they are written with the 1.0 GHz
+# constraints, and each grade has its own SDC of each mode.
+TOP_VIEWS_RUN = $(call TOP_VIEW,ss,func,abstract,CLOCK_GRADE=1000mhz FLOW_ABSTRACT_LEF=$(TOP_LEF)) && \
+                $(call TOP_VIEW,tt,func,abstract,CLOCK_GRADE=1000mhz) && \
+                $(call TOP_VIEW,ff,func,abstract,CLOCK_GRADE=1000mhz) && \
+                $(call TOP_VIEW,ss,func,constraints,CLOCK_GRADE=1100mhz FLOW_WRITE_SDC=$(TOP_DIR)/vsu_top_1100mhz_func.sdc) && \
+                $(call TOP_VIEW,ss,shift,constraints,CLOCK_GRADE=1100mhz FLOW_WRITE_SDC=$(TOP_DIR)/vsu_top_1100mhz_shift.sdc) && \
+                $(call TOP_VIEW,ss,func,constraints,CLOCK_GRADE=1000mhz FLOW_WRITE_SDC=$(TOP_DIR)/vsu_top_func.sdc) && \
+                $(call TOP_VIEW,tt,func,constraints,CLOCK_GRADE=1000mhz) && \
+                $(call TOP_VIEW,ff,func,constraints,CLOCK_GRADE=1000mhz) && \
+                $(call TOP_VIEW,ss,shift,constraints,CLOCK_GRADE=1000mhz FLOW_WRITE_SDC=$(TOP_DIR)/vsu_top_shift.sdc)
 
 .PHONY: abstract-top
 abstract-top: final-top abstract-lane

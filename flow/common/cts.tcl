@@ -43,9 +43,13 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+set sink_slew_limit {}
+if {[info exists clock_max_sink_slew]} {
+  set sink_slew_limit [list -max_sink_slew $clock_max_sink_slew]
+}
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -root_buf $clock_root_cell -tree_buf $clock_tree_cell \
-  -sink_clustering_buffer $clock_leaf_cell -buf_list $clock_cells
+  -sink_clustering_buffer $clock_leaf_cell -buf_list $clock_cells {*}$sink_slew_limit
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

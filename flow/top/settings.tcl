@@ -101,6 +101,11 @@ set port_register_edge    1.08
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# A limit on the slew at each register pin, at SS. With the aim alone, the
+# tree took a register 31 um from the rest of its gated cluster into that
+# cluster's leaf, and its pin read 67.5 ps at TT once routed, over the
+# kit's 60 ps.
+set clock_max_sink_slew 60
 # The sensor's clock pin is timed against the top registers, with no lead,
 # since its inputs need only 15 ps of hold.
 lappend hung_clocks droop_temp_sensor {clk} 0
@@ -132,5 +137,12 @@ set port_hold_ports    {iss_valid iss_desc[*] iss_mask[*] rst_n st_credit}
 for {set bit 0} {$bit < 20} {incr bit} {
   lappend port_hold_ports "scan_in\[$bit\]"
 }
-# Outputs repaired against the period less a guard, in ps
+# Outputs repaired against the period less a guard, in ps. The lane chains
+# end on scan_out[0] to [19] through wire alone, and flat timing, which
+# counts their budgets from the mean over the lanes' registers too, read
+# them 38 ps later than the top with the lanes' views (-31.3 against +7.0 ps
+# at 909 ps), so they take that and the 10 ps margin of the grade.
 set port_output_guards {throttle 160}
+for {set bit 0} {$bit < 20} {incr bit} {
+  lappend port_output_guards "scan_out\[$bit\]" 50
+}
