@@ -506,8 +506,8 @@ flat-timing-fails: final-top
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the project's own checks on the routed design, then
-# the sign-off command on the lane and on the top, each recorded. Every step
-# runs; the target fails if any of them failed.
+# the sign-off command on the lane and on the top at each grade, each
+# recorded. Every step runs; the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
@@ -531,6 +531,8 @@ signoff: final-top
 	step=port-coverage-fails; run $$step $(MAKE) port-coverage-fails
 	step=signoff-lane;    run $$step signoff run signoff/vsu_lane.toml --record -j $(SIGNOFF_JOBS)
 	step=signoff-top;     run $$step signoff run signoff/vsu_top.toml --record -j $(SIGNOFF_JOBS)
+	step=signoff-lane-1100mhz; run $$step signoff run signoff/vsu_lane_1100mhz.toml --record -j $(SIGNOFF_JOBS)
+	step=signoff-top-1100mhz;  run $$step signoff run signoff/vsu_top_1100mhz.toml --record -j $(SIGNOFF_JOBS)
 	[ $$status -eq 0 ] || echo "signoff: failed:$$failed"
 	exit $$status
 

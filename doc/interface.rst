@@ -35,7 +35,7 @@ from the block.
    ================  =====  =====  ==============================================
    Port              Dir    Width  Description
    ================  =====  =====  ==============================================
-   ``clk``           in     1      Main clock, 1.0 GHz
+   ``clk``           in     1      Main clock, 1.0 or 1.1 GHz (section 10)
    ``rst_n``         in     1      Main reset, active low, synchronous to ``clk``
    ``apb_clk``       in     1      APB clock, 100 MHz, asynchronous to ``clk``
    ``apb_rst_n``     in     1      APB reset, active low, synchronous to ``apb_clk``
@@ -321,7 +321,8 @@ STICKY is set at the end of every ``clk`` cycle in which the droop register
 holds 1, called a droop cycle below. A write to DROOP with bit 1 at 1 clears
 it. A write with bit 1 at 0 changes nothing, and FLAG ignores writes. The
 clear takes effect in one ``clk`` cycle K, at most 5 ``clk`` cycles after
-the write completes (4 cycles and the crossing's 1 ns bound). Droop cycles
+the write completes (4 cycles and the crossing's bound of one ``clk``
+period). Droop cycles
 before K are cleared with it, and a droop in cycle K or later leaves STICKY
 set.
 
@@ -450,3 +451,73 @@ presented at the top at or before the edge that accepts it. When the lane
 samples ``rst_n`` low at edge R, its outputs are idle from edge R+1, and it
 takes commands and writebacks again from the second edge after the last low
 sample. ``lane_id`` is static.
+
+10. Port timing
+===============
+
+Every port is timed against a budget counted from the mean clock arrival at
+the registers of its level, the whole block's registers for ``vsu_top`` and
+the lane's own registers for ``vsu_lane``. The budgets below are maximum
+input and output delays, and every minimum delay is 0 ps. Each input is
+driven by a ``BUFx4_ASAP7_75t_L`` and each output drives 10 fF. In mode
+``func`` the period of ``clk`` is 1,000 ps at the 1.0 GHz grade and 909 ps
+at the 1.1 GHz grade. In mode ``shift`` both clocks run at 10 ns. The
+specification (Baghlan-VSU specification, section 15) derives the figures
+of both grades.
+
+The functional ports of the top on ``clk`` have the following budgets.
+
+.. table:: Top-level port budgets on ``clk``, mode ``func``
+
+   ====================  =====  ========  ========  ==========================================================
+   Group                 Dir    1.0 GHz   1.1 GHz   Ports
+   ====================  =====  ========  ========  ==========================================================
+   Writeback             in     400 ps    363.6 ps  ``wb_even_*``, ``wb_odd_*``
+   Issue and reset       in     550 ps    500.0 ps  ``iss_valid``, ``iss_desc``, ``iss_mask``, ``rst_n``
+   Issue and throttle    out    550 ps    500.0 ps  ``iss_ready``, ``iss_read_done``, ``throttle``
+   Store credit          in     450 ps    409.1 ps  ``st_credit``
+   Store line            out    450 ps    409.1 ps  ``st_valid``, ``st_addr``, ``st_data``, ``st_be``
+   ====================  =====  ========  ========  ==========================================================
+
+The scan and APB ports have half the period of their clock in both modes.
+In mode ``shift`` every other port of ``clk`` also has 5,000 ps.
+
+.. table:: Scan and APB port budgets
+
+   ============================================  =====  ===========  ========  ========  ==========
+   Ports                                         Dir    Clock        1.0 GHz   1.1 GHz   Mode shift
+   ============================================  =====  ===========  ========  ========  ==========
+   ``scan_in[19:0]``                             in     ``clk``      500 ps    454.5 ps  5,000 ps
+   ``scan_out[19:0]``                            out    ``clk``      500 ps    454.5 ps  5,000 ps
+   ``apb_rst_n``, APB inputs, ``scan_in[20]``    in     ``apb_clk``  5,000 ps  5,000 ps  5,000 ps
+   APB outputs, ``scan_out[20]``                 out    ``apb_clk``  5,000 ps  5,000 ps  5,000 ps
+   ============================================  =====  ===========  ========  ========  ==========
+
+The paths between ``clk`` and ``apb_clk`` are bounded by one ``clk``
+period of the grade, counted without clock latency, in both modes. They
+have no hold check.
+
+.. table:: Crossings between ``clk`` and ``apb_clk``
+
+   ===========================  ==========  ==========  ==========
+   Direction                    1.0 GHz     1.1 GHz     Hold check
+   ===========================  ==========  ==========  ==========
+   ``clk`` to ``apb_clk``       1,000 ps    909 ps      none
+   ``apb_clk`` to ``clk``       1,000 ps    909 ps      none
+   ===========================  ==========  ==========  ==========
+
+Each lane has the following budgets. In mode ``shift`` every lane port has
+60% of the 10 ns period.
+
+.. table:: Lane port budgets
+
+   =========================================  =====  ========  ========  ==========
+   Ports                                      Dir    1.0 GHz   1.1 GHz   Mode shift
+   =========================================  =====  ========  ========  ==========
+   ``wb_even_data``, ``wb_odd_data``          in     480 ps    444 ps    6,000 ps
+   ``wb_*_valid``, ``wb_*_idx``               in     600 ps    564 ps    6,000 ps
+   ``cmd_*``, ``rst_n``, ``lane_id``          in     480 ps    480 ps    6,000 ps
+   ``chk_*``                                  out    200 ps    200 ps    6,000 ps
+   ``scan_in``                                in     700 ps    655 ps    6,000 ps
+   ``scan_out``                               out    700 ps    655 ps    6,000 ps
+   =========================================  =====  ========  ========  ==========

@@ -17,8 +17,9 @@ lines. A unit-stride store is the case of one field. The droop and thermal
 sensor sits inside the block. Its temperature code is read over APB, and its
 droop flag drives the ``throttle`` output.
 
-The block is built in ASAP7 at 1.0 GHz. It has two levels. The lane partition
-``vsu_lane`` is hardened once and placed four times (``u_lane0`` to
+The block is built in ASAP7 for two speed grades of ``clk``, 1.0 GHz and
+1.1 GHz, which share one layout (section 15). It has two levels. The lane
+partition ``vsu_lane`` is hardened once and placed four times (``u_lane0`` to
 ``u_lane3``). The top level ``vsu_top`` holds the issue logic, the crossbar,
 the store queue, the byte rotator, the sensor interface and the APB registers.
 Everything seen at the ports and registers is specified in the interface
@@ -30,7 +31,8 @@ them.
 ==========================================  ==============================  ================
 Item                                        Target                          Plan
 ==========================================  ==============================  ================
-Main clock ``clk``                          1.0 GHz at SS, 0.63 V, 100 C    1.0 GHz
+Main clock ``clk``, 1.0 GHz grade           1.0 GHz at SS, 0.63 V, 100 C    1.0 GHz
+Main clock ``clk``, 1.1 GHz grade           1.1 GHz at the same corner      1.1 GHz
 APB clock ``apb_clk``                       100 MHz, asynchronous           100 MHz
 Unit-stride rate                            1 line a cycle                  1 line a cycle
 8-field rate (fields alternate banks)       1 line a cycle                  1 line a cycle
@@ -303,8 +305,8 @@ arrival misses its budget.
 
 ``apb_clk`` has its own small tree in the APB block. All crossings between
 ``clk`` and ``apb_clk`` are two-stage synchronizers or held words qualified by
-a synchronized toggle. Their paths are bounded by a maximum delay of 1.0 ns,
-without hold checks.
+a synchronized toggle. Their paths are bounded by a maximum delay of one
+``clk`` period of the grade (section 15), without hold checks.
 
 Clock gates are ICG cells behind the wrapper ``vsu_clock_gate``, with their
 test enable on ``scan_en``.
@@ -415,7 +417,7 @@ scan on the west edge. Every top-level port has a buffer in top-level rows.
 The droop register is held in a region 8 um wide under the ``throttle``
 port, 1.08 to 6.48 um below the north edge, so that the wire from the
 sensor lies on its input side, which has the whole cycle, and not on the
-port's 550 ps output budget.
+port's output budget (550 ps at 1.0 GHz, 500.0 ps at 1.1 GHz).
 
 Utilization is counted over each level's own area by the floorplan check
 script. The sign-off figure counts the hardened lanes as macros of the top, so
@@ -432,8 +434,8 @@ M8 and M9 straps and via stacks down to the sensor's M4 pins, fed from two
 bump points of its own.
 
 The 3% static IR-drop limit on VDD and VSS is shared as 1% in the lane and 2%
-at the top, and VDDS is held to 2%. Each SRAM counts 1.5 mW, whole, and the
-sensor draws 2 mA. The kit gives the SRAM one typical view, with internal
+at the top, and VDDS is held to 2%. Each SRAM counts 1.5 mW at 1.0 GHz
+(1.65 mW at 1.1 GHz, section 15), whole, and the sensor draws 2 mA. The kit gives the SRAM one typical view, with internal
 power and leakage that the power analysis would add to the 1.5 mW (about
 5.5 mW a macro on the sustained workload, run 07). The project writes its own
 SRAM views at SS, TT and FF instead: the typical view's timing figures at each
@@ -493,8 +495,8 @@ The block has 21 chains on 21 port pairs (interface document, section 2):
 twenty on ``clk`` and one on ``apb_clk``. Shift runs in mode ``shift`` with
 ``clk`` and ``apb_clk`` at 10 ns. The top's scan ports are budgeted at half
 the period of their clock. A lane's ``scan_in`` and ``scan_out`` keep their
-own budgets of 700 ps in mode ``func`` and 6,000 ps in mode ``shift``, with
-a minimum of 0 ps.
+own budgets of 700 ps (655 ps at 1.1 GHz) in mode ``func`` and 6,000 ps in
+mode ``shift``, with a minimum of 0 ps.
 
 10.1 Chain plan
 ---------------
@@ -816,9 +818,9 @@ Signal                      From                    To                          
 ==========================  ======================  ==========================  =================
 
 Each signal leaves a register and enters a first stage with no logic
-between them. Like the existing crossings, the paths are bounded by the
-1.0 ns maximum delay without hold checks. The APB reset's synchronized state
-in the main domain already exists and gains one load.
+between them. Like the existing crossings, the paths are bounded by one
+``clk`` period without hold checks (section 7). The APB reset's synchronized
+state in the main domain already exists and gains one load.
 
 14.4 Droop path
 ---------------
@@ -832,3 +834,158 @@ term comes from ``droop_copy``, so the droop register drives only
 adds one input pin to ``sensor_droop``, whose path has the whole cycle.
 The layout holds the droop register in a region under the ``throttle`` port
 (section 8).
+
+15. Speed grade of 1.1 GHz
+==========================
+
+Release 1.4 adds a speed grade with ``clk`` at 1.1 GHz. Each level keeps
+one layout for both grades. The layout is built against the constraints of
+the 1.1 GHz grade and signed off at both clocks, so every part can be sold
+at either grade.
+
+15.1 Clock and corner
+---------------------
+
+In mode ``func`` the period of ``clk`` is 909 ps (1/1.1 GHz is 909.09 ps).
+The corner is that of the 1.0 GHz grade: SS at 0.63 V and 100 C with 5%
+OCV, 30 ps of setup and 8 ps of hold uncertainty, and hold checked at FF.
+``apb_clk`` stays at 100 MHz, and scan shift runs both clocks at 10 ns as
+before. The constraints take the grade from the environment variable
+``CLOCK_GRADE`` (``1000mhz`` by default, or ``1100mhz``).
+
+The crossings between ``clk`` and ``apb_clk`` are bounded by one ``clk``
+period, which is 909 ps at 1.1 GHz and 1,000 ps at 1.0 GHz, and have no
+hold checks.
+
+15.2 Port budgets of the top
+----------------------------
+
+The top's port budgets keep their shares of the period. The constraints
+round each budget up to 0.1 ps, so that no budget falls below its share.
+At 909 ps this takes the issue budget from 499.95 to 500.0 ps and the store
+budget from 409.05 to 409.1 ps. The table gives the maximum input and output
+delays, counted from the mean clock arrival at the block's registers. Every
+minimum is 0 ps.
+
+====================================  ========  ==========  ==========
+Ports                                 Share     1.0 GHz     1.1 GHz
+====================================  ========  ==========  ==========
+Writeback                             40%       400 ps      363.6 ps
+Issue, ``throttle`` and ``rst_n``     55%       550 ps      500.0 ps
+Store line port                       45%       450 ps      409.1 ps
+Scan ports of ``clk``                 50%       500 ps      454.5 ps
+APB and scan ports of ``apb_clk``     50%       5,000 ps    5,000 ps
+====================================  ========  ==========  ==========
+
+The APB share is taken of the ``apb_clk`` period, which does not change. In
+mode ``shift`` every port of ``clk`` has half of the 10 ns period at both
+grades.
+
+15.3 Power
+----------
+
+Each SRAM (``fakeregfile_64x64``) is counted at 1.65 mW at 1.1 GHz, which
+is the 1.5 mW of section 9 scaled with the clock. The sensor draws its
+2 mA (1.4 mW at 0.7 V) at both grades, because its current does not depend
+on the clock.
+
+15.4 Sensor
+-----------
+
+The sensor's own figures do not scale with the clock. Its inputs keep 60 ps
+of setup and 15 ps of hold, and its droop flag and temperature code are
+valid 280 ps after the edge at SS. The table gives what these figures and
+the ``throttle`` budget leave of the cycle once the 30 ps of setup
+uncertainty is taken off. The time left covers the wire and the register's
+setup or clock-to-output.
+
+=================================================  ==========================  ========  ========
+Path                                               Time left                   1.0 GHz   1.1 GHz
+=================================================  ==========================  ========  ========
+Sensor output to the droop or code register        period - 280 - 30           690 ps    599 ps
+Sensor interface register to ``en`` or ``trim``    period - 60 - 30            910 ps    819 ps
+Droop register to the ``throttle`` port            period - 55% budget - 30    420 ps    379 ps
+=================================================  ==========================  ========  ========
+
+Note that the constraints derate the sensor's delays by 10% at every
+corner, because its TT and FF views are scaled from SS. Timing therefore
+takes the outputs as valid after 308 ps at SS, which leaves 571 ps to the
+droop and code registers at 909 ps. The hold check at a sensor input asks
+for 23 ps at FF (15 ps and the 8 ps of hold uncertainty) at both grades.
+The droop path keeps its two cycles (section 5).
+
+15.5 Figures that stay
+----------------------
+
+The cycle figures do not change. Both workloads sustain one line a cycle, a
+unit-stride store takes at most 14 cycles from issue to the store port, and
+the droop flag reaches the ``throttle`` receiver in 2 cycles. The outline,
+the utilization targets, the channels and the routing layers are those of
+the 1.0 GHz grade. So are the SLVT share of at most 32% of the cells of a
+level and the IR-drop shares of 1% in the lane, 2% at the top and 2% on VDDS
+(section 9).
+
+15.6 Lane port budgets
+----------------------
+
+The lanes' port budgets are derived again for 909 ps. They count from the
+mean clock of the lane's registers, as in section 7. At 1.0 GHz the
+writeback and command budgets are the arrivals that flat timing of the
+routed block measured at the lane pins, with 30 to 40 ps to spare
+(Baghlan-VSU integration notes, section 9.2). The scan budget covers the
+top's 500 ps, its port buffer (35 ps) and 156 ps of wire over up to 260 um
+from the west edge, rounded up to 700 ps.
+
+At 1.1 GHz the top's writeback and scan ports take 36.4 ps and 45.5 ps less
+of the period, so those signals arrive that much earlier at the lane pins.
+The lane budgets shrink by the same amounts, rounded up to whole
+picoseconds. The commands, ``rst_n``, ``lane_id`` and the chunks run between
+registers of the two levels, so their delays do not depend on the period and
+their budgets stay. The table gives the maximum delays, and every minimum
+is 0 ps.
+
+=====================================  =====  ==========  ==================================  ==========
+Lane ports                             Dir    1.0 GHz     Derivation at 909 ps                1.1 GHz
+=====================================  =====  ==========  ==================================  ==========
+``wb_*_data``                          in     480 ps      480 - 36.4 = 443.6, rounded up      444 ps
+``wb_*_valid``, ``wb_*_idx``           in     600 ps      600 - 36.4 = 563.6, rounded up      564 ps
+``cmd_*``, ``rst_n``, ``lane_id``      in     480 ps      register to register, unchanged     480 ps
+``chk_*``                              out    200 ps      register to register, unchanged     200 ps
+``scan_in``, ``scan_out``              both   700 ps      700 - 45.5 = 654.5, rounded up      655 ps
+Every port, mode ``shift``             both   6,000 ps    60% of 10 ns, unchanged             6,000 ps
+=====================================  =====  ==========  ==================================  ==========
+
+Because the layout is built at 909 ps, the top's flow writes its path
+limits on the lane inputs (section 7) from the 1.1 GHz budgets.
+
+15.7 Margins
+------------
+
+The table gives the least slack that the grade allows. The margins apply
+at both corners in modes ``func`` and ``shift``, and flat timing of the
+block runs at both clocks.
+
+================================  ==========  ==========  =====================
+Margin                            Lane        Top         Flat timing
+================================  ==========  ==========  =====================
+Setup at 909 ps                   +10 ps      +10 ps      +10 ps
+Hold                              +5 ps       +5 ps       +3 ps
+Lane port budgets                                         0 ps at both clocks
+================================  ==========  ==========  =====================
+
+15.8 Implementation
+-------------------
+
+Synthesis and layout of both levels work against the 1.1 GHz constraints,
+and each layout is then signed off in two configurations, ``vsu_lane`` and
+``vsu_top`` at 1.0 GHz and ``vsu_lane_1100mhz`` and ``vsu_top_1100mhz`` at
+1.1 GHz. Both configurations of a level read the same layout, netlist and
+extraction.
+
+From release 1.4 both levels are synthesized without the full adder
+``FAx1``. The timing views that the layout tool writes leave out its
+``CON`` to ``SN`` arc, and the top's layout and sign-off read the lanes
+through those views, so a lane path through that arc would be timed
+optimistically. Release 1.3 already left it out of the top.
+
+The run record of release 1.4 gives the measured figures of both grades.
