@@ -468,21 +468,25 @@ flat-timing: final-top
 	exit $$status
 
 # The script must reject the routed design with the main clock at half its
-# period, with a hold uncertainty beyond the worst hold slack, and against
-# lane command budgets that the top cannot meet.
+# period, with a hold uncertainty beyond the worst hold slack, against lane
+# command budgets that the top cannot meet, and at 909 ps with a setup
+# margin of a whole period.
 FLAT_BAD_PERIOD := tests/cases/flat_short_period.sdc
 FLAT_BAD_HOLD   := tests/cases/flat_hold_uncertainty.sdc
 FLAT_BAD_BUDGET := tests/cases/flat_tight_lane_budget.toml
 
 .PHONY: flat-timing-fails
 flat-timing-fails: final-top
-	mkdir -p $(FLAT_DIR)/bad_period $(FLAT_DIR)/bad_hold $(FLAT_DIR)/bad_budget
+	mkdir -p $(FLAT_DIR)/bad_period $(FLAT_DIR)/bad_hold $(FLAT_DIR)/bad_budget $(FLAT_DIR)/bad_margin
 	$(call flat_session,ss,func,$(FLAT_DIR)/bad_period,$(FLAT_BAD_PERIOD))
 	period=$$!
 	$(call flat_session,ff,func,$(FLAT_DIR)/bad_hold,$(FLAT_BAD_HOLD))
 	hold=$$!
 	$(call flat_session,ss,func,$(FLAT_DIR)/bad_budget,$(TOP_SDC),$(FLAT_BAD_BUDGET))
 	budget=$$!
+	grade=1100mhz
+	FLAT_SETUP_MARGIN=909 $(call flat_session,ss,func,$(FLAT_DIR)/bad_margin,$(TOP_SDC),$(call grade_config,vsu_lane,1100mhz))
+	margin=$$!
 	status=0
 	check() {
 	  if wait $$1; then
@@ -500,6 +504,7 @@ flat-timing-fails: final-top
 	check $$period $(FLAT_BAD_PERIOD) "setup slack" $(FLAT_DIR)/bad_period/ss_func.log
 	check $$hold $(FLAT_BAD_HOLD) "hold slack" $(FLAT_DIR)/bad_hold/ff_func.log
 	check $$budget $(FLAT_BAD_BUDGET) "lane budget margin" $(FLAT_DIR)/bad_budget/ss_func.log
+	check $$margin "a setup margin of one period" "setup slack under 909.0 ps" $(FLAT_DIR)/bad_margin/ss_func.log
 	exit $$status
 
 # ----------------------------------------------------------------------------
