@@ -109,4 +109,5 @@ reason = "flops are swapped for scan flops and stitched by the layout scripts"
 # The lane is simulated inside the top's bench, so its power comes from the
 # top's sustained 8-field workload.
 [power]
-workload = "test=seg8_workload"
+# The bench runs clk at 1 ns unless told the period.
+workload = "test=seg8_workload +period_ns=0.909"

@@ -141,7 +141,8 @@ reason = "reset state of each domain: the core side's stale flag, a level set by
 # ============================================================================
 
 [power]
-workload = "test=seg8_workload"
+# The bench runs clk at 1 ns unless told the period.
+workload = "test=seg8_workload +period_ns=0.909"
 
 # Feed points, an assumption for integration stated in the specification:
 # a bump array on a 25 um pitch, columns from x = 12.5 um and rows at

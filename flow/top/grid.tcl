@@ -168,13 +168,16 @@ foreach {edge row_low row_high} [list north [expr {[$die yMax] - $row_dy}] [$die
       }
     }
   }
+  # Over the lanes the top's straps are only pieces in the north strip, and
+  # under the writeback pins the VDD pieces end a row below the edge row, so
+  # the edge rail there has no via for up to 37 um. A piece that ends in the
+  # edge row reaches the rail of its own net and is left alone.
   set short_x {}
   foreach x [array names strap_low] {
-    # Only straps that run most of the block's height
-    if {$strap_high($x) - $strap_low($x) < [$die dy] / 2} {
-      continue
-    }
-    if {$edge eq "north" ? $strap_high($x) < [$die yMax] : $strap_low($x) > [$die yMin]} {
+    set gap [expr {$edge eq "north" ? [$die yMax] - $strap_high($x) : $strap_low($x) - [$die yMin]}]
+    set full_height [expr {$strap_high($x) - $strap_low($x) >= [$die dy] / 2}]
+    set below_row   [expr {$gap > $row_dy && $gap <= 2 * $row_dy}]
+    if {$full_height ? $gap > 0 : $below_row} {
       lappend short_x $x
     }
   }
