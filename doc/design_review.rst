@@ -16,7 +16,9 @@ Release 1.2's sticky droop bit changed the architecture, so its section of
 the specification and the interface document were read the same way before
 its RTL (section 2). Release 1.3's balanced scan chains changed the scan
 architecture, so the specification's scan section was read the same way
-before the layout change (section 3).
+before the layout change (section 3). Release 1.4 changes no RTL, so no
+pipeline or unit was reviewed for it. Its section records two findings of
+the review of release 1.3 (section 4).
 
 1. Findings
 ===========
@@ -401,3 +403,38 @@ their resolution.
      - Minor
      - Corrected in the specification.
      - Documents.
+
+4. Release 1.4: speed grade of 1.1 GHz
+======================================
+
+Release 1.4 adds a speed grade of 1.1 GHz and changes no RTL, so no
+pipeline or unit was reviewed for it. The review of release 1.3 found two
+faults, one in the README and one in the flow, which release 1.4 fixes. The
+following table lists them and their resolution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The README said that the commits after the release commit b6271c1
+       change only documents, run records and ``signoff/pending``. Commit
+       f79f2c9 also changed ``.ci/run``.
+     - Minor
+     - The README names what each later commit changes.
+     - Documents.
+   * - H2
+     - A flow stage's stamp recorded the content of its inputs when the
+       stage ended, so an input edited while the stage ran was taken as
+       built.
+     - Moderate
+     - The stamp records the content of the inputs as the stage starts
+       (``scripts/stamp.sh start``), and ``write`` keeps that record once
+       the stage succeeds. A stage that fails leaves no stamp.
+     - The flow builds of release 1.4 (run 13). No test of the build
+       scripts is written.

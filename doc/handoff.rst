@@ -9,42 +9,44 @@ Baghlan-VSU hand-off views
 1. Block
 ========
 
-``vsu_top`` is one hard macro in ASAP7, 404.568 x 80.730 um, timed at 1.0 GHz
-on ``clk`` and 100 MHz on ``apb_clk``. It holds four hardened lanes
-(``vsu_lane``), the top's own SRAMs (``fakeregfile_64x64``) and the droop and
-thermal sensor (``droop_temp_sensor``, instance ``u_sensor``), which is a
-black box. Ports and budgets are given in the interface document and the
-integration notes (Baghlan-VSU interface; Baghlan-VSU integration notes).
+``vsu_top`` is one hard macro in ASAP7, 404.568 x 80.730 um, timed with
+``clk`` at 1.0 GHz or 1.1 GHz, by speed grade, and ``apb_clk`` at 100 MHz. It
+holds four hardened lanes (``vsu_lane``), the top's own SRAMs
+(``fakeregfile_64x64``) and the droop and thermal sensor
+(``droop_temp_sensor``, instance ``u_sensor``), which is a black box. Ports
+and budgets are given in the interface document and the integration notes
+(Baghlan-VSU interface; Baghlan-VSU integration notes).
 
-Every file here is built from the routed databases of one run. In release
-1.3 both levels are built from the RTL with the sticky droop bit
-(specification, section 14), and the top's scan chains pass through top
-segments into the lanes (integration notes, section 8).
-``manifest.tsv`` names that run and the commit of the repository, and gives
-the size and SHA-256 checksum of every other file.
+Every file here is built from the routed databases of one run. Release 1.4
+keeps the RTL of release 1.3. Each level has one layout for both grades,
+built against the 1.1 GHz constraints and signed off at both clocks
+(specification, section 15). ``manifest.tsv`` names that run and the commit
+of the repository, and gives the size and SHA-256 checksum of every other
+file. It lists 34 files for run 13, the release run of release 1.4.
 
 2. Files
 ========
 
 The folder holds the files below.
 
-===========================================  =====================================================
-File                                         Content
-===========================================  =====================================================
-``vsu_top/vsu_top.gds``                      Layout with the lanes and the kit's cells merged
-``vsu_top/vsu_top.lef``                      Outline, pins and obstructions
-``vsu_top/vsu_top_{ss,tt,ff}.lib``           Timing views, one a corner
-``vsu_top/vsu_top_{ss,tt,ff}_clocks.tsv``    Reference register of each clock and its arrival
-``vsu_top/vsu_top.v``                        Final netlist, lanes as cells
-``vsu_top/vsu_top_{ss,tt,ff}.spef``          Parasitics of the top's own nets
-``vsu_top/vsu_top_{func,shift}.sdc``         Constraints of each mode as the timer reads them
-``vsu_lane/vsu_lane.v``                      Final netlist of the lane
-``vsu_lane/vsu_lane.lef``                    Lane outline, pins and obstructions
-``vsu_lane/vsu_lane_{ss,tt,ff}.lib``         Lane timing views
-``vsu_lane/vsu_lane_{ss,tt,ff}.spef``        Parasitics of the lane's nets
-``droop_temp_sensor/``                       Sensor LEF, Liberty at SS, TT and FF, and model
-``fakeregfile_64x64/``                       SRAM LEF and Liberty
-===========================================  =====================================================
+============================================  ===========================================================
+File                                          Content
+============================================  ===========================================================
+``vsu_top/vsu_top.gds``                       Layout with the lanes and the kit's cells merged
+``vsu_top/vsu_top.lef``                       Outline, pins and obstructions
+``vsu_top/vsu_top_{ss,tt,ff}.lib``            Timing views, one a corner, for both grades
+``vsu_top/vsu_top_{ss,tt,ff}_clocks.tsv``     Reference register of each clock and its arrival
+``vsu_top/vsu_top.v``                         Final netlist, lanes as cells
+``vsu_top/vsu_top_{ss,tt,ff}.spef``           Parasitics of the top's own nets
+``vsu_top/vsu_top_{func,shift}.sdc``          Constraints of each mode at 1.0 GHz as the timer reads them
+``vsu_top/vsu_top_1100mhz_{func,shift}.sdc``  Constraints of each mode at 1.1 GHz as the timer reads them
+``vsu_lane/vsu_lane.v``                       Final netlist of the lane
+``vsu_lane/vsu_lane.lef``                     Lane outline, pins and obstructions
+``vsu_lane/vsu_lane_{ss,tt,ff}.lib``          Lane timing views
+``vsu_lane/vsu_lane_{ss,tt,ff}.spef``         Parasitics of the lane's nets
+``droop_temp_sensor/``                        Sensor LEF, Liberty at SS, TT and FF, and model
+``fakeregfile_64x64/``                        SRAM LEF and Liberty
+============================================  ===========================================================
 
 3. Layout
 =========
@@ -70,8 +72,12 @@ Each Liberty view is written in a session of its own, with one corner loaded,
 from the routed top with its lanes' views of the same corner, and from
 constraints without port driving cells, which would otherwise be counted into
 every arc. The views are of mode ``func``. Their arcs count from the cell's
-clock pins and hold the block's own clock trees. The 5% derates of the
-constraints are applied where the view is used.
+clock pins and hold the block's own clock trees. The views are written with
+the 1.0 GHz constraints and serve both grades, because the clock period
+enters no arc. Where a view is used, the SDC file of the grade supplies the
+period and the port budgets (``vsu_top_func.sdc`` at 1.0 GHz,
+``vsu_top_1100mhz_func.sdc`` at 1.1 GHz), and the 5% derates of the
+constraints are applied.
 
 The port budgets count from the clock arrival at the block's register nearest
 the mean arrival. That register and its early and late arrival at each
@@ -82,19 +88,25 @@ the late arrival, an output's setup gains the early one.
 Mode ``shift`` has no view of its own. Written at SS, it equalled the func
 view to 0.001 ps: the view keeps the scan paths whatever ``scan_en`` holds,
 and the clock period enters no arc. In shift mode the SS view serves with
-``vsu_top_shift.sdc``: ``clk`` at 10 ns, ``scan_en`` held high, and every
-port of ``clk`` budgeted at half the period (5 ns), inputs and outputs alike.
-The APB ports, ``scan_in[20]`` and ``scan_out[20]`` keep their budgets of
-5 ns on ``apb_clk``. Note that the func view also carries the scan arcs.
+the shift SDC file of the grade (``vsu_top_shift.sdc`` or
+``vsu_top_1100mhz_shift.sdc``): ``clk`` at 10 ns, ``scan_en`` held high, and
+every port of ``clk`` budgeted at half the period (5 ns), inputs and outputs
+alike. The APB ports, ``scan_in[20]`` and ``scan_out[20]`` keep their
+budgets of 5 ns on ``apb_clk``. The two shift files differ only in the
+bound on the crossings between ``clk`` and ``apb_clk``, which is one ``clk``
+period of the grade (1,000 ps or 909 ps). Note that the func view also
+carries the scan arcs.
 
 The tool that writes the views leaves a cell's arc between two outputs out
 of its paths. In the kit only the adder cells ``FAx1`` and ``HAxp5`` have
 one (``CON`` to ``SN``). ``HAxp5`` is not used at either level. In the first
 release 1.3 build ``st_credit``'s path crossed that arc of an ``FAx1`` in
 the credit counter, and the top's SS view read its slack 6.2 ps high, which
-the model check rejected. The top is therefore synthesized without
-``FAx1``. The lane keeps it, so its views can be optimistic on such a path,
-which flat timing covers and the model check does not.
+the model check rejected. Release 1.3 therefore synthesized the top without
+``FAx1``, and from release 1.4 the lane is synthesized without it too,
+because the top's layout and sign-off read the lanes through their views.
+Neither netlist of run 13 contains an ``FAx1``, so no view leaves out an
+arc that the netlist uses.
 
 5. Ports without an arc or a check
 ==================================
@@ -103,10 +115,11 @@ Of the block's 1,988 signal ports, 63 have no arc in any of the three timing
 views, and 65 have no slack in flat timing at SS and FF in either mode, which
 therefore times 1,923. The table lists these ports with the cause of each, as
 ``make port-coverage`` found it in the final netlist and the written
-constraints of the release 1.3 build (run 12), and what the chip must do with
-them. Releases 1.0 and 1.1 had one port more in each count,
-``apb_pwdata[1]``, which DROOP's clear bit now reads. The model writer warns
-only of the 21 outputs among them.
+constraints of the release 1.4 build (run 13), and what the chip must do with
+them. The counts are those of release 1.3, and flat timing times the same
+1,923 ports at both grades. Releases 1.0 and 1.1 had one port more in each
+count, ``apb_pwdata[1]``, which DROOP's clear bit now reads. The model writer
+warns only of the 21 outputs among them.
 
 ==================================  ====  =======  =====================================  ================================
 Ports                               Dir   Missing  Cause                                  Chip
@@ -145,8 +158,9 @@ one session to the next, so a few nets can differ in their RC network while
 their total capacitance agrees. A lane's SPEF names its nets from the lane,
 and is read once for each instance (``read_spef -path u_lane0`` and so on).
 
-The SDC files are written by the timer from the project's constraints, on the
-routed top at SS with propagated clocks and the port drivers of sign-off. The
-port delays name their reference register by pin, as picked at SS, and the
-derates on the sensor and the SRAM name their SS libraries. Where the file
-is read at another corner, those names must be changed to that corner's.
+The SDC files are written by the timer from the project's constraints, one
+session for each grade and mode, on the routed top at SS with propagated
+clocks and the port drivers of sign-off. The port delays name their reference
+register by pin, as picked at SS, and the derates on the sensor and the SRAM
+name their SS libraries. Where the file is read at another corner, those
+names must be changed to that corner's.

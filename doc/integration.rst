@@ -15,8 +15,13 @@ data cache to the south. It holds four hardened lanes (``vsu_lane``), ten
 SRAMs of its own and the droop and thermal sensor ``u_sensor``. Its ports,
 registers and ordering rules are given in the interface document
 (Baghlan-VSU interface). This document gives what the chip receives and what
-it must provide around the block. Figures name the run that measured them;
-run 12 is the release run of release 1.3.
+it must provide around the block.
+
+The block is sold in two speed grades, with ``clk`` at 1.0 GHz or 1.1 GHz.
+Both grades use one layout, which is built against the constraints of the
+1.1 GHz grade and signed off at both clocks (Baghlan-VSU specification,
+section 15). Figures name the run that measured them. Run 13 is the release
+run of release 1.4.
 
 2. Views
 ========
@@ -34,12 +39,15 @@ GDS                     ``vsu_top`` with the four lanes and the kit's cells merg
 LEF                     Outline, signal pins on M4 and M5, VDD, VSS and VDDS pins
                         on M9, obstructions on M1 to M9
 Liberty                 ``vsu_top`` at SS, TT and FF, mode ``func``, each written in
-                        a session of its own from constraints without port drivers
+                        a session of its own from the 1.0 GHz constraints without
+                        port drivers. One set serves both grades, because the
+                        period enters no arc.
 Reference registers     Early and late clock arrival of the register that the port
                         budgets count from, at each corner
 Netlists                Final netlists of the top (lanes as cells) and of the lane
 SPEF                    Both levels at SS, TT and FF (one rule set, so equal)
-SDC                     Modes ``func`` and ``shift`` as the timer reads them
+SDC                     Modes ``func`` and ``shift`` of each grade as the timer
+                        reads them
 Lane views              LEF and Liberty at SS, TT and FF
 Sensor views            LEF, Liberty at SS, and at TT and FF as estimates, and the
                         behavioural model
@@ -53,17 +61,19 @@ is merged into the block's GDS at chip assembly, under the same cell name,
 and must match the LEF's outline (20.034 x 14.040 um) and pins.
 
 ``make model-check`` reads the Liberty view and the LEF in a session of their
-own with the block's constraints, times every port against its budget (setup
-at SS, hold at FF) and compares each port's slack with the flat run's, both
-counted from the block's reference register. In run 12 every one of the 1,923
-timed ports agreed within the allowed 5 ps of optimism and 50 ps of
-pessimism (the flat run's clock reconvergence credit). The check rejects the
-SS view given in place of the FF one.
+own with the block's 1.0 GHz constraints, times every port against its
+budget (setup at SS, hold at FF) and compares each port's slack with that of
+flat timing at 1.0 GHz, both counted from the block's reference register.
+The check allows 0.5% of the port's clock period of optimism and 5% of
+pessimism (the flat run's clock reconvergence credit), which on ``clk`` are
+5 ps and 50 ps. In run 13 every one of the 1,923 timed ports agreed within
+these limits at both corners. The check rejects the SS view given in place
+of the FF one.
 
-The 66 ports that flat timing left untimed in runs 09 and 10, 64 of which also have
-no arc in the views, are the two clocks, ``scan_en``, inputs with no cell
-behind them and outputs tied to 0. The hand-off README lists them with what
-the chip must do with each (Baghlan-VSU hand-off views, section 5).
+The 65 ports that flat timing leaves untimed in run 13, 63 of which also
+have no arc in the views, are the two clocks, ``scan_en``, inputs with no
+cell behind them and outputs tied to 0. The hand-off README lists them with
+what the chip must do with each (Baghlan-VSU hand-off views, section 5).
 
 3. Pins
 =======
@@ -101,17 +111,25 @@ VDDS is a separate supply at core voltage for the sensor, 2 mA. It must stay
 apart from VDD in the chip's grid. The sign-off LVS extracts it as a net of
 its own from the sensor's pins to its straps (release record).
 
-Static drop on the sustained workload, from the sign-off analysis with these
-feed points as ideal sources, is given below (run 12).
+The table gives the static drop on the sustained workload at both clocks,
+from the sign-off analysis of run 13 with these feed points as ideal
+sources. The worst point of the top is the same at both clocks.
 
-======  ==========  ==========  ===============================================
-Net     Top         Lane        Worst point
-======  ==========  ==========  ===============================================
-VDD     1.73%       0.64%       top, port buffer in the north-east edge row at
-                                (390.7, 80.7) um
-VSS     1.89%       0.53%       sensor, whose column has no VSS bump below 65 um
-VDDS    1.16%       n/a         sensor
-======  ==========  ==========  ===============================================
+======  ========  ========  ========  ========  ==========================================
+Net     Top       Top       Lane      Lane      Worst point of the top
+        1.0 GHz   1.1 GHz   1.0 GHz   1.1 GHz
+======  ========  ========  ========  ========  ==========================================
+VDD     1.11%     1.22%     0.59%     0.65%     clock buffer between the SRAM columns
+                                                west of the sensor, at (162.3, 40.8) um
+VSS     1.89%     1.92%     0.55%     0.60%     sensor, whose column has no VSS bump
+                                                below 65 um
+VDDS    1.16%     1.16%     n/a       n/a       sensor
+======  ========  ========  ========  ========  ==========================================
+
+In release 1.3 the top's VDD drop was 1.73% (run 12), set by port buffers in
+the north edge row under the writeback pins. The edge rail there ran for up
+to 37 um without a via. From release 1.4 the top's grid keeps that row free
+of cells.
 
 5. Sensor keep-outs
 ===================
@@ -127,28 +145,31 @@ routing below M6 over the sensor.
 
 ``clk`` enters at the north edge of the centre region and ``apb_clk`` on the
 west edge. The block carries its own clock trees, built of LVT buffers. The
+top's tree is built with a slew limit of 60 ps at each register pin. Both
+grades share the trees, so the insertion does not depend on the grade. The
 table gives the clock arrival (insertion delay) from each clock pin of the
-block, without the driving cell of the pin, from flat timing of run 12.
+block, without the driving cell of the pin, from flat timing of run 13.
 
 ==========================  =========================  =========================
 Where                       SS (min / mean / max ps)   FF (min / mean / max ps)
 ==========================  =========================  =========================
-``clk``, all registers      287.6 / 310.9 / 341.6      178.9 / 200.0 / 219.9
-``clk``, top registers      287.6 / 321.3 / 341.6      178.9 / 203.6 / 219.9
-``clk``, lane clock pins    93.7 / 96.8 / 99.8         64.2 / 67.2 / 70.2
-``clk``, lane registers     293.6 / 307.1 / 316.8      188.5 / 198.6 / 208.0
-``clk``, top SRAM clocks    253.5 / 268.1 / 277.5      150.9 / 166.2 / 175.9
-``clk``, lane SRAM clocks   241.7 / 257.1 / 268.6      152.3 / 164.4 / 171.5
-``clk``, sensor clock       290.0                      190.2
-``apb_clk``, registers      93.2 / 104.8 / 119.0       58.2 / 65.8 / 80.8
+``clk``, all registers      274.5 / 302.8 / 354.5      172.9 / 194.7 / 232.2
+``clk``, top registers      303.0 / 333.9 / 354.5      190.3 / 216.9 / 232.2
+``clk``, lane clock pins    82.4 / 86.4 / 90.5         54.3 / 58.2 / 62.1
+``clk``, lane registers     274.5 / 291.5 / 331.6      172.9 / 186.6 / 221.5
+``clk``, top SRAM clocks    270.5 / 280.0 / 305.8      165.4 / 174.2 / 199.3
+``clk``, lane SRAM clocks   229.9 / 244.5 / 258.4      142.8 / 154.2 / 166.8
+``clk``, sensor clock       270.8                      175.5
+``apb_clk``, registers      87.5 / 98.7 / 115.2        54.3 / 61.9 / 78.1
 ==========================  =========================  =========================
 
 The block's port budgets count from the clock arrival at one register near
-the mean (``u_lane3/u_temps.g_entry[6].stored[82]`` at SS, 321.0 ps late
-with the port's driver, run 12), which the view's reference file gives at each
-corner. A chip tree that balances the block's ``clk`` pin against its own
-registers must allow for about 310 ps of insertion at SS. In release 1.0
-(run 09) the mean was 378 ps, and in release 1.1 (run 10) 297.5 ps.
+the mean (``u_lane0/u_cmd_queue.g_entry[3].stored[4]`` at SS, 313.7 ps late
+with the port's driver, run 13), which the view's reference file gives at
+each corner. A chip tree that balances the block's ``clk`` pin against its
+own registers must allow for about 303 ps of insertion at SS. The mean was
+378 ps in release 1.0 (run 09), 297.5 ps in release 1.1 (run 10) and
+310.9 ps in release 1.3 (run 12).
 
 7. Resets
 =========
@@ -171,7 +192,7 @@ The block has 21 scan chains, selected by ``scan_en``. Each starts at
 inverts, since the scan flops give only QN, so a chain of odd length
 returns its input inverted. Chains 0 to 15 start with a segment of top
 flops and go on through a chain of lane ``L`` = n div 4. The lengths below
-are those of release 1.3 (run 12).
+are those of release 1.4 (run 13), which are the lengths of release 1.3.
 
 ============  ===============================  ===========  ===========  ===========  ===========
 Chains        Flops                            Top flops    Lane flops   Length       Polarity
@@ -198,74 +219,156 @@ synchronizer's first stage.
 ---------------
 
 The block's port budgets follow the specification's limits and count from
-the reference register's clock arrival (section 6). The table gives them.
+the reference register's clock arrival (section 6). The table gives the
+maximum delays of mode ``func`` at both grades. Every minimum delay is
+0 ps, and in mode ``shift`` every port of ``clk`` has 5 ns.
 
-=====================================  ==============  ==============
-Ports                                  Input delay     Output delay
-=====================================  ==============  ==============
-``wb_*``                               400 ps
-``iss_*``, ``rst_n``, ``throttle``     550 ps          550 ps
-``st_*``                               450 ps          450 ps
-``apb_*``                              5 ns            5 ns
-``scan_*``                             half the clock  half the clock
-=====================================  ==============  ==============
+=================================================  =====  ==========  ==========
+Ports                                              Dir    1.0 GHz     1.1 GHz
+=================================================  =====  ==========  ==========
+``wb_*``                                           in     400 ps      363.6 ps
+``iss_*``, ``rst_n``, ``throttle``                 both   550 ps      500.0 ps
+``st_*``                                           both   450 ps      409.1 ps
+``scan_in[19:0]``, ``scan_out[19:0]``              both   500 ps      454.5 ps
+``apb_*``, ``scan_in[20]``, ``scan_out[20]``       both   5 ns        5 ns
+=================================================  =====  ==========  ==========
 
-The worst slacks in flat timing of run 12 are +63.6 ps setup at SS and
-+8.9 ps hold at FF over both levels, the hold on a scan hop between two top
-registers (``u_output.st_addr[37]`` into ``u_output.carry_data[316]``). In
-mode ``shift`` they are +752.0 ps and +8.9 ps. The top's hold repair counts
-inputs with a zero minimum delay from the block's reference register,
-lanes included, as flat timing does, so those inputs are no longer the
-worst hold paths.
+The table gives the worst setup slacks of flat timing in run 13 over both
+levels.
+
+===========================  ==========  ==========
+Check                        1.0 GHz     1.1 GHz
+===========================  ==========  ==========
+Setup at SS, mode ``func``   +98.2 ps    +42.6 ps
+Setup at SS, mode ``shift``  +755.0 ps   +664.0 ps
+===========================  ==========  ==========
+
+At 1.0 GHz the worst setup path ends at ``iss_ready``, and at 1.1 GHz it
+runs inside the store output stage (``u_output.line_index[0]`` into
+``u_output.st_addr[41]``). In mode ``shift`` the crossing from ``apb_clk``
+to ``clk`` sets the setup slack, because one ``clk`` period of the grade
+bounds it. The worst hold slack is +12.2 ps at FF in both modes, on a path
+inside each lane (``u_read_seq.read_unit`` into ``u_zip1.hold_load``). The
+grades share the layout and the hold check, so hold is the same at both. The top's hold repair counts inputs
+with a zero minimum delay from the block's reference register, lanes
+included, as flat timing does.
+
+Sign-off reads the top with the lanes' views, and each lane alone, in
+modes ``func`` and ``shift``. The table gives the worst slacks of run 13
+over both modes. Setup at 1.0 GHz comes from ``vsu_top`` and ``vsu_lane``,
+and at 1.1 GHz from ``vsu_top_1100mhz`` and ``vsu_lane_1100mhz``.
+
+==========  ==============  ==============  ==============
+Level       Setup at SS     Setup at SS     Hold at FF
+            1.0 GHz         1.1 GHz
+==========  ==============  ==============  ==============
+Top         +71.3 ps        +30.3 ps        +11.9 ps
+Lane        +79.4 ps        +16.2 ps        +9.3 ps
+==========  ==============  ==============  ==============
+
+The top's flow repairs ``scan_out[0]`` to ``scan_out[19]`` to 50 ps inside
+their budgets, because flat timing reads these ports later than the top's
+own timing with the lanes' views. In run 13 the least slack of a top scan
+port in flat timing at SS is +68.9 ps at 1.1 GHz and +113.9 ps at 1.0 GHz
+(``scan_out[19]``).
 
 9.2 Lane ports
 --------------
 
 Each lane is signed off with port budgets that count from the mean clock
-arrival at the lane's own registers. They are derived from the top
-floorplan at SS: a top register's clock-to-output (80 ps), the top port
+arrival at the lane's own registers. At 1.0 GHz they are derived from the
+top floorplan at SS: a top register's clock-to-output (80 ps), the top port
 buffer (35 ps), repeated wire on M5 to M7 at 60 ps per 100 um, and a fanout
 of 25 ps to the four lanes. After the first routed top the budgets were
 raised to the arrivals that flat timing showed, with 30 to 40 ps to spare.
-In mode ``shift`` every lane port has 60% of the 10 ns period, since the
-block's own ports take half of it and their wires reach the far lanes up to
-200 ps later.
+At 1.1 GHz the writeback and scan budgets shrink by what the top's ports
+lose of the shorter period (36.4 ps and 45.5 ps), rounded up to whole
+picoseconds. The other ports run between registers of the two levels, so
+their budgets stay. In mode ``shift`` every lane port has 60% of the 10 ns
+period at both grades, since the block's own ports take half of it and
+their wires reach the far lanes up to 200 ps later. The table gives the
+maximum delays of mode ``func``.
+
+=====================================  =====  ========  ========  ===============================
+Lane ports                             Dir    1.0 GHz   1.1 GHz   Derivation at 1.0 GHz
+=====================================  =====  ========  ========  ===============================
+``wb_*_data``                          in     480 ps    444 ps    400 top + 35 + 10 um wire,
+                                                                  measured 449
+``wb_*_valid``, ``wb_*_idx``           in     600 ps    564 ps    400 top + 35 + 130 um + 25,
+                                                                  measured 565
+``cmd_*``, ``rst_n``, ``lane_id``      in     480 ps    480 ps    80 + 25 + 200 um wire,
+                                                                  measured 441
+``chk_*``                              out    200 ps    200 ps    200 um wire + 25 setup
+``scan_*``                             both   700 ps    655 ps    from release 1.3 a top
+                                                                  segment flop at the pin
+=====================================  =====  ========  ========  ===============================
 
 The top's flow limits every lane input path to 10 ps inside its budget once
-the tree is built, and flat timing fails on any lane port that misses its
-budget. The table compares the budgets with flat timing of run 12 at SS.
+the tree is built. Because the layout is built at 909 ps, those limits come
+from the 1.1 GHz budgets. Flat timing runs at each grade with that grade's
+lane budgets, and fails on any lane port that misses its budget. Release 1.0
+missed the command budget at lane 0 by 12 ps.
+
+The two tables below compare the budgets with flat timing of run 13 at SS.
 The margin is the budget less the arrival at the lane pin, both counted from
 the lane's mean register clock (uncertainty left out), and the slack is that
-of the flat path through the pin. Release 1.0 missed the command budget at
-lane 0 by 12 ps.
+of the flat path through the pin. The first table gives the 1.0 GHz grade.
 
-=================  ===========  =======================  ===============  ==============
-Lane ports         Budget       Derivation               Margin, lanes    Flat slack
-                                                         0 / 1 / 2 / 3    (worst lane)
-=================  ===========  =======================  ===============  ==============
-``wb_*_data``      480 ps in    400 top + 35 + 10 um     +52 / +46 /      +338.0 ps
-                                wire, measured 449        +47 / +53
-``wb_*_valid``,    600 ps in    400 top + 35 + 130 um    +49 / +89 /      +174.8 ps
-``wb_*_idx``                    + 25, measured 565        +102 / +59
-``cmd_*``,         480 ps in    80 + 25 + 200 um wire,   +134 / +121 /    +184.5 ps
-``rst_n``,                      measured 441             +143 / +129
-``lane_id``
-``chk_*``          200 ps out   200 um wire + 25 setup   +427 / +426 /    +333.4 ps
-                                                         +425 / +415
-``scan_*``         700 ps       from release 1.3 a top   +551 / +551 /    +111.2 ps
-                                segment flop at the pin  +544 / +550
-=================  ===========  =======================  ===============  ==============
+=================================  ========  ===================  ===============
+Lane ports                         Budget    Margin, lanes        Flat slack
+                                             0 / 1 / 2 / 3        (worst lane)
+=================================  ========  ===================  ===============
+``wb_*_data``                      480 ps    +46.6 / +44.7 /      +311.7 ps
+                                             +44.2 / +48.8
+``wb_*_valid``, ``wb_*_idx``       600 ps    +34.8 / +78.5 /      +189.1 ps
+                                             +90.8 / +52.9
+``cmd_*``, ``rst_n``, ``lane_id``  480 ps    +92.7 / +95.7 /      +214.9 ps
+                                             +93.3 / +92.2
+``chk_*``                          200 ps    +430.2 / +421.3 /    +359.5 ps
+                                             +431.4 / +430.5
+``scan_*``                         700 ps    +508.9 / +527.5 /    +125.6 ps
+                                             +520.5 / +557.5
+=================================  ========  ===================  ===============
 
-At FF the least hold margin at a lane pin is +9.5 ps (``wb_*_data`` of
-lane 3), with +11.9 ps of flat hold slack.
+The second table gives the 1.1 GHz grade.
+
+=================================  ========  ===================  ===============
+Lane ports                         Budget    Margin, lanes        Flat slack
+                                             0 / 1 / 2 / 3        (worst lane)
+=================================  ========  ===================  ===============
+``wb_*_data``                      444 ps    +47.0 / +45.1 /      +257.1 ps
+                                             +44.6 / +49.2
+``wb_*_valid``, ``wb_*_idx``       564 ps    +35.2 / +78.9 /      +134.5 ps
+                                             +91.2 / +53.3
+``cmd_*``, ``rst_n``, ``lane_id``  480 ps    +92.7 / +95.7 /      +123.9 ps
+                                             +93.3 / +92.2
+``chk_*``                          200 ps    +339.2 / +330.3 /    +268.5 ps
+                                             +340.4 / +339.5
+``scan_*``                         655 ps    +463.9 / +482.5 /    +80.6 ps
+                                             +475.5 / +512.5
+=================================  ========  ===================  ===============
+
+At FF the least hold margin at a lane pin is +12.1 ps (``wb_*_data`` of
+lane 0), with +17.2 ps of flat hold slack, at both grades.
 
 10. Power
 =========
 
-On the sustained 8-field workload at TT and 1.0 GHz the block draws
-76.8 mW (run 12), of which each lane draws 10.85 mW. Each SRAM counts
-1.5 mW and the sensor 1.4 mW (2 mA). The SRAMs have only a typical view in
-the kit, so these figures are estimates.
+The table gives the power on the sustained 8-field workload at TT in
+run 13. At 1.1 GHz the workload runs at the grade's period of 0.909 ns,
+which the testbench's time step makes 0.91 ns.
+
+=====================  ==========  ==========
+Part                   1.0 GHz     1.1 GHz
+=====================  ==========  ==========
+Block                  78.0 mW     85.6 mW
+Each lane              11.03 mW    12.13 mW
+Each SRAM              1.5 mW      1.65 mW
+Sensor                 1.4 mW      1.4 mW
+=====================  ==========  ==========
+
+The SRAMs have only a typical view in the kit and are counted at the fixed
+figures above, so the totals are estimates.
 
 11. Chip-level requirements
 ===========================
@@ -281,6 +384,8 @@ L1 line receiver        Holds at least 16 lines, and returns each credit with
 Core                    Writes back a store's field registers only from its
                         ``iss_read_done`` pulse on, and issues no store while
                         ``rst_n`` is low
+``clk``                 1.0 GHz or 1.1 GHz. The chip is timed with the SDC
+                        files of its grade.
 ``apb_clk``             100 MHz, asynchronous to ``clk``
 ``scan_en``             0 in functional mode
 VDD, VSS and VDDS       The bump array of section 4, VDDS kept apart from VDD
