@@ -319,19 +319,152 @@ something are linked in the last column.
      - 0
      - 3,962
      - 12-release-1.3
+   * - 13a
+     - lane
+     - release 1.3's routed lane timed at 909 ps
+     - -44.0
+     - -1,740
+     - –
+     - 0
+     - 0
+     - 2,096
+     - 13-release-1.4
+   * - 13a
+     - flat
+     - release 1.3's layout timed flat at 909 ps
+     - -27.4
+     - -186
+     - +8.9
+     - –
+     - –
+     - –
+     - 13-release-1.4
+   * - 13b
+     - lane
+     - ECO, flow's view at 909 ps
+     - +10.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,141
+     - 13-release-1.4
+   * - 13b
+     - top
+     - ECO, flow's mode func at 909 ps
+     - +7.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 4,189
+     - 13-release-1.4
+   * - 13b
+     - top
+     - sign-off slack and clocks at 909 ps (FAIL, clock slew)
+     - +11.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 4,189
+     - 13-release-1.4
+   * - 13c
+     - top
+     - ECO, flow's mode func at 909 ps
+     - +19.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,935
+     - 13-release-1.4
+   * - 13c
+     - top
+     - sign-off slack and clocks at 909 ps
+     - +23.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,935
+     - 13-release-1.4
+   * - 13
+     - lane
+     - ECO, flow's view at 909 ps
+     - +10.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,141
+     - 13-release-1.4
+   * - 13
+     - top
+     - ECO, flow's mode func / shift at 909 ps
+     - +28.0 / +664.0
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,999
+     - 13-release-1.4
+   * - 13
+     - lane
+     - whole sign-off at 1.0 GHz (PASS)
+     - +79.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 2,141
+     - 13-release-1.4
+   * - 13
+     - lane
+     - whole sign-off at 1.1 GHz (PASS)
+     - +16.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 2,141
+     - 13-release-1.4
+   * - 13
+     - top
+     - whole sign-off at 1.0 GHz (PASS)
+     - +71.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 3,999
+     - 13-release-1.4
+   * - 13
+     - top
+     - whole sign-off at 1.1 GHz (PASS)
+     - +30.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 3,999
+     - 13-release-1.4
 
 The pictures ``vsu_lane.png`` and ``vsu_top.png`` beside this table are
 written by ``make pictures`` (``scripts/picture.tcl``) from the routed lane
-and the routed top of run 12, and ``vsu_top_eco.png`` by ``make
-eco-pictures`` from the ECO's top of run 11. Run 05 was built by flow stages that were not
-yet in the repository; from run 06 on, every figure rebuilds from the
-committed files. In run 07 the sign-off rows give the command's own figures
-(setup at SS and hold over all corners).
+and the routed top of run 13, and ``vsu_top_eco.png`` by ``make
+eco-pictures`` at commit ea85db4 from the ECO's top of run 11. Run 05 was
+built by flow stages that were not yet in the repository; from run 06 on,
+every figure rebuilds from the committed files. In run 07 the sign-off rows
+give the command's own figures (setup at SS and hold over all corners).
 
 ``signoff.csv`` beside this table is written by the sign-off command with
 ``--record`` (``make signoff``), from the whole runs of the lane and the
-top in run 12; the command's record check compares later runs
-with it. The first ECO row of run 11 is the flow's own timing after the ECO
-stage, in the flow's mode with ``scan_en`` free, as the ECO rows of run 10. The top's
-ECO row of run 10 reads its slack with the lane budget limits of the flow,
-which sign-off does not have.
+top at both grades in run 13; the command's record check compares later
+runs with it. The first ECO row of run 11 is the flow's own timing after
+the ECO stage, in the flow's mode with ``scan_en`` free, as the ECO rows of
+run 10. The top's ECO row of run 10 reads its slack with the lane budget
+limits of the flow, which sign-off does not have. Builds 13a to 13c are the
+development builds of release 1.4 (run 13 record, section 4); 13a's rows
+time release 1.3's routed databases at 909 ps with their own extraction, and
+its hold figure is flat timing at FF.
