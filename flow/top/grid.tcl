@@ -75,7 +75,8 @@ add_pdn_connect -grid queue_srams -layers {M5 M6}
 # VDDS has straps on M6 to M8 the full length of the block, in the gaps of
 # the VDD and VSS pairs nearest the sensor, and its M9 strap under its bump
 # column beside the sensor. The pins drop to them through M5 straps in
-# the open pin strip, VSS beside VDDS.
+# the open pin strip, VSS beside VDDS, and M6 straps of each net cross
+# its own pins.
 # Centre of the gap between two VDD and VSS pairs nearest the target. pdngen
 # takes a pair's offset to the centre line of its first strap.
 proc strap_gap {offset width spacing pitch target} {
@@ -91,22 +92,26 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch [expr {2 * $block_wid
                -offset $vdds_m7 -nets {VDDS}
 add_pdn_stripe -grid top -layer M8 -width $vdds_mesh_width -pitch [expr {2 * $block_height}] \
                -offset $vdds_m8 -nets {VDDS}
+# Heights of the sensor's VDDS and VSS pins
+array set pin_heights {VDDS {} VSS {}}
+foreach mterm [[$sensor getMaster] getMTerms] {
+  set name [$mterm getName]
+  if {![info exists pin_heights($name)]} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend pin_heights($name) [expr {$sensor_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+  }
+}
+
 # VDDS straps on M6 across the sensor's VDDS pins, and one in every other
 # gap of the VDD and VSS pairs over the sensor, so that the 2 mA of the
 # sensor pass several via stacks to its M5 strap and reach the pins with
 # little M5 between. With straps in the gaps only, 0.8 mA ran 2.5 um along
 # the 0.12 um M5 strap to a pin (7.8 mV).
-set vdds_m6 {}
-foreach mterm [[$sensor getMaster] getMTerms] {
-  if {[$mterm getName] ne "VDDS"} {
-    continue
-  }
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend vdds_m6 [expr {$sensor_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-    }
-  }
-}
+set vdds_m6 $pin_heights(VDDS)
 set first_m6 [strap_gap $m6_offset $m6_width $m6_spacing $m6_pitch $sensor_y]
 for {set centre $first_m6} {$centre < $sensor_y + $sensor_height} {set centre [expr {$centre + $m6_pitch}]} {
   set near 0
@@ -122,6 +127,15 @@ for {set centre $first_m6} {$centre < $sensor_y + $sensor_height} {set centre [e
 foreach centre $vdds_m6 {
   add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch [expr {2 * $block_height}] \
                  -offset $centre -nets {VDDS}
+}
+
+# VSS straps on M6 across the sensor's VSS pins, as for VDDS. The return
+# current reached the pair straps through 1.5 to 4 um of the 0.12 um M5
+# strap (0.7 mA into the strap at 21.924 um), which left the sensor 7 mV
+# above the grid beside it (13.4 mV of VSS drop at 1.1 GHz).
+foreach centre $pin_heights(VSS) {
+  add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch [expr {2 * $block_height}] \
+                 -offset $centre -nets {VSS}
 }
 
 define_pdn_grid -name sensor_supply -macro -instances "^[$sensor getName]$" -voltage_domains CORE -halo 0
