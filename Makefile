@@ -107,7 +107,7 @@ HOOKS        := $(sort $(wildcard tools/hooks/*.tcl))
 READ_SCRIPTS := flow/common/read_design.tcl flow/common/settings.tcl $(HOOKS)
 FLOORPLAN_SCRIPTS := $(READ_SCRIPTS) flow/common/outline.tcl flow/common/query.tcl \
                      flow/common/taps.tcl flow/common/scan_swap.tcl
-PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
+PLACE_SCRIPTS := $(READ_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 CLOSE_SCRIPTS := $(READ_SCRIPTS) flow/common/report_stage.tcl flow/common/extract.tcl
 
 FLOW_ENV = FLOW_DONT_USE="$(DONT_USE)" CLOCK_GRADE=$(GRADE)
@@ -221,7 +221,7 @@ LANE_GDS_ENV = GDS_DEF=$(LANE_DIR)/final.def GDS_OUT=$(LANE_DIR)/final.gds \
                GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" GDS_CELLS="$(CELL_GDS)"
 
 final-lane: eco-lane eco-modes-lane
-	$(call stage,$(LANE_DIR)/8_final,$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.gds, \
+	$(call stage,$(LANE_DIR)/8_final,$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.gds $(LANE_DIR)/spares.tsv, \
 	  $(LANE_DIR)/7_eco.odb $(READ_SCRIPTS) flow/common/final.tcl scripts/gds_merge.py, \
 	  $(LANE_ENV) FLOW_INPUT_DB=$(LANE_DIR)/7_eco.odb $(PNR_RUN) flow/common/final.tcl && \
 	  $(LANE_GDS_ENV) $(GDS_RUN) scripts/gds_merge.py, \
@@ -309,7 +309,7 @@ TOP_GDS_ENV = GDS_DEF=$(TOP_DIR)/final.def GDS_OUT=$(TOP_DIR)/final.gds \
               GDS_CELLS="$(CELL_GDS) $(LANE_DIR)/final.gds"
 
 final-top: eco-top eco-modes-top final-lane
-	$(call stage,$(TOP_DIR)/8_final,$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds, \
+	$(call stage,$(TOP_DIR)/8_final,$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds $(TOP_DIR)/spares.tsv, \
 	  $(TOP_DIR)/7_eco.odb $(LANE_DIR)/final.gds $(READ_SCRIPTS) flow/common/final.tcl scripts/gds_merge.py, \
 	  $(TOP_ENV) FLOW_INPUT_DB=$(TOP_DIR)/7_eco.odb $(PNR_RUN) flow/common/final.tcl && \
 	  $(TOP_GDS_ENV) $(GDS_RUN) scripts/gds_merge.py, \
@@ -350,7 +350,8 @@ check-floorplan-top: place-top
 
 # The check must reject a layout that breaks the floorplan and scan rules,
 # and a placed top whose outline and lane origins stray from the settings.
-check-floorplan-fails: check-floorplan-outline-fails outline-grid-fails check-chain-balance-fails
+check-floorplan-fails: check-floorplan-outline-fails outline-grid-fails check-chain-balance-fails \
+                       check-spare-group-fails
 	@if CHECK_LEVEL=vsu_lane CHECK_DB=$(BAD_CASE) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	    $(CHECK_RUN); then
 	  echo "check-floorplan-fails: $(BAD_CASE) passed the check"
@@ -414,6 +415,29 @@ check-chain-balance-fails: place-top
 	grep "^MISS  chain balance on clk .*longest chain 2," $(TOP_DIR)/chain_balance_fails.log \
 	  || { echo "check-chain-balance-fails: the check failed elsewhere"; tail -n 20 $(TOP_DIR)/chain_balance_fails.log; exit 1; }
 	echo "check-chain-balance-fails: $(BAD_LANE_CHAINS) rejected as it must be"
+
+# The lane without the spare group whose loss leaves a cell farthest from
+# the others must miss the spare reach, and nothing but spare items.
+BAD_SPARES    := tests/cases/spare_group_removed.tcl
+BAD_SPARES_DB := $(LANE_DIR)/spare_group_removed.odb
+
+.PHONY: check-spare-group-fails
+check-spare-group-fails: place-lane
+	@CASE_INPUT_DB=$(CHECK_LANE_DB) CASE_OUTPUT_DB=$(BAD_SPARES_DB) $(PNR_RUN) $(BAD_SPARES) \
+	  > $(LANE_DIR)/spare_group_case.log 2>&1 || { tail -n 20 $(LANE_DIR)/spare_group_case.log; exit 1; }
+	grep "^case:" $(LANE_DIR)/spare_group_case.log
+	if CHECK_LEVEL=vsu_lane CHECK_DB=$(BAD_SPARES_DB) $(CHECK_RUN) > $(LANE_DIR)/spare_group_removed.log 2>&1; then
+	  echo "check-spare-group-fails: $(BAD_SPARES) passed the check"
+	  exit 1
+	fi
+	misses=$$(grep "^MISS" $(LANE_DIR)/spare_group_removed.log || true)
+	echo "$$misses"
+	if ! grep -q "^MISS  spare reach " <<< "$$misses" || grep -v "^MISS  spare " <<< "$$misses" | grep -q .; then
+	  echo "check-spare-group-fails: $(BAD_SPARES) failed on other items"
+	  tail -n 20 $(LANE_DIR)/spare_group_removed.log
+	  exit 1
+	fi
+	echo "check-spare-group-fails: $(BAD_SPARES) rejected as it must be"
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
@@ -523,7 +547,7 @@ signoff: final-top
 	step=flat-timing;     run $$step $(MAKE) flat-timing
 	step=flat-timing-fails; run $$step $(MAKE) flat-timing-fails
 	step=check-floorplan; run $$step $(MAKE) check-floorplan CHECK_LANE_DB=$(LANE_DIR)/7_eco.odb CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb
-	step=check-floorplan-fails; run $$step $(MAKE) check-floorplan-fails CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb
+	step=check-floorplan-fails; run $$step $(MAKE) check-floorplan-fails CHECK_TOP_DB=$(TOP_DIR)/7_eco.odb CHECK_LANE_DB=$(LANE_DIR)/7_eco.odb
 	step=equiv-top;       run $$step $(MAKE) equiv-top
 	step=scan-shift;      run $$step $(MAKE) scan-shift
 	step=scan-shift-top-fails; run $$step $(MAKE) scan-shift-top-fails
@@ -534,12 +558,27 @@ signoff: final-top
 	step=model-check-fails; run $$step $(MAKE) model-check-fails
 	step=port-coverage;   run $$step $(MAKE) port-coverage
 	step=port-coverage-fails; run $$step $(MAKE) port-coverage-fails
+	step=spare-report;    run $$step $(MAKE) spare-report
 	step=signoff-lane;    run $$step signoff run signoff/vsu_lane.toml --record -j $(SIGNOFF_JOBS)
 	step=signoff-top;     run $$step signoff run signoff/vsu_top.toml --record -j $(SIGNOFF_JOBS)
 	step=signoff-lane-1100mhz; run $$step signoff run signoff/vsu_lane_1100mhz.toml --record -j $(SIGNOFF_JOBS)
 	step=signoff-top-1100mhz;  run $$step signoff run signoff/vsu_top_1100mhz.toml --record -j $(SIGNOFF_JOBS)
 	[ $$status -eq 0 ] || echo "signoff: failed:$$failed"
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Spare cells apart from the function's
+# ----------------------------------------------------------------------------
+# Cells, area and leakage at TT of each level's routed database
+SPARE_RUN = $(PNR_RUN) scripts/spare_report.tcl
+
+.PHONY: spare-report
+spare-report: final-top abstract-lane
+	$(LANE_ENV) CLOCK_GRADE=1000mhz FLOW_INPUT_DB=$(LANE_DIR)/7_eco.odb SPARE_OUT=$(LANE_DIR)/spare_report.txt \
+	  FLOW_LIBS="$(call corner_libs,TT) $(call sram_lib,tt)" $(SPARE_RUN) > $(LANE_DIR)/spare_report.log 2>&1
+	$(TOP_ENV) CLOCK_GRADE=1000mhz FLOW_INPUT_DB=$(TOP_DIR)/7_eco.odb SPARE_OUT=$(TOP_DIR)/spare_report.txt \
+	  FLOW_LIBS="$(call top_view_libs,tt)" $(SPARE_RUN) > $(TOP_DIR)/spare_report.log 2>&1
+	cat $(LANE_DIR)/spare_report.txt $(TOP_DIR)/spare_report.txt
 
 # ----------------------------------------------------------------------------
 # Pictures

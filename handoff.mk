@@ -74,8 +74,10 @@ handoff: final-top abstract-lane abstract-top
 	cp doc/handoff.rst $(HANDOFF_DIR)/README.rst
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/vsu_top/vsu_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/vsu_top/vsu_top.v
+	cp $(TOP_DIR)/spares.tsv $(HANDOFF_DIR)/vsu_top/vsu_top_spares.tsv
 	cp $(TOP_LEF) $(TOP_LIBS) $(TOP_CLOCKS) $(TOP_SPEFS) $(TOP_MODE_SDCS) $(HANDOFF_DIR)/vsu_top/
 	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/vsu_lane/vsu_lane.v
+	cp $(LANE_DIR)/spares.tsv $(HANDOFF_DIR)/vsu_lane/vsu_lane_spares.tsv
 	cp $(LANE_LEF) $(LANE_VIEWS) $(foreach corner,$(CORNERS),$(LANE_DIR)/vsu_lane_$(corner).spef) \
 	  $(HANDOFF_DIR)/vsu_lane/
 	cp $(SENSOR_LEF) views/droop_temp_sensor.sv \

@@ -192,6 +192,20 @@ report "utilization" \
   [format "%.1f %% (cells %.0f + macros %.0f over %.0f um2; target %.0f %%, placement may add %.0f)" \
      [expr {100 * $utilization}] $cell_area $macro_area $own_area [expr {100 * $target}] [expr {100 * $utilization_growth}]]
 
+# Spare cells and their ties apart from the function's cells
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}\[0-9\]+_" [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr spare_count
+  }
+}
+puts [format "      %-34s %.1f %% without %d spare cells and ties (%.1f um2, %.2f %% of the own area)" \
+        "utilization of the function" [expr {100 * ($cell_area - $spare_area + $macro_area) / $own_area}] \
+        $spare_count $spare_area [expr {100 * $spare_area / $own_area}]]
+
 # ----------------------------------------------------------------------------
 # Threshold mix
 # ----------------------------------------------------------------------------
@@ -695,7 +709,8 @@ set loose {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] && ![dict exists $chained $inst]} {
+  if {[string match SDFH* $master] && ![dict exists $chained $inst]
+      && ![regexp "^${spare_prefix}\[0-9\]+_" [$inst getName]]} {
     lappend loose [$inst getName]
   }
   if {[string match DFF* $master]} {
@@ -712,7 +727,7 @@ foreach inst [$block getInsts] {
 }
 report "scan chains" [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
 report "scan flops on a chain" [expr {[llength $loose] == 0 && [llength $plain] == 0}] \
-  "[dict size $chained] chained, [llength $loose] off the chains, [llength $plain] not swapped"
+  "[dict size $chained] chained, [llength $loose] off the chains, [llength $plain] not swapped, spares apart"
 dict for {domain chains} $lengths {
   set longest  [lindex [lsort -integer -index 1 $chains] end]
   set shortest [lindex [lsort -integer -index 1 $chains] 0]
@@ -753,6 +768,210 @@ while {[llength $queue] > 0 && $depth < 32} {
 }
 report "scan_en buffer tree" [expr {$widest <= $scan_enable_fanout}] \
   "$depth levels, widest net drives $widest loads (at most $scan_enable_fanout)"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source scripts/spare_cells.tcl
+
+array unset spare_of_group
+array unset tie_of_group
+foreach inst [$block getInsts] {
+  if {![regexp "^(${spare_prefix}\[0-9\]+)_(.*)$" [$inst getName] -> group member]} {
+    continue
+  }
+  if {$member eq "tie"} {
+    set tie_of_group($group) $inst
+  } else {
+    lappend spare_of_group($group) $inst
+  }
+}
+
+# Each group holds the listed cells, every one kept from repair, its inputs
+# on the group's tie or on the main clock, its outputs open.
+set wanted {}
+foreach {master_name count} $spare_cells {
+  dict incr wanted $master_name $count
+}
+set clock_net [[$block findBTerm $spare_clock] getNet]
+set group_faults {}
+set spare_counts {}
+set spare_leaves {}
+foreach group [lsort [array names spare_of_group]] {
+  set found {}
+  foreach inst $spare_of_group($group) {
+    dict incr found [[$inst getMaster] getName]
+    dict incr spare_counts [[$inst getMaster] getName]
+  }
+  foreach master_name [lsort -unique [concat [dict keys $found] [dict keys $wanted]]] {
+    set have [expr {[dict exists $found $master_name] ? [dict get $found $master_name] : 0}]
+    set want [expr {[dict exists $wanted $master_name] ? [dict get $wanted $master_name] : 0}]
+    if {$have != $want} {
+      lappend group_faults "$group:$have $master_name"
+    }
+  }
+  if {![info exists tie_of_group($group)]} {
+    lappend group_faults "$group:no tie"
+    continue
+  }
+  set tie_net ""
+  foreach iterm [$tie_of_group($group) getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie_net [$iterm getNet]
+    }
+  }
+  # Registers are kept only once the tree has taken their clock pins off
+  # the port's net.
+  foreach inst [concat $spare_of_group($group) [list $tie_of_group($group)]] {
+    set clock_pin [$inst findITerm $spare_clock_pin]
+    set on_port [expr {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
+                       && [llength [[$clock_pin getNet] getBTerms]] > 0}]
+    if {![$inst isDoNotTouch] && !$on_port} {
+      lappend group_faults "[$inst getName]:not kept"
+    }
+    if {[$inst isPlaced] == 0} {
+      lappend group_faults "[$inst getName]:not placed"
+    }
+  }
+  foreach inst $spare_of_group($group) {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL"} {
+          lappend group_faults "[$inst getName]:output used"
+        }
+      } elseif {[[$iterm getMTerm] getName] eq $spare_clock_pin} {
+        # A leaf of the main clock that passes no clock gate
+        if {$net eq "NULL" || [ungated_clock_port $iterm] ne $spare_clock} {
+          lappend group_faults "[$inst getName]:clock"
+        }
+      } elseif {$net eq "NULL" || $net ne $tie_net} {
+        lappend group_faults "[$inst getName]/[[$iterm getMTerm] getName]:not tied"
+      }
+    }
+  }
+}
+set group_count [llength [array names spare_of_group]]
+report "spare groups" [expr {$group_count > 0 && [llength $group_faults] == 0}] \
+  "$group_count groups, [llength $group_faults] faults [lrange $group_faults 0 3]"
+set counts_text {}
+dict for {master_name count} $spare_counts {
+  regsub {_ASAP7_.*$} $master_name {} kind
+  lappend counts_text "$kind $count"
+}
+puts [format "      %-34s %s" "spare cells by type" [join $counts_text ", "]]
+
+set group_centres [spare_group_centres $block]
+
+set reach_dbu [ord::microns_to_dbu $spare_reach]
+set checked 0
+set beyond {}
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![function_cell $inst]} {
+    continue
+  }
+  incr checked
+  lassign [centre_of $inst] x y
+  set nearest Inf
+  foreach centre $group_centres {
+    lassign $centre group gx gy
+    set nearest [expr {min($nearest, hypot($x - $gx, $y - $gy))}]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+  if {$nearest > $reach_dbu} {
+    lappend beyond [$inst getName]
+  }
+}
+report "spare reach" [expr {$checked > 0 && [llength $beyond] == 0}] \
+  [format "%d cells, farthest %.1f um from a group centre (at most %.1f), %d beyond [lrange $beyond 0 2]" \
+     $checked [microns [expr {round($farthest)}]] $spare_reach [llength $beyond]]
+
+# ----------------------------------------------------------------------------
+# Spare sizing cases
+# ----------------------------------------------------------------------------
+# Each case takes, for each anchor, the nearest free spares of each type
+# that it needs within the case's reach. A spare taken by one anchor is not
+# offered to the next.
+set all_spares {}
+foreach group [lsort [array names spare_of_group]] {
+  foreach inst $spare_of_group($group) {
+    lappend all_spares [concat [list $inst [[$inst getMaster] getName]] [centre_of $inst]]
+  }
+}
+
+proc take_spares {anchor_name needs reach taken_name} {
+  global all_spares block
+  upvar 1 $taken_name taken
+  set anchor [$block findInst $anchor_name]
+  if {$anchor eq "NULL"} {
+    return [list "no instance $anchor_name"]
+  }
+  lassign [centre_of $anchor] ax ay
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set short {}
+  foreach {master_name count} $needs {
+    set candidates {}
+    foreach spare $all_spares {
+      lassign $spare inst spare_master sx sy
+      if {$spare_master ne $master_name || [info exists taken($inst)]} {
+        continue
+      }
+      set distance [expr {hypot($sx - $ax, $sy - $ay)}]
+      if {$distance <= $reach_dbu} {
+        lappend candidates [list $inst $distance]
+      }
+    }
+    set candidates [lsort -real -index 1 $candidates]
+    set got [expr {min($count, [llength $candidates])}]
+    foreach candidate [lrange $candidates 0 [expr {$got - 1}]] {
+      set taken([lindex $candidate 0]) 1
+    }
+    if {$got < $count} {
+      regsub {_ASAP7_.*$} $master_name {} kind
+      lappend short "$kind $got of $count"
+    }
+  }
+  return $short
+}
+
+set level_cases [expr {$level eq "vsu_lane" ? $lane_spare_cases : $top_spare_cases}]
+foreach {case reach parts} $level_cases {
+  array unset taken
+  set short {}
+  set anchors 0
+  foreach {anchor needs} $parts {
+    incr anchors
+    foreach item [take_spares $anchor $needs $reach taken] {
+      lappend short "$anchor: $item"
+    }
+  }
+  report "spare case $case" [expr {[llength $short] == 0}] \
+    "$anchors anchors within $reach um, short: [expr {[llength $short] ? [lrange $short 0 2] : {none}}]"
+}
+
+# A lane change goes into one unit, anywhere in the lane: the dozen gates
+# and two registers must be found within reach of every register.
+if {$level eq "vsu_lane"} {
+  lassign $lane_spare_anywhere reach needs
+  set registers 0
+  set short {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]] || ![function_cell $inst]} {
+      continue
+    }
+    incr registers
+    array unset taken
+    if {[llength [take_spares [$inst getName] $needs $reach taken]]} {
+      lappend short [$inst getName]
+    }
+  }
+  report "spare case lane change" [expr {$registers > 0 && [llength $short] == 0}] \
+    "$registers registers, [llength $short] without the change's spares within $reach um [lrange $short 0 2]"
+}
 
 puts [format "%s: %d misses" $level $misses]
 exit [expr {$misses > 0}]

@@ -39,6 +39,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare registers are off the tree while it is built, and are hung on its
+# leaves below.
+set spare_registers {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]
+      && [regexp $spare_register_pattern [[$inst getMaster] getName]]} {
+    [$inst findITerm $spare_clock_pin] disconnect
+    lappend spare_registers $inst
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
@@ -51,6 +62,113 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -root_buf $clock_root_cell -tree_buf $clock_tree_cell \
   -sink_clustering_buffer $clock_leaf_cell -buf_list $clock_cells {*}$sink_slew_limit
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Spare registers onto the leaves
+# ----------------------------------------------------------------------------
+# The registers of each group take the leaf net of the function register
+# nearest to them on the main clock whose clock passes no clock gate, and
+# are then kept from repair. Built with the spares as sinks, the lane tree
+# rose 4.9 ps in mean latency and its chunk outputs came up to 10 ps earlier
+# at FF, which cost the top some 2,500 more hold cells.
+proc ungated_leaf {net port} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} {
+        return 0
+      }
+      set next [[$cell findITerm A] getNet]
+    }
+    set net $next
+  }
+  return 0
+}
+
+set leaf_ok {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp $spare_register_pattern [[$inst getMaster] getName]]
+      || [string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm $spare_clock_pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![dict exists $leaf_ok [$net getName]]} {
+    dict set leaf_ok [$net getName] [ungated_leaf $net $spare_clock]
+  }
+  if {[dict get $leaf_ok [$net getName]]} {
+    lappend leaves [concat [list $net] [$inst getLocation]]
+  }
+}
+# A group whose nearest leaf register is farther than the reach gets a
+# buffer of its own beside it. Hung straight on a leaf 58.7 um away, the
+# registers of a group in a port strip read 60.1 ps of clock slew at TT,
+# over the kit's 60 ps.
+array unset group_registers
+foreach spare $spare_registers {
+  regexp "^(${spare_prefix}\[0-9\]+)_" [$spare getName] -> group
+  lappend group_registers($group) $spare
+}
+set buffer_master [[ord::get_db] findMaster $spare_clock_buffer]
+set hung_spares 0
+set buffered 0
+set farthest 0
+foreach group [lsort [array names group_registers]] {
+  set sum_x 0
+  set sum_y 0
+  foreach spare $group_registers($group) {
+    lassign [$spare getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $group_registers($group)]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set nearest ""
+  set best Inf
+  foreach leaf $leaves {
+    lassign $leaf net lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no ungated leaf for $group"
+  }
+  set clock_net $nearest
+  if {$best > [ord::microns_to_dbu $spare_clock_reach]} {
+    set buffer [odb::dbInst_create $block $buffer_master ${spare_prefix}_clock_buffer_$group]
+    set clock_net [odb::dbNet_create $block ${spare_prefix}_clock_$group]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $clock_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr buffered
+  }
+  foreach spare $group_registers($group) {
+    [$spare findITerm $spare_clock_pin] connect $clock_net
+    $spare setDoNotTouch 1
+    incr hung_spares
+  }
+  set farthest [expr {max($farthest, $best)}]
+}
+puts [format "cts: %d spare registers on ungated leaves, %d groups through a buffer, farthest leaf register %.1f um" \
+        $hung_spares $buffered [ord::dbu_to_microns $farthest]]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl: global placement, scan stitch, repair, legal placement
+# place.tcl: global placement, scan stitch, spares, repair, legal placement
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal [join $signal_layers -]
@@ -18,6 +18,19 @@ buffer_ports -inputs -outputs
 repair_tie_fanout -separation 0.5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0.5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_design
+
+# ----------------------------------------------------------------------------
+# Spare cells, legalized and then held in place
+# ----------------------------------------------------------------------------
+# Held before the second placement, so that the function's cells settle
+# around them rather than being pushed aside by them after it.
+source flow/common/spares.tcl
+detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Second placement with the chains, then timing repair

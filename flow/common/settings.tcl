@@ -117,6 +117,38 @@ set scan_enable_fanout 64
 set scan_leaf_band     5
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One group: cell and count, all in the base threshold flavour
+set spare_cells {
+  SDFHx1_ASAP7_75t_R   3
+  INVx1_ASAP7_75t_R    4
+  BUFx2_ASAP7_75t_R    1
+  NAND2x1_ASAP7_75t_R  3
+  NOR2x1_ASAP7_75t_R   3
+  AND2x2_ASAP7_75t_R   2
+  OR2x2_ASAP7_75t_R    2
+  AOI21x1_ASAP7_75t_R  1
+  OAI21x1_ASAP7_75t_R  1
+  XOR2x1_ASAP7_75t_R   1
+  AO22x1_ASAP7_75t_R   1
+}
+set spare_prefix           spare
+set spare_register_pattern {^SDFH}
+set spare_tie              TIELOx1_ASAP7_75t_R
+set spare_clock            clk
+set spare_clock_pin        CLK
+# Spare registers farther than this from a leaf take a buffer of their own.
+set spare_clock_reach      10.0
+set spare_clock_buffer     BUFx4f_ASAP7_75t_L
+# Every register and gate must lie within the reach of a group's centre.
+# Groups are spread to cover the rows at a smaller radius, which leaves
+# room for legal placement and for cells that repair adds later.
+set spare_reach            20.0
+set spare_cover_radius     15.0
+set spare_sample_step      2.0
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set utilization_growth 0.12

@@ -39,6 +39,20 @@ set scan_band          {0.03 0.10}
 set lane_place_density 0.62
 
 # ----------------------------------------------------------------------------
+# Spare sizing case
+# ----------------------------------------------------------------------------
+# A change of twelve gates and two registers in any unit: reach in um and
+# the spares needed, within reach of every register
+set lane_spare_cases {}
+set lane_spare_anywhere {
+  30 {
+    SDFHx1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+    AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 # Depth and side clearance of the openings left in the M5 obstruction at the

@@ -99,6 +99,26 @@ set port_register_depth   6.48
 set port_register_edge    1.08
 
 # ----------------------------------------------------------------------------
+# Spare sizing cases
+# ----------------------------------------------------------------------------
+# Release 1.2's DROOP.STICKY change, 48 cells, in the spare types: its clk
+# part beside the droop register and its APB part beside the read data
+# register that it fed. Reach in um, then anchor and spares needed.
+set top_spare_cases {
+  droop_sticky 50 {
+    {u_sensor_if.throttle$_DFF_P_} {
+      SDFHx1_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 4 XOR2x1_ASAP7_75t_R 1
+      OAI21x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1
+    }
+    {u_apb.prdata_low\[1\]$_SDFF_PP0_} {
+      SDFHx1_ASAP7_75t_R 8 INVx1_ASAP7_75t_R 8 BUFx2_ASAP7_75t_R 2
+      NAND2x1_ASAP7_75t_R 12 NOR2x1_ASAP7_75t_R 10 AND2x2_ASAP7_75t_R 7
+      OR2x2_ASAP7_75t_R 6 XOR2x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # A limit on the slew at each register pin, at SS. With the aim alone, the
