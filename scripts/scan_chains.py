@@ -150,11 +150,14 @@ class Tracer:
         return None, inversions, f"walk from '{net}' does not end"
 
 
-def trace(netlist, segments, report):
+def trace(netlist, segments, report, spares=None):
     tracer = Tracer(netlist, segments)
     stages = []
+    spare_stages = []
     for name, (cell, _) in netlist.cells.items():
-        if SCAN_FLOP.match(cell):
+        if SCAN_FLOP.match(cell) and spares and spares.match(name):
+            spare_stages.append((name, None))
+        elif SCAN_FLOP.match(cell):
             stages.append((name, None))
         elif cell in segments:
             stages.extend((name, chain) for chain in range(len(segments[cell])))
@@ -177,6 +180,15 @@ def trace(netlist, segments, report):
             faults.append(f"{stage_name(source)}: feeds both {stage_name(following[source])} "
                           f"and {stage_name(stage)}")
         following[source] = stage
+
+    # Spare registers stay off the chains, with the scan input tied.
+    for stage in spare_stages:
+        net = tracer.input_net(stage)
+        source = tracer.back(net)[0] if net else None
+        if source is not None:
+            faults.append(f"{stage_name(stage)}: spare register on a chain")
+    if spares:
+        print(f"scan_chains: {len(spare_stages)} spare registers off the chains")
 
     direction, width = netlist.ports.get("scan_out", (None, None))
     if direction != "output" or width is None:
@@ -403,6 +415,7 @@ def main():
     parser.add_argument("--reference")
     parser.add_argument("--cell")
     parser.add_argument("--pin")
+    parser.add_argument("--spares", help="pattern of the spare registers' names")
     arguments = parser.parse_args()
 
     if arguments.action == "rejoin":
@@ -416,7 +429,8 @@ def main():
     models = read_ports(arguments.models + [arguments.netlist])
     netlist = Netlist(arguments.netlist, arguments.top, models)
     if arguments.action == "trace":
-        return trace(netlist, segments, arguments.output)
+        spares = re.compile(arguments.spares) if arguments.spares else None
+        return trace(netlist, segments, arguments.output, spares)
     break_link(netlist, segments, arguments.chain, arguments.into_block, arguments.output)
     return 0
 
