@@ -989,3 +989,207 @@ through those views, so a lane path through that arc would be timed
 optimistically. Release 1.3 already left it out of the top.
 
 The run record of release 1.4 gives the measured figures of both grades.
+
+16. Spare cells
+===============
+
+From release 1.5 both levels carry spare cells in their base layers, so
+that a late functional fix can be made by changing metal and vias alone.
+The RTL, the function, the ports, the outline, the memories and both speed
+grades are those of release 1.4. A lane change is made once in the lane's
+layout and so goes into all four instances.
+
+16.1 Changes carried
+--------------------
+
+The spares are sized for the changes that a late fix brings: a term added
+to or taken from a control equation, an enable or a select qualified, a
+flag delayed or held by a register, and a status bit with its set and
+clear, as DROOP.STICKY was in release 1.2. Such a change takes a few
+inverters and two-input gates, one or two complex gates or an XOR, and up
+to a few registers in one place. A change that needs a port, a memory, a
+wide datapath or a new clock gate is beyond the spares and needs new base
+layers.
+
+16.2 Spare group
+----------------
+
+Spares are placed in groups. The table lists the cells of one group. Every
+cell is a type that the block already uses, in the base flavour (RVT).
+
+=============  =====  =========  ==================================================
+Cell           Count  Area       Use
+=============  =====  =========  ==================================================
+``SDFHx1``     3      0.365 um2  Register, with only an inverted output (QN)
+``INVx1``      4      0.044 um2  Inversion, and a register's true output
+``BUFx2``      1      0.073 um2  Buffer for a longer wire or a higher load
+``NAND2x1``    3      0.087 um2  Two-input gates, and wider ones as trees
+``NOR2x1``     3      0.087 um2
+``AND2x2``     2      0.087 um2
+``OR2x2``      2      0.087 um2
+``AOI21x1``    1      0.117 um2  And-or terms with inverted output
+``OAI21x1``    1      0.117 um2
+``XOR2x1``     1      0.175 um2  Compare and toggle
+``AO22x1``     1      0.131 um2  Two-way multiplexer, with an inverter on the select
+``TIELOx1``    1      0.044 um2  Ties every input of the group low
+=============  =====  =========  ==================================================
+
+A group holds 22 spare cells and one tie cell, 2.80 um2 in all.
+
+16.3 Spread
+-----------
+
+Every register and logic gate of a level lies within 20 um of the centre of
+a group, which is the mean of its spare cells' centres. Port buffers, tie
+cells and the clock tree are left out of the rule. The groups are placed by
+a greedy cover. Points are taken along every seventh row, 2 um apart,
+wherever a cell may be placed, and each point must lie within 15 um of a
+group. Each group goes to the point that covers most points not yet
+covered. The 5 um between the 15 um cover and the 20 um rule leaves room
+for the group's legal placement and for cells that later repair adds. A
+point under a soft placement blockage is taken as a group's site only for
+points that no other site reaches, such as the middle of the port strips
+above the lanes at the top.
+
+In a development build of commit 680c4d1 the cover gave 15 groups in the
+lane (60 over the four instances) and 49 at the top, 8 of them in the port
+strips. Release 1.5's run has not yet been made. The floorplan check
+measures the distance from every cell to its nearest group and counts the
+spares by type.
+
+16.4 Insertion
+--------------
+
+The spares are inserted in the placement stage, after the first global
+placement, the scan chains and the port buffers. They are then legalized
+and held in place (status FIRM) before the second placement, so that the
+function's cells settle around them. Each spare cell and tie cell is
+marked ``dont_touch``, so that repair, resizing and the ECO stage neither
+change nor remove them. Their inputs are tied to the group's tie cell and
+their outputs are left open. Names follow the group, for example
+``spare07_nand2x1_1`` and ``spare07_tie``. The flow writes a spare map
+(``spares.tsv``: group, instance, cell, place and orientation) with each
+level's final views, and the hand-off carries it.
+
+16.5 Spare registers
+--------------------
+
+Until the clock tree is built, the spare registers wait on the port net of
+``clk``. The tree is built without them, and each is then connected to the
+leaf net of the nearest function register whose clock passes no clock
+gate, and marked ``dont_touch``. Built with the spares as sinks, the lane's
+tree rose 4.9 ps in mean latency and its ``chk_*`` outputs came up to 10 ps
+earlier at FF, which cost the top about 2,500 more hold cells. A spare
+register therefore always runs on the main clock. An ECO that needs a
+register on ``apb_clk`` moves the clock pin to the nearest leaf net of
+``apb_clk``, which is a metal change.
+
+Scan flops of ASAP7 have no asynchronous reset, and the block's registers
+are reset synchronously. A spare register that needs a reset takes it
+through a spare gate in its D path from the synchronized reset of its
+domain, as the function's registers do. A spare register is kept out of
+the scan chains, with SE and SI tied low. Once an ECO takes it, it stays a
+plain register, and its faults are counted as untested in the fix's
+record. An ECO may instead stitch it into the shortest chain of its domain
+between two neighbours, which lengthens that chain by one flop. The
+floorplan check allows chains of a domain to differ by one flop, so at
+most one such register can join each chain before the chains must be
+balanced again.
+
+16.6 Area, leakage and power
+----------------------------
+
+The table gives the spares of each level apart from the function's cells,
+from the same development build. ``make spare-report`` gives their leakage
+at TT as well. In that build's lane (before the clock pins moved to the
+leaves) the 391 spares leaked 45 nW of the lane's 5.47 uW (0.83%), and
+their 51 registers' clock pins drew 62 uW at 1.0 GHz. The other spares do
+not switch.
+
+=========================  ====================  ====================
+Figure                     Lane                  Top
+=========================  ====================  ====================
+Groups                     15                    49
+Spare cells and ties       345                   1,127
+Area                       42.0 um2              137.2 um2
+Share of the own area      0.78%                 1.23%
+=========================  ====================  ====================
+
+16.7 Sizing cases
+-----------------
+
+Two cases are worked through the plan, and the floorplan check repeats
+them on every placed and routed layout. A case takes, for each anchor, the
+nearest free spares of each type within its reach. A spare taken by one
+anchor is not offered to the next.
+
+Release 1.2's DROOP.STICKY change added 48 cells to release 1.1's top. Its
+clock-domain part (11 cells) was placed beside the droop register
+(``u_sensor_if.throttle``) and its APB part (35 cells, the buffer of
+``apb_pwdata[1]`` and the buffer of the synchronized APB reset state)
+beside the register of read data bit 1 (``u_apb.prdata_low[1]``). The
+table maps each cell type of the change onto spare types. Registers take
+spare scan flops, and wider gates become trees of two-input gates.
+
+==================  =====  =============================================
+Cell of the change  Count  Spares taken for each
+==================  =====  =============================================
+``SDFHx1``          9      ``SDFHx1``
+``DFFHQNx1``        3      ``SDFHx1`` with SE tied low
+``INVx1, INVx4``    9      ``INVx1``
+``BUFx2, BUFx4``    2      ``BUFx2``
+``AND2x2``          4      ``AND2x2``
+``NAND2x1``         3      ``NAND2x1``
+``NOR2x1``          2      ``NOR2x1``
+``OR2x2``           2      ``OR2x2``
+``XOR2x1``          1      ``XOR2x1``
+``XNOR2x1``         2      ``XOR2x1`` and ``INVx1``
+``OAI21x1``         1      ``OAI21x1``
+``OA21x2``          1      ``OAI21x1`` and ``INVx1``
+``AND3x1``          1      two ``AND2x2``
+``AND4x1``          2      two ``NAND2x1`` and a ``NOR2x1``
+``AND5x1``          1      two ``NAND2x1``, a ``NOR2x1`` and an ``AND2x2``
+``NAND3x1``         1      ``AND2x2`` and ``NAND2x1``
+``NOR3x1``          1      ``OR2x2`` and ``NOR2x1``
+``OR3x1``           1      two ``OR2x2``
+``OR4x1``           1      two ``NOR2x1`` and a ``NAND2x1``
+``OR5x1``           1      two ``NOR2x1``, a ``NAND2x1`` and an ``OR2x2``
+==================  =====  =============================================
+
+The clock-domain part then needs 4 registers, 4 inverters, an XOR, an
+``OAI21x1`` and an ``AND2x2``. The APB part needs 8 registers, 8
+inverters, 2 buffers, 12 ``NAND2x1``, 10 ``NOR2x1``, 7 ``AND2x2``, 6
+``OR2x2``, 2 XORs and an ``OAI21x1``. Both are found within 50 um of their
+anchors. The APB part takes at least four groups, which the west strip and
+the north strip beside it hold. At 100 MHz the APB paths have ample time
+for the longer wires.
+
+The lane case is a change of twelve gates and two registers in any unit:
+2 registers, 3 inverters, 2 ``NAND2x1``, 2 ``NOR2x1``, an ``AND2x2``, an
+``OR2x2``, an ``AOI21x1``, an ``OAI21x1`` and an XOR. The check finds them
+within 30 um of every register of the lane, so one group within the 20 um
+rule serves, and its neighbours add to it.
+
+16.8 Metal-only ECO
+-------------------
+
+A fix on release 1.5's routed databases (``7_eco.odb`` of each level) goes
+as follows.
+
+1. The RTL change is synthesized, and the new logic is written out as
+   cells of the spare types, with the registers under the names that
+   synthesis gives them (as in release 1.2).
+2. Each new cell takes the nearest free spare of its type within reach of
+   the logic it joins, from the spare map. Its inputs are disconnected from
+   the tie net and connected to their nets, and its output is connected.
+   A spare register keeps its leaf clock or is moved to a leaf of its
+   domain.
+3. The wires of every changed net are removed, and the nets are routed
+   again incrementally. No cell is added, moved, resized or removed, and
+   the fill stays, so the base layers are unchanged.
+4. The ECO has its own sign-off configuration with the same limits and a
+   ``[frozen]`` table that keeps the base layers, the ports and the
+   outline, and the testbench is run on the changed netlist.
+
+Timing repair in such an ECO is limited to what spares can do, since a
+resized or added cell changes the base layers.
