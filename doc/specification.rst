@@ -1101,9 +1101,10 @@ balanced again.
 
 The table gives the spares of each level apart from the function's cells,
 from the same development build. ``make spare-report`` gives their leakage
-at TT as well. In that build's lane (before the clock pins moved to the
-leaves) the 391 spares leaked 45 nW of the lane's 5.47 uW (0.83%), and
-their 51 registers' clock pins drew 62 uW at 1.0 GHz. The other spares do
+at TT as well. It was run only on an earlier development build of the
+lane, with 17 groups and the spare registers still on the tree, where the
+391 spares leaked 45 nW of the lane's 5.47 uW (0.83%) and their 51
+registers' clock pins drew 62 uW at 1.0 GHz. The other spares do
 not switch.
 
 =========================  ====================  ====================
