@@ -87,7 +87,8 @@ the only output folder.
 | `make flat-timing` | Flat timing of both levels with their extracted wires, SS and FF in modes func and shift, at 1.0 GHz (`build/flat`) and 1.1 GHz (`build/flat_1100mhz`), port slacks, clock insertion and the lane budgets against the arrivals at their pins; it fails under +10 ps of setup or +3 ps of hold |
 | `make model-check` | The top's SS and FF timing views against the flat run's slack at every port, setup and hold |
 | `make port-coverage` | Every port without an arc in the top's views or a check in flat timing, with its cause from the netlist and constraints |
-| `make check-floorplan` | The project's floorplan and scan check: outline and lane origins against the settings, chain balance over the twenty `clk` chains (placed databases; `make signoff` passes the routed ones) |
+| `make check-floorplan` | The project's floorplan and scan check: outline and lane origins against the settings, chain balance over the twenty `clk` chains, spare groups by type, the 20 um spare reach and the spare sizing cases (placed databases; `make signoff` passes the routed ones) |
+| `make spare-report` | Spare cells of each level apart from the function's: cells by type, area and leakage at TT (specification, section 16) |
 | `make scan-shift` | Scan shift simulation through all 21 chains of the routed netlists, top segments into the lanes |
 | `make xcheck` | Four-state simulation: no control output unknown after reset |
 | `make bench-temps4` | The testbench with four temporaries a lane, which must reach the wait for free temporaries, with `read_done` against the model's early-writeback rule |
@@ -146,6 +147,8 @@ The repository carries no tags, so each release is named by its commit.
 | 1.2 | ea85db4 | run 11, from a clean clone of ea85db4 | DROOP.STICKY, a write-one-to-clear record of droops, added as a functional ECO of 48 cells on release 1.1's routed top; lanes unchanged |
 | 1.3 | b6271c1 | run 12, from a clean clone of b6271c1 | both levels rebuilt from the RTL with DROOP.STICKY in it, the outline held by the settings, twenty `clk` scan chains of 922 or 923 flops, `throttle` at 240 ps of output slack |
 | 1.4 | 36d6ad5 | run 13, from a clean clone of 36d6ad5 | a 1.1 GHz speed grade: both levels built against 909 ps and without the full adder, signed off at 1.0 and 1.1 GHz on one layout; the top's north edge rows kept free under the writeback pins, which took its VDD drop from 1.73% to 1.11% |
+
+Release 1.5 (spare cells in both levels, VSS straps across the sensor's pins) is in work and not yet recorded: its layout inputs stand from commit 680c4d1 on, but no `make signoff` of it has ended. The figures above are release 1.4's.
 
 The commits from 0079e03 to ee3d27d change only documents and
 `tools/README.rst`, so release 1.0's layout inputs are those of the clone
