@@ -71,6 +71,8 @@ the same cycle.
    ``throttle``          out    1      The sensor's droop flag, registered once
    ====================  =====  =====  ===========================================
 
+The core may withdraw or change an offer at any edge before it is taken.
+
 .. table:: Store line ports (to the L1 data cache)
 
    ===============  =====  =====  =================================================
@@ -88,6 +90,7 @@ The receiver has no ready signal. The block holds ``CREDITS`` = 16 credits
 after a main reset, and presents a line only while it holds a credit. The
 receiver returns each credit with ``st_credit`` once it has freed the entry,
 and never returns more credits than it has received lines since the reset.
+A credit may be returned at the edge that samples its line.
 Sixteen credits sustain one line a cycle for any return delay up to 14 cycles
 from the edge after which ``st_valid`` is high to the edge at which
 ``st_credit`` is sampled high.
@@ -171,7 +174,8 @@ ignored. A unit-stride store is the case ``NF`` = 1.
 4. Store line output
 ====================
 
-A store covers the memory lines from ``addr`` rounded down to 64 up to
+Line addresses are counted modulo 2^48. A store covers the memory lines
+from ``addr`` rounded down to 64 up to
 ``addr + LEN - 1`` rounded down to 64, that is::
 
    memory_lines = ceil(((addr mod 64) + LEN) / 64)
@@ -244,8 +248,8 @@ Credits                  ``CREDITS`` after the reset; ``st_credit`` is ignored u
 DROOP.STICKY             Not reset. A droop during the reset sets it, and a clear
                          in flight takes effect once, as without the reset
 Sensor control           The reset value of CTRL from edge R+1, then the APB
-                         domain's CTRL again within 3 ``apb_clk`` cycles plus 4
-                         ``clk`` cycles after edge R+7 (section 7)
+                         domain's CTRL again within 4 ``apb_clk`` cycles after
+                         edge R+7 (section 7)
 APB domain               Unaffected. APB transfers complete during a main reset.
 =======================  ===========================================================
 
@@ -288,7 +292,7 @@ Address    Name      Access  Reset           Fields
                                              the APB reset
 ``0x004``  DROOP     RW1C    ``0x00000000``  ``[0]`` FLAG, the droop flag through a
                                              two-stage synchronizer on ``apb_clk``,
-                                             read-only;
+                                             read-only, not reset;
                                              ``[1]`` STICKY, a droop since the last
                                              clear, write 1 to clear
 ``0x008``  CTRL      RW      ``0x00000001``  ``[0]`` EN, sensor enable;
@@ -445,12 +449,14 @@ never stalls its output.
 
 The lane registers its command and writeback inputs at its own edge. A
 writeback taken at lane edge W is seen by every command taken at edge W+1 or
-later, and a command taken at the same edge W reads the old contents. The top
-keeps at least one edge between them, so a store sees every writeback
-presented at the top at or before the edge that accepts it. When the lane
-samples ``rst_n`` low at edge R, its outputs are idle from edge R+1, and it
-takes commands and writebacks again from the second edge after the last low
-sample. ``lane_id`` is static.
+later. For a command taken at edge W or earlier, each 8-byte word that it
+reads from that register is old or new until the cycle of its
+``chk_read_done`` pulse, and a writeback from that cycle on does not reach
+it. The top keeps at least one edge between them, so a store sees every
+writeback presented at the top at or before the edge that accepts it. The
+lane's outputs are idle from the second edge after it first samples
+``rst_n`` low, and it takes commands and writebacks again from the second
+edge after the last low sample. ``lane_id`` is static.
 
 10. Port timing
 ===============

@@ -125,8 +125,9 @@ taken at lane edge W is seen by every command taken at W+1 or later.
 ---------
 
 The table gives the sustained lane rate in chunks a cycle, measured by a lane
-simulation for each ``TEMPS``. One chunk a lane a cycle is one line a cycle at
-the store port.
+simulation for each ``TEMPS``, for back-to-back aligned stores of full length
+(``vl`` = VLMAX) whose fields alternate between the banks, except in the last
+column. One chunk a lane a cycle is one line a cycle at the store port.
 
 =========  ======  ======  ======  ========================  ===================
 TEMPS      NF=1    NF=2    NF=4    NF=8, alternating banks   NF=8, one bank
@@ -256,11 +257,11 @@ and a routing blockage on M1 to M5 covers the sensor and its keep-out except
 at the pin edge, so only M6 and M7 cross it. The wide buses (lane chunks,
 queue read and store line) pass beside it.
 
-The droop flag is registered once, in a register without reset placed next to
-the sensor, and that register drives ``throttle``. The flag is valid 280 ps
-after the launching edge at SS, is captured at the next edge, and reaches the
-port's receiver at the edge after, so the droop path is two cycles in every
-state of the block, reset included.
+The droop flag is registered once, in a register without reset held under the
+``throttle`` port (section 8), and that register drives ``throttle``. The flag
+is valid 280 ps after the launching edge at SS, is captured at the next edge,
+and reaches the port's receiver at the edge after, so the droop path is two
+cycles in every state of the block, reset included.
 
 6. Resets
 =========
@@ -624,7 +625,9 @@ Mixed 8,4 lines a cycle         none      1.000       ``rate_mix``
 Mixed 1,2,4,8 lines a cycle     none      0.750       ``rate_mix``
 ==============================  ========  ==========  ==============================
 
-An unaligned unit-stride stream gives one line a cycle at half the bytes,
+The mixed streams are back-to-back aligned stores of full length (``vl`` =
+VLMAX) with fields in alternating banks. An unaligned unit-stride stream
+gives one line a cycle at half the bytes,
 because each store's partial lines are written separately. The rates were
 measured at ``TEMPS`` = 12. A stream that alternates 8-field and 4-field
 stores keeps one line a cycle, because the ring holds the next store's group
