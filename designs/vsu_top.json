@@ -27,6 +27,8 @@
       "+test=rate_mix",
       "+test=apb_regs",
       "+test=apb_reset",
+      "+test=apb_reset_first_edge",
+      "+test=apb_reset_held",
       "+test=random +seed=1"
     ]
   },

@@ -1965,6 +1965,343 @@ module vsu_tb;
     apb_expect(12'h000, {1'b1, 21'b0, sensor_stimulus_pkg::temp_level});
   endtask
 
+  // ==========================================================================
+  // APB transfers around an APB reset, edge by edge (section 6)
+  // ==========================================================================
+  // The APB monitor above takes no completion at an edge that samples
+  // apb_rst_n low, but a transfer whose access phase is at the first low
+  // edge F completes there. This probe samples the APB ports at every edge,
+  // reset or not. Its own edge count runs with apb_edge, since both count
+  // every rising edge of apb_clk from time 0.
+  typedef struct {
+    int          number;
+    logic        rst_n;
+    logic        psel;
+    logic        penable;
+    logic        pready;
+    logic        pslverr;
+    logic [31:0] prdata;
+  } apb_probe_t;
+
+  int         probe_edge   = 0;
+  bit         probe_record = 1'b0;
+  bit         reset_done   = 1'b0;
+  apb_probe_t probe_last;
+  apb_probe_t probe_trace [$];
+
+  always @(posedge apb_clk) begin
+    probe_edge         = probe_edge + 1;
+    probe_last.number  = probe_edge;
+    probe_last.rst_n   = apb_rst_n;
+    probe_last.psel    = apb_psel;
+    probe_last.penable = apb_penable;
+    probe_last.pready  = apb_pready;
+    probe_last.pslverr = apb_pslverr;
+    probe_last.prdata  = apb_prdata;
+    if (probe_record) begin
+      probe_trace.push_back(probe_last);
+    end
+  end
+
+  // Edge number relative to the first low edge F of the planned APB reset
+  function automatic string from_f(int number);
+    int offset;
+    offset = number - apb_reset_first;
+    if (offset == 0) begin
+      return "F";
+    end
+    return $sformatf("F%s%0d", (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
+  endfunction
+
+  // Completion edge of a transfer whose setup phase ends at S, for the
+  // planned APB reset F to L: S+1 when that is F or earlier or when S is
+  // L+1 or later, and L+2 for a transfer selected in F to L, held through
+  // the reset
+  function automatic int reset_done_edge(int setup_edge);
+    if (setup_edge + 1 <= apb_reset_first || setup_edge >= apb_reset_last + 1) begin
+      return setup_edge + 1;
+    end
+    return apb_reset_last + 2;
+  endfunction
+
+  // "s" for a count above one. A function with if and else, since Verilator
+  // gives a conditional of two string literals the width of a vector, and
+  // "" then prints as a space.
+  function automatic string plural(int count);
+    if (count > 1) begin
+      return "s";
+    end
+    return "";
+  endfunction
+
+  // Plan an APB reset of length edges from edge first and record the probe.
+  // Called at a negedge at least two edges ahead of first.
+  task automatic plan_apb_reset(int first, int length);
+    if (first < apb_edge + 2) begin
+      fail($sformatf("APB reset at edge %0d planned too late, at APB edge %0d", first, apb_edge));
+    end
+    apb_reset_first = first;
+    apb_reset_last  = first + length - 1;
+    probe_trace.delete();
+    probe_record = 1'b1;
+  endtask
+
+  // One transfer whose setup phase starts at once, at this negedge, and whose
+  // access phase the master holds until apb_pready is sampled 1 or for
+  // hold_edges access edges. The probe gives the edge that ends the setup
+  // phase and the edge at which the access completed, -1 if none.
+  task automatic apb_held_transfer(input bit write, input logic [11:0] address,
+                                   input logic [31:0] value, input int hold_edges,
+                                   output int setup_edge, output int done_edge,
+                                   output logic [31:0] rdata, output logic slverr);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? value : 32'(random.word());
+    @(negedge apb_clk);
+    setup_edge  = probe_edge;
+    apb_penable = 1'b1;
+    done_edge   = -1;
+    rdata       = 'x;
+    slverr      = 1'bx;
+    for (int access = 0; access < hold_edges && done_edge < 0; access++) begin
+      @(negedge apb_clk);
+      if (probe_last.psel && probe_last.penable && probe_last.pready === 1'b1) begin
+        done_edge = probe_last.number;
+        rdata     = probe_last.prdata;
+        slverr    = probe_last.pslverr;
+      end
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwdata  = 32'(random.word());
+  endtask
+
+  // A transfer whose setup phase ends at edge setup_edge of the planned
+  // reset, held up to three edges past its expected completion edge, which
+  // it must meet exactly, with the expected apb_pslverr. reset_done tells
+  // whether it completed at all, so that its data are only checked then.
+  task automatic reset_transfer(input string what, input bit write, input logic [11:0] address,
+                                input logic [31:0] value, input int setup_edge,
+                                input bit error_expected, output logic [31:0] rdata);
+    int   setup_seen;
+    int   done_edge;
+    int   expected_edge;
+    logic slverr;
+    apb_wait_edge(setup_edge - 1);
+    expected_edge = reset_done_edge(setup_edge);
+    apb_held_transfer(write, address, value, expected_edge - setup_edge + 3, setup_seen,
+                      done_edge, rdata, slverr);
+    reset_done = done_edge >= 0;
+    if (setup_seen != setup_edge) begin
+      fail($sformatf("%s: setup phase ended at %s, planned %s", what, from_f(setup_seen),
+                     from_f(setup_edge)));
+    end
+    if (done_edge < 0) begin
+      fail($sformatf("%s: APB %s of 0x%03h with S = %s (L = %s) not complete by %s, expected at %s",
+                     what, write ? "write" : "read", address, from_f(setup_seen),
+                     from_f(apb_reset_last), from_f(probe_edge), from_f(expected_edge)));
+    end else begin
+      if (done_edge != expected_edge) begin
+        fail($sformatf("%s: APB %s of 0x%03h with S = %s (L = %s) completed at %s, expected at %s",
+                       what, write ? "write" : "read", address, from_f(setup_seen),
+                       from_f(apb_reset_last), from_f(done_edge), from_f(expected_edge)));
+      end
+      if (slverr !== error_expected) begin
+        fail($sformatf("%s: APB %s of 0x%03h completed at %s with apb_pslverr %b, expected %b",
+                       what, write ? "write" : "read", address, from_f(done_edge), slverr,
+                       error_expected));
+      end
+    end
+  endtask
+
+  function automatic void reset_data_is(string what, logic [31:0] rdata, logic [31:0] expected);
+    if (reset_done && rdata !== expected) begin
+      fail($sformatf("%s: read returned 0x%08h, expected 0x%08h", what, rdata, expected));
+    end
+  endfunction
+
+  // After the planned reset: apb_pready 0 at every edge from F+1 to L+1,
+  // checked edge by edge, and the trace of the case, each edge as its phase
+  // (S setup, A access, - idle) and apb_pready. apb_rst_n as sampled must
+  // be low at F to L alone, which also checks the probe's edge count.
+  task automatic end_reset_case(string what);
+    apb_probe_t sample;
+    string      edges;
+    int         seen;
+    while (probe_edge < apb_reset_last + 2) begin
+      @(negedge apb_clk);
+    end
+    edges = "";
+    seen  = 0;
+    foreach (probe_trace[p]) begin
+      sample = probe_trace[p];
+      if (sample.number < apb_reset_first - 1) begin
+        continue;
+      end
+      if (sample.rst_n !== !(sample.number >= apb_reset_first && sample.number <= apb_reset_last)) begin
+        fail($sformatf("%s: bench drove apb_rst_n %b at %s, planned low from F to %s", what,
+                       sample.rst_n, from_f(sample.number), from_f(apb_reset_last)));
+      end
+      edges = {edges, $sformatf(" %s:%s%b", from_f(sample.number),
+                                !sample.psel ? "-" : (sample.penable ? "A" : "S"), sample.pready)};
+      if (sample.number > apb_reset_first && sample.number <= apb_reset_last + 1) begin
+        seen++;
+        if (sample.pready !== 1'b0) begin
+          fail($sformatf("%s: apb_pready %b at %s (APB edge %0d), expected 0 from F+1 to L+1 = %s",
+                         what, sample.pready, from_f(sample.number), sample.number,
+                         from_f(apb_reset_last + 1)));
+        end
+      end
+    end
+    if (seen != apb_reset_last + 1 - apb_reset_first) begin
+      fail($sformatf("%s: probe saw %0d of the edges F+1 to L+1", what, seen));
+    end
+    probe_record = 1'b0;
+    $display("INFO %s: APB reset at edges %0d to %0d (F to %s), apb_pready:%s", what,
+             apb_reset_first, apb_reset_last, from_f(apb_reset_last), edges);
+  endtask
+
+  // Transfers whose access phase is at the first low edge F of an APB reset
+  // complete at F, ahead of the reset; CTRL is reset at F+1 to L+1
+  task automatic test_apb_reset_first_edge();
+    int          lengths [2] = '{1, 4};
+    logic [31:0] rdata;
+    int          first;
+    string       what;
+    @(negedge apb_clk);
+    apb_expect(12'h008, 32'h0000_0001);
+
+    // CTRL write at F in a reset of one edge, then a read whose setup phase
+    // ends at F+1 = L+1: it returns the values before F+1, so the write
+    first = apb_edge + 4;
+    plan_apb_reset(first, 1);
+    what = "reset of 1 edge, CTRL write at F";
+    reset_transfer(what, 1'b1, 12'h008, 32'h0000_00a0, first - 1, 1'b0, rdata);
+    reset_transfer({what, ", CTRL read with S = F+1"}, 1'b0, 12'h008, '0, first + 1, 1'b0,
+                   rdata);
+    reset_data_is({what, ", CTRL read with S = F+1"}, rdata, 32'h0000_00a0);
+    end_reset_case(what);
+    apb_expect(12'h008, 32'h0000_0001);
+
+    // The same in a reset of three edges, with the read held through it:
+    // CTRL is reset at F+1 to L+1, and the data are taken just before L+1
+    first = apb_edge + 4;
+    plan_apb_reset(first, 3);
+    what = "reset of 3 edges, CTRL write at F";
+    reset_transfer(what, 1'b1, 12'h008, 32'h0000_00a0, first - 1, 1'b0, rdata);
+    reset_transfer({what, ", CTRL read held from S = F+1"}, 1'b0, 12'h008, '0, first + 1, 1'b0,
+                   rdata);
+    reset_data_is({what, ", CTRL read held from S = F+1"}, rdata, 32'h0000_0001);
+    end_reset_case(what);
+    apb_expect(12'h008, 32'h0000_0001);
+
+    // CTRL read at F returns the value before F, then an unmapped read held
+    // from S = F+1
+    apb_write(12'h008, 32'h0000_0050);
+    first = apb_edge + 4;
+    plan_apb_reset(first, 2);
+    what = "reset of 2 edges, CTRL read at F";
+    reset_transfer(what, 1'b0, 12'h008, '0, first - 1, 1'b0, rdata);
+    reset_data_is(what, rdata, 32'h0000_0050);
+    reset_transfer({what, ", read of 0x100 held from S = F+1"}, 1'b0, 12'h100, '0, first + 1,
+                   1'b1, rdata);
+    reset_data_is({what, ", read of 0x100 held from S = F+1"}, rdata, 32'h0);
+    end_reset_case(what);
+    apb_expect(12'h008, 32'h0000_0001);
+
+    // Clearing DROOP write at F, taken by the reset's own clear; STICKY from
+    // the sticky reference at S = L+1
+    foreach (lengths[l]) begin
+      first = apb_edge + 4;
+      plan_apb_reset(first, lengths[l]);
+      what = $sformatf("reset of %0d edge%s, clearing DROOP write at F", lengths[l],
+                       plural(lengths[l]));
+      reset_transfer(what, 1'b1, 12'h004, clear_value(), first - 1, 1'b0, rdata);
+      apb_wait_edge(apb_reset_last);
+      droop_read(rdata, 1'b1);
+      sticky_is(rdata, 1'b0, {what, ", DROOP read at S = L+1"});
+      end_reset_case(what);
+      apb_expect(12'h008, 32'h0000_0001);
+    end
+  endtask
+
+  // Transfers selected in an APB reset and held by the master through it
+  // complete at L+2, as if their setup phase ended at L+1; a setup phase at
+  // L+1 or later is not delayed
+  task automatic test_apb_reset_held();
+    int          lengths [2] = '{1, 4};
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    logic [9:0]  code;
+    int          first;
+    int          effective;
+    string       where;
+    string       what;
+    @(negedge apb_clk);
+    code = sensor_stimulus_pkg::temp_level;
+    apb_expect(12'h008, 32'h0000_0001);
+    foreach (lengths[l]) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        where = $sformatf("reset of %0d edge%s, S = F+%0d", lengths[l],
+                          plural(lengths[l]), offset);
+
+        // Unmapped read
+        first = apb_edge + 3;
+        plan_apb_reset(first, lengths[l]);
+        what = {where, ", read of 0x100"};
+        reset_transfer(what, 1'b0, 12'h100, '0, first + offset, 1'b1, rdata);
+        reset_data_is(what, rdata, 32'h0);
+        end_reset_case(what);
+        apb_expect(12'h008, 32'h0000_0001);
+
+        // CTRL write, which takes effect when it completes
+        first = apb_edge + 3;
+        plan_apb_reset(first, lengths[l]);
+        what = {where, ", CTRL write"};
+        reset_transfer(what, 1'b1, 12'h008, 32'h0000_0050, first + offset, 1'b0, rdata);
+        end_reset_case(what);
+        apb_expect(12'h008, 32'h0000_0050);
+
+        // CTRL read with CTRL at 0x50 ahead of the reset. The data are those
+        // just before the effective setup edge, max(S, L+1), and CTRL is
+        // reset at F+1 to L+1, so only an effective setup edge of F+1 sees
+        // 0x50.
+        first = apb_edge + 3;
+        plan_apb_reset(first, lengths[l]);
+        what      = {where, ", CTRL read"};
+        effective = (first + offset > apb_reset_last + 1) ? first + offset : apb_reset_last + 1;
+        expected  = (effective == first + 1) ? 32'h0000_0050 : 32'h0000_0001;
+        reset_transfer(what, 1'b0, 12'h008, '0, first + offset, 1'b0, rdata);
+        reset_data_is(what, rdata, expected);
+        end_reset_case(what);
+        apb_expect(12'h008, 32'h0000_0001);
+        apb_write(12'h008, 32'h0000_0050);
+        apb_expect(12'h008, 32'h0000_0050);
+      end
+
+      // TEMP read held from S = F: 0 or the current code with VALID just
+      // after the reset, the current code four cycles later
+      first = apb_edge + 3;
+      plan_apb_reset(first, lengths[l]);
+      what = $sformatf("reset of %0d edge%s, S = F, TEMP read", lengths[l],
+                       plural(lengths[l]));
+      reset_transfer(what, 1'b0, 12'h000, '0, first, 1'b0, rdata);
+      if (reset_done && rdata !== 32'h0 && rdata !== {1'b1, 21'b0, code}) begin
+        fail($sformatf("%s: read returned 0x%08h, expected 0 or 0x%08h", what, rdata,
+                       {1'b1, 21'b0, code}));
+      end
+      if (reset_done) begin
+        $display("INFO %s: TEMP read 0x%08h", what, rdata);
+      end
+      end_reset_case(what);
+      apb_cycles(4);
+      apb_expect(12'h000, {1'b1, 21'b0, code});
+      apb_expect(12'h008, 32'h0000_0001);
+    end
+  endtask
+
   // Random mix with one reset in the middle
   task automatic test_random();
     logic [47:0] address;
@@ -2881,6 +3218,8 @@ module vsu_tb;
       "rate_mix":      test_rate_mix();
       "apb_regs":      test_apb_regs();
       "apb_reset":     test_apb_reset();
+      "apb_reset_first_edge": test_apb_reset_first_edge();
+      "apb_reset_held":       test_apb_reset_held();
       "random":        test_random();
       "field_streams": test_field_streams();
       "sticky_pulses":       test_sticky_pulses();
