@@ -178,7 +178,9 @@ own registers must allow for about 303 ps of insertion at SS. The mean was
 block stretches it and accepts issues and writebacks from the eighth edge
 after the last low edge. ``rst_n`` must also reset the L1 data cache's line
 receiver, so that the credit count restarts at 16. ``apb_rst_n`` resets the
-APB domain alone and may be applied at any time. The two resets need no
+APB domain alone and may be applied at any time. The APB master need not
+share it: a transfer in flight when it begins or ends completes as the
+interface document states (section 6). The two resets need no
 order between them, but from release 1.2 on the first APB reset after
 power-up must last at least 4 ``apb_clk`` cycles while ``clk`` runs, since it
 defines DROOP.STICKY. The throttle register is never reset, so ``throttle``

@@ -106,7 +106,7 @@ from the edge after which ``st_valid`` is high to the edge at which
    ``apb_paddr``      in     12     Byte address, bits 1:0 ignored
    ``apb_pwdata``     in     32     Write data
    ``apb_prdata``     out    32     Read data, valid while ``apb_pready`` is high
-   ``apb_pready``     out    1      High in the access phase, except in APB reset
+   ``apb_pready``     out    1      High in the access phase, see section 6 on reset
    ``apb_pslverr``    out    1      High with ``apb_pready`` for an unmapped address
    =================  =====  =====  ==================================================
 
@@ -256,15 +256,27 @@ APB domain               Unaffected. APB transfers complete during a main reset.
 APB reset
 ---------
 
-``apb_rst_n`` resets the APB domain alone. While it is low, ``apb_pready`` is
-0, so no APB transfer completes. The APB registers return to their reset
-values, and the sensor control that the main domain uses takes the reset
-value of ``CTRL`` within 4 ``clk`` cycles after the APB reset's last edge plus
-two ``apb_clk`` cycles. The main domain and its ports are unaffected. While
-the main domain is out of reset, TEMP reads 0 or the current code with VALID
-at 1 for up to 4 ``apb_clk`` cycles after the APB reset's last edge, and the
-current code with VALID at 1 from then on, also when the code has not
-changed.
+``apb_rst_n`` resets the APB domain alone, and the APB master need not share
+it. Let F be the first and L the last edge at which ``apb_rst_n`` is sampled
+low. The APB registers take their reset values at edges F to L, except ``CTRL``
+and the control word sent to the sensor, which take them at edges F+1 to L+1.
+``apb_pready`` is 0 at edges F+1 to L+1, so no transfer completes there.
+``apb_pready`` at edge F is set at edge F-1, before the reset can be seen,
+since the budgets of section 10 leave no time for a path from ``apb_rst_n`` to
+``apb_pready``. A transfer whose access phase is at F therefore completes at F,
+ahead of the reset: a read returns the values before F, a ``CTRL`` write takes
+effect at F, and a clearing DROOP write is taken by the reset's own clear of
+STICKY. Any transfer selected at edge L+1, in its setup phase or in an access
+phase held through the reset, completes at edge L+2 as if its setup phase ended
+at L+1, with ``apb_pslverr`` and the read data of section 7. After a reset of
+one edge, such a read still returns ``CTRL`` as it was before the reset, since
+``CTRL`` is reset at L+1 itself. The sensor control that the main domain uses
+takes the reset value of ``CTRL`` within 4 ``clk`` cycles after the APB reset's
+last edge plus two ``apb_clk`` cycles. The main domain and its ports are
+unaffected. While the main domain is out of reset, TEMP reads 0 or the current
+code with VALID at 1 for up to 4 ``apb_clk`` cycles after the APB reset's last
+edge, and the current code with VALID at 1 from then on, also when the code has
+not changed.
 
 An APB reset clears DROOP.STICKY. Let L be the last edge at which
 ``apb_rst_n`` is sampled low. The main domain holds STICKY at 0 in every
@@ -299,16 +311,16 @@ Address    Name      Access  Reset           Fields
                                              ``[7:4]`` TRIM, droop threshold trim
 =========  ========  ======  ==============  ============================================
 
-Every access takes two ``apb_clk`` cycles (setup and access phase) with no
-wait state. The temperature code crosses to the APB domain as a held word with
-a toggle handshake. When no earlier code is in flight, a new code reaches
-TEMP at most 4 ``apb_clk`` cycles after the sensor presents it. A code that
-changes faster than the handshake completes, about 4 ``apb_clk`` cycles, can
-be skipped. TEMP never shows a mix of two codes. While the main
-domain is in reset and for up to 8 ``apb_clk`` cycles after, a TEMP read
-returns either the last code with its VALID bit or 0; after that it returns a
-current code with VALID at 1. After power-up and the first resets, the first
-code may predate the setting of EN.
+Every access takes two ``apb_clk`` cycles (setup and access phase) with no wait
+state, except one held through an APB reset (section 6). The temperature code
+crosses to the APB domain as a held word with a toggle handshake. When no
+earlier code is in flight, a new code reaches TEMP at most 4 ``apb_clk`` cycles
+after the sensor presents it. A code that changes faster than the handshake
+completes, about 4 ``apb_clk`` cycles, can be skipped. TEMP never shows a mix
+of two codes. While the main domain is in reset and for up to 8 ``apb_clk``
+cycles after, a TEMP read returns either the last code with its VALID bit or 0;
+after that it returns a current code with VALID at 1. After power-up and the
+first resets, the first code may predate the setting of EN.
 
 A CTRL write reaches the sensor's inputs, as one word, within 4 ``clk``
 cycles plus two ``apb_clk`` cycles after the edge that completes the write.

@@ -277,8 +277,16 @@ of reset before the first command after it arrives. ``rst_n`` also resets the
 L1 data cache's line receiver, so the credit count restarts at 16 with no
 line outstanding.
 
-``apb_rst_n`` resets the APB domain alone. During it, ``apb_pready`` stays low,
-so no APB transfer completes. The sensor control returns to its reset value
+``apb_rst_n`` resets the APB domain alone, and the APB master need not share
+it. ``apb_pready`` is set one edge ahead of the edge that samples it, so it
+cannot see a reset at its first low edge F, and a transfer may complete
+there. ``CTRL`` and the control word that it sends to the sensor are
+therefore reset from a register of ``apb_rst_n``, one edge after the rest of
+the domain, so that such a write is carried out before the reset.
+``apb_pready`` is 0 from F+1 to one edge after the last low edge. The
+response is registered at every edge where a transfer is selected and not
+completing, so a transfer whose setup phase fell into the reset is answered
+at the second edge after it. The sensor control returns to its reset value
 through the same handshake as a write. A main reset leaves the APB domain
 running, and a TEMP read during it completes with the last code or 0, as the
 interface document states.

@@ -82,7 +82,9 @@ module vsu_apb_regs (
     .sync_out (clear_ack_sync)
   );
 
-  // Reset state for the main side
+  // Reset state for the main side. It is also the reset of CTRL and of its
+  // crossing, which therefore take their reset values one edge after each
+  // edge that samples apb_rst_n low.
   always_ff @(posedge apb_clk) begin
     apb_in_reset <= !apb_rst_n;
   end
@@ -90,18 +92,26 @@ module vsu_apb_regs (
   // ==========================================================================
   // Bus decode
   // ==========================================================================
+  // apb_pready at an edge is set at the edge before, so it cannot see a
+  // reset that is first sampled at that edge (no path from apb_rst_n to
+  // apb_pready fits the port budgets). A transfer may thus complete at the
+  // first low edge F, and CTRL, which such a write changes, is reset from
+  // edge F+1 on. apb_pready is 0 at edges F+1 to L+1 for a reset whose last
+  // low edge is L. The response is set from the access phase itself, so a
+  // transfer whose setup phase fell into the reset is answered after it.
   logic [9:0] word;
-  logic       setup;
+  logic       completes;
+  logic       respond;
   logic       mapped;
   logic       ctrl_write;
   logic       droop_clear;
 
-  assign word       = apb_paddr[11:2];
-  assign setup      = apb_psel && !apb_penable;
-  assign mapped     = (word == TEMP_WORD) || (word == DROOP_WORD) || (word == CTRL_WORD);
-  assign ctrl_write = apb_psel && apb_penable && apb_pready && apb_pwrite && (word == CTRL_WORD);
-  assign droop_clear = apb_psel && apb_penable && apb_pready && apb_pwrite && (word == DROOP_WORD) &&
-                       apb_pwdata[1];
+  assign word        = apb_paddr[11:2];
+  assign completes   = apb_psel && apb_penable && apb_pready;
+  assign respond     = apb_psel && !completes;
+  assign mapped      = (word == TEMP_WORD) || (word == DROOP_WORD) || (word == CTRL_WORD);
+  assign ctrl_write  = completes && apb_pwrite && (word == CTRL_WORD);
+  assign droop_clear = completes && apb_pwrite && (word == DROOP_WORD) && apb_pwdata[1];
 
   // ==========================================================================
   // TEMP
@@ -132,7 +142,7 @@ module vsu_apb_regs (
   logic       ctrl_resend;
 
   always_ff @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
+    if (apb_in_reset) begin
       ctrl_en   <= CTRL_RESET[0];
       ctrl_trim <= CTRL_RESET[4:1];
     end else if (ctrl_write) begin
@@ -150,7 +160,7 @@ module vsu_apb_regs (
   assign ctrl_send = !ctrl_busy && (ctrl_resend || (ctrl_next != ctrl_hold));
 
   always_ff @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
+    if (apb_in_reset) begin
       ctrl_hold    <= CTRL_RESET;
       ctrl_request <= 1'b0;
       ctrl_resend  <= 1'b1;
@@ -174,7 +184,9 @@ module vsu_apb_regs (
 
   // A clear written while another is in flight is held and sent when the
   // acknowledge returns, since a second toggle in flight could cancel the
-  // first.
+  // first. A clear that completes at the first low edge of an APB reset is
+  // taken by the reset's own clear of STICKY, which covers the same droop
+  // cycles and more.
   assign clear_busy   = (clear_request != clear_ack_sync);
   assign clear_wanted = droop_clear || clear_again;
 
@@ -235,8 +247,11 @@ module vsu_apb_regs (
     endcase
   end
 
-  // The response is registered in the setup phase, so every access ends
-  // after its access phase with no wait state.
+  // The response is registered at every edge where a transfer is selected
+  // and does not complete: in the setup phase, so that an access ends at
+  // its first edge with no wait state, and in an access phase that is
+  // still unanswered after an APB reset. Read data are the values just
+  // before that edge.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       apb_pready  <= 1'b0;
@@ -244,10 +259,10 @@ module vsu_apb_regs (
       prdata_high <= 1'b0;
       prdata_low  <= 10'd0;
     end else begin
-      apb_pready  <= setup;
-      apb_pslverr <= setup && !mapped;
-      prdata_high <= setup && !apb_pwrite && read_high;
-      prdata_low  <= (setup && !apb_pwrite) ? read_low : 10'd0;
+      apb_pready  <= respond;
+      apb_pslverr <= respond && !mapped;
+      prdata_high <= respond && !apb_pwrite && read_high;
+      prdata_low  <= (respond && !apb_pwrite) ? read_low : 10'd0;
     end
   end
 
