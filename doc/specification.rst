@@ -245,7 +245,8 @@ View                               Content
 LEF                                Outline, M4 pins on one short edge, supplies
                                    VDDS and VSS, obstructions on M1 to M5
 Liberty SS                         60 ps setup and 15 ps hold on inputs, outputs
-                                   valid 280 ps after the clock edge
+                                   valid 280 ps after the clock edge and free to
+                                   change at the edge itself (0 ps for hold)
 Liberty TT and FF                  Derived from SS, marked as estimates
 Model                              Registers the levels that the testbench sets
                                    in a package on each clock edge

@@ -117,11 +117,13 @@ close $lef
 # Liberty
 # ============================================================================
 
-# Figures at SS. The supply current is the same at every corner.
+# Figures at SS. The supply current is the same at every corner. The
+# macro's outputs are only known to be valid 280 ps after the edge, so they
+# may change at the edge itself, and hold is timed from 0 ps.
 set setup_ps         60.0
 set hold_ps          15.0
 set output_max_ps   280.0
-set output_min_ps   120.0
+set output_min_ps     0.0
 set output_slew_ps  {20.0 70.0}
 set clock_cap_ff      1.0
 set input_cap_ff      0.5

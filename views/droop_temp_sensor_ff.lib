@@ -2,7 +2,7 @@
  * droop_temp_sensor_ff.lib: sensor timing at FF, written by scripts/sensor_views.tcl
  * ------------------------------------------------------------------------- */
 /* Estimate: delays, slews and setup are the SS figures times 0.50. */
-/* Outputs hold for 60.0 ps after the rising edge of clk, the earliest
+/* Outputs hold for 0.0 ps after the rising edge of clk, the earliest
    change, for hold checks. Their latest is 140.0 ps. */
 library (droop_temp_sensor_ff) {
   delay_model : table_lookup;
@@ -132,10 +132,10 @@ library (droop_temp_sensor_ff) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (delay_template) {
-          values ("60.0, 60.0", "60.0, 60.0");
+          values ("0.0, 0.0", "0.0, 0.0");
         }
         cell_fall (delay_template) {
-          values ("60.0, 60.0", "60.0, 60.0");
+          values ("0.0, 0.0", "0.0, 0.0");
         }
         rise_transition (slew_template) {
           values ("10.0, 35.0");
@@ -156,10 +156,10 @@ library (droop_temp_sensor_ff) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (delay_template) {
-          values ("60.0, 60.0", "60.0, 60.0");
+          values ("0.0, 0.0", "0.0, 0.0");
         }
         cell_fall (delay_template) {
-          values ("60.0, 60.0", "60.0, 60.0");
+          values ("0.0, 0.0", "0.0, 0.0");
         }
         rise_transition (slew_template) {
           values ("10.0, 35.0");
