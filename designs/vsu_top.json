@@ -27,8 +27,6 @@
       "+test=rate_mix",
       "+test=apb_regs",
       "+test=apb_reset",
-      "+test=apb_reset_first_edge",
-      "+test=apb_reset_held",
       "+test=random +seed=1"
     ]
   },

@@ -616,10 +616,12 @@ Run                         Content
                             stores such as 8 bytes at 0xFC8
 ``apb_regs``                Every register, unmapped addresses, TEMP latency
 ``apb_reset``               APB reset alone in mid-traffic and a main reset under APB access
-``apb_reset_first_edge``    Transfers whose access phase falls on the first low edge of
-                            ``apb_rst_n``, and reads just after it
-``apb_reset_held``          Transfers whose setup phase falls into an APB reset, held by the
-                            master until they complete two edges after it
+                            (``apb_reset_alone``), then transfers whose access phase falls on
+                            the first low edge of ``apb_rst_n`` and reads just after it
+                            (``apb_reset_first_edge``), and transfers whose setup phase falls
+                            into an APB reset, held by the master until they complete two
+                            edges after it (``apb_reset_held``). Each part is also a run of
+                            its own.
 ``random``                  800 random stores, writebacks and credits, one mid-traffic reset
 ==========================  ================================================================
 

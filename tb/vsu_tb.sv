@@ -3192,6 +3192,20 @@ module vsu_tb;
 
   // ==========================================================================
   // Run
+  // APB reset runs in one, since the sign-off bench takes twelve runs at
+  // most. CTRL is written back to its reset value between them.
+  task automatic test_apb_resets();
+    test_apb_reset();
+    wait_idle();
+    apb_write(12'h008, 32'h0000_0001);
+    apb_cycles(8);
+    test_apb_reset_first_edge();
+    wait_idle();
+    apb_write(12'h008, 32'h0000_0001);
+    apb_cycles(8);
+    test_apb_reset_held();
+  endtask
+
   // ==========================================================================
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3217,7 +3231,8 @@ module vsu_tb;
       "credit_starve": test_credit_starve();
       "rate_mix":      test_rate_mix();
       "apb_regs":      test_apb_regs();
-      "apb_reset":     test_apb_reset();
+      "apb_reset":     test_apb_resets();
+      "apb_reset_alone":      test_apb_reset();
       "apb_reset_first_edge": test_apb_reset_first_edge();
       "apb_reset_held":       test_apb_reset_held();
       "random":        test_random();
