@@ -18,7 +18,8 @@ its RTL (section 2). Release 1.3's balanced scan chains changed the scan
 architecture, so the specification's scan section was read the same way
 before the layout change (section 3). Release 1.4 changes no RTL, so no
 pipeline or unit was reviewed for it. Its section records two findings of
-the review of release 1.3 (section 4).
+the review of release 1.3 (section 4). Section 5 records two faults found
+after release 1.4, in the APB registers and in the sensor's views.
 
 1. Findings
 ===========
@@ -438,3 +439,49 @@ following table lists them and their resolution.
        the stage succeeds. A stage that fails leaves no stamp.
      - The flow builds of release 1.4 (run 13). No test of the build
        scripts is written.
+
+5. APB reset response and sensor output hold
+============================================
+
+Two faults were found in the design as built after release 1.4, one in the
+APB registers and one in the sensor's timing views. Both are fixed in the
+layout of run 14. The following table lists them and their resolution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - ``apb_pready``, ``apb_pslverr`` and the read data were loaded only in
+       a setup phase. A CTRL write whose access phase fell on the first low
+       edge of ``apb_rst_n`` completed there while the same edge reset
+       CTRL, so the write was acknowledged and lost. An access phase whose
+       setup phase fell into the reset was never answered, and the bus
+       hung.
+     - Major
+     - The response is loaded at every edge where a transfer is selected
+       and not completing. ``apb_pready`` at the first low edge is set an
+       edge earlier and cannot see the reset within the port budgets, so
+       CTRL and its crossing are reset one edge later, and a transfer that
+       completes there is carried out before the reset. A transfer held
+       through the reset completes at the second edge after it (interface,
+       section 6).
+     - Tests ``apb_reset_first_edge`` and ``apb_reset_held`` (testbench run
+       ``apb_reset``), both failing
+       on the earlier RTL.
+   * - A2
+     - The sensor's FF view held its outputs for 60 ps after the edge (120
+       ps at SS), a figure that no requirement gives, so hold into
+       ``u_sensor_if.throttle``, ``droop_copy`` and ``temp_code`` was
+       timed against an output hold that the macro need not have.
+     - Major
+     - The views give the outputs a minimum delay of 0 ps, and hold on
+       those paths is repaired and signed off at FF at each level and in
+       flat timing.
+     - Sign-off ``slack`` of ``vsu_top`` and ``vsu_top_1100mhz``, and flat
+       timing, in run 14.

@@ -17,12 +17,13 @@ holds four hardened lanes (``vsu_lane``), the top's own SRAMs
 and budgets are given in the interface document and the integration notes
 (Baghlan-VSU interface; Baghlan-VSU integration notes).
 
-Every file here is built from the routed databases of one run. Release 1.4
-keeps the RTL of release 1.3. Each level has one layout for both grades,
-built against the 1.1 GHz constraints and signed off at both clocks
-(specification, section 15). ``manifest.tsv`` names that run and the commit
-of the repository, and gives the size and SHA-256 checksum of every other
-file. It lists 34 files for run 13, the release run of release 1.4.
+Every file here is built from the routed databases of one run. Each level
+has one layout for both grades, built against the 1.1 GHz constraints and
+signed off at both clocks (specification, section 15). From run 14 both
+levels carry spare cells for metal-only fixes (specification, section 16),
+and a spare map of each level lists them. ``manifest.tsv`` names that run
+and the commit of the repository, and gives the size and SHA-256 checksum
+of every other file. It lists 36 files for run 14.
 
 2. Files
 ========
@@ -40,10 +41,12 @@ File                                          Content
 ``vsu_top/vsu_top_{ss,tt,ff}.spef``           Parasitics of the top's own nets
 ``vsu_top/vsu_top_{func,shift}.sdc``          Constraints of each mode at 1.0 GHz as the timer reads them
 ``vsu_top/vsu_top_1100mhz_{func,shift}.sdc``  Constraints of each mode at 1.1 GHz as the timer reads them
+``vsu_top/vsu_top_spares.tsv``                Spare map of the top: group, instance, cell, place, orientation
 ``vsu_lane/vsu_lane.v``                       Final netlist of the lane
 ``vsu_lane/vsu_lane.lef``                     Lane outline, pins and obstructions
 ``vsu_lane/vsu_lane_{ss,tt,ff}.lib``          Lane timing views
 ``vsu_lane/vsu_lane_{ss,tt,ff}.spef``         Parasitics of the lane's nets
+``vsu_lane/vsu_lane_spares.tsv``              Spare map of the lane, in the lane's coordinates
 ``droop_temp_sensor/``                        Sensor LEF, Liberty at SS, TT and FF, and model
 ``fakeregfile_64x64/``                        SRAM LEF and Liberty
 ============================================  ===========================================================

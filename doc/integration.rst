@@ -115,24 +115,25 @@ apart from VDD in the chip's grid. The sign-off LVS extracts it as a net of
 its own from the sensor's pins to its straps (release record).
 
 The table gives the static drop on the sustained workload at both clocks,
-from the sign-off analysis of run 13 with these feed points as ideal
-sources. The worst point of the top is the same at both clocks.
+from the sign-off analysis of run 14 with these feed points as ideal
+sources, each lane's current taken from the lane's own run.
 
 ======  ========  ========  ========  ========  ==========================================
 Net     Top       Top       Lane      Lane      Worst point of the top
         1.0 GHz   1.1 GHz   1.0 GHz   1.1 GHz
 ======  ========  ========  ========  ========  ==========================================
-VDD     1.11%     1.22%     0.59%     0.65%     clock buffer between the SRAM columns
-                                                west of the sensor, at (162.3, 40.8) um
-VSS     1.89%     1.92%     0.55%     0.60%     sensor, whose column has no VSS bump
-                                                below 65 um
+VDD     1.15%     1.26%     0.67%     0.74%     clock buffer of the SRAMs west of the
+                                                sensor, at (173.8, 45.1) um
+VSS     1.16%     1.19%     0.63%     0.69%     sensor
 VDDS    1.16%     1.16%     n/a       n/a       sensor
 ======  ========  ========  ========  ========  ==========================================
 
 In release 1.3 the top's VDD drop was 1.73% (run 12), set by port buffers in
 the north edge row under the writeback pins. The edge rail there ran for up
 to 37 um without a via. From release 1.4 the top's grid keeps that row free
-of cells.
+of cells. The sensor's column has no VSS bump below 65 um, and in release
+1.4 the top's VSS drop was 1.89% and 1.92% there. From run 14, M6 VSS
+straps cross the sensor's VSS pins, as the VDDS straps do.
 
 5. Sensor keep-outs
 ===================

@@ -478,7 +478,8 @@ The top grid above M5 is shaped by the deck, by pdngen and by the analysis:
   the sensor's pin column.
 - M6: VDD and VSS pairs of 0.288 um every 5.6 um, with a VDD strap at the
   lanes' mid height (38.34 um), where the analysis takes each lane's current
-  in on its M5 pin straps, and VDDS straps across the sensor's two VDDS pins.
+  in on its M5 pin straps, and VDDS and VSS straps across the sensor's
+  pins of each supply.
 - M5: the top's straps every 3.984 um, twice as dense over the queue SRAMs,
   whose M4 supply bars they feed.
 - The top's edge rows are kept free of cells where the M5 straps stop short
@@ -487,8 +488,10 @@ The top grid above M5 is shaped by the deck, by pdngen and by the analysis:
 The first whole run of the top had one net for each bump column, columns
 50 um apart and two rows, with a 21.6 um M8 pitch: VDD dropped 15.2%. The
 steps that followed are recorded in run 07. With the SRAMs at 1.5 mW the top
-drops 1.29% on VDD, 1.89% on VSS and 1.16% on VDDS (run 09), and the lane
-0.64% and 0.59%.
+drops 1.15% on VDD, 1.16% on VSS and 1.16% on VDDS at 1.0 GHz (run 14), and
+the lane 0.67% and 0.63%. Before the VSS straps across the sensor's pins
+the sensor's column, which has no VSS bump below 65 um, set the top's VSS
+drop at 1.89% (run 13).
 
 10. Scan
 ========
@@ -930,6 +933,11 @@ corner, because its TT and FF views are scaled from SS. Timing therefore
 takes the outputs as valid after 308 ps at SS, which leaves 571 ps to the
 droop and code registers at 909 ps. The hold check at a sensor input asks
 for 23 ps at FF (15 ps and the 8 ps of hold uncertainty) at both grades.
+The requirements give the outputs no hold after the edge, so the views let
+them change at the edge itself (0 ps), and hold into the droop and code
+registers is repaired as on any short path. In run 14 the flow put seven
+hold buffers on ``throttle``, ``temp_code[2]`` and ``temp_code[3]``, and the
+least hold slack on these paths at FF is +16.0 ps (``temp_code[3]``).
 The droop path keeps its two cycles (section 5).
 
 15.5 Figures that stay
@@ -1011,10 +1019,10 @@ The run record of release 1.4 gives the measured figures of both grades.
 16. Spare cells
 ===============
 
-From release 1.5 both levels carry spare cells in their base layers, so
+From run 14 on, both levels carry spare cells in their base layers, so
 that a late functional fix can be made by changing metal and vias alone.
-The RTL, the function, the ports, the outline, the memories and both speed
-grades are those of release 1.4. A lane change is made once in the lane's
+The ports, the outline, the memories and both speed grades are those of
+release 1.4. A lane change is made once in the lane's
 layout and so goes into all four instances.
 
 16.1 Changes carried
@@ -1069,11 +1077,11 @@ point under a soft placement blockage is taken as a group's site only for
 points that no other site reaches, such as the middle of the port strips
 above the lanes at the top.
 
-In a development build of commit 680c4d1 the cover gave 15 groups in the
-lane (60 over the four instances) and 49 at the top, 8 of them in the port
-strips. Release 1.5's run has not yet been made. The floorplan check
-measures the distance from every cell to its nearest group and counts the
-spares by type.
+In run 14 the cover gives 15 groups in the lane (60 over the four
+instances) and 49 at the top, 8 of them in the port strips. The farthest
+cell lies 15.7 um from its group in the lane and 16.2 um at the top. The
+floorplan check measures the distance from every cell to its nearest group
+and counts the spares by type.
 
 16.4 Insertion
 --------------
@@ -1118,21 +1126,19 @@ balanced again.
 ----------------------------
 
 The table gives the spares of each level apart from the function's cells,
-from the same development build. ``make spare-report`` gives their leakage
-at TT as well. It was run only on an earlier development build of the
-lane, with 17 groups and the spare registers still on the tree, where the
-391 spares leaked 45 nW of the lane's 5.47 uW (0.83%) and their 51
-registers' clock pins drew 62 uW at 1.0 GHz. The other spares do
-not switch.
+from ``make spare-report`` in run 14, with leakage at TT. The spare
+registers' clock pins are the only spare pins that switch.
 
-=========================  ====================  ====================
-Figure                     Lane                  Top
-=========================  ====================  ====================
-Groups                     15                    49
-Spare cells and ties       345                   1,127
-Area                       42.0 um2              137.2 um2
-Share of the own area      0.78%                 1.23%
-=========================  ====================  ====================
+===============================  ====================  ====================
+Figure                           Lane                  Top
+===============================  ====================  ====================
+Groups                           15                    49
+Spare cells and ties             345                   1,127
+Area                             42.0 um2              137.2 um2
+Share of the own area            0.78%                 1.23%
+Leakage                          40.0 nW (0.67%)       130.6 nW (0.54%)
+Register clock pins, 1.0 GHz     54.9 uW               179.8 uW
+===============================  ====================  ====================
 
 16.7 Sizing cases
 -----------------
@@ -1192,7 +1198,7 @@ rule serves, and its neighbours add to it.
 16.8 Metal-only ECO
 -------------------
 
-A fix on release 1.5's routed databases (``7_eco.odb`` of each level) goes
+A fix on the routed databases of a level with spares (``7_eco.odb``) goes
 as follows.
 
 1. The RTL change is synthesized, and the new logic is written out as

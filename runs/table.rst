@@ -449,10 +449,70 @@ something are linked in the last column.
      - 0
      - 3,999
      - 13-release-1.4
+   * - 14
+     - lane
+     - ECO, flow's view at 909 ps
+     - +29.3
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,177
+     - 14-spares-apb-reset
+   * - 14
+     - top
+     - ECO, flow's mode func / shift at 909 ps
+     - +33.2 / +658.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,175
+     - 14-spares-apb-reset
+   * - 14
+     - lane
+     - whole sign-off at 1.0 GHz (PASS)
+     - +76.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,177
+     - 14-spares-apb-reset
+   * - 14
+     - lane
+     - whole sign-off at 1.1 GHz (PASS)
+     - +30.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,177
+     - 14-spares-apb-reset
+   * - 14
+     - top
+     - whole sign-off at 1.0 GHz (PASS)
+     - +77.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 4,175
+     - 14-spares-apb-reset
+   * - 14
+     - top
+     - whole sign-off at 1.1 GHz (PASS)
+     - +36.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 4,175
+     - 14-spares-apb-reset
 
 The pictures ``vsu_lane.png`` and ``vsu_top.png`` beside this table are
 written by ``make pictures`` (``scripts/picture.tcl``) from the routed lane
-and the routed top of run 13, and ``vsu_top_eco.png`` by ``make
+and the routed top of run 14, and ``vsu_top_eco.png`` by ``make
 eco-pictures`` at commit ea85db4 from the ECO's top of run 11. Run 05 was
 built by flow stages that were not yet in the repository; from run 06 on,
 every figure rebuilds from the committed files. In run 07 the sign-off rows
@@ -460,7 +520,7 @@ give the command's own figures (setup at SS and hold over all corners).
 
 ``signoff.csv`` beside this table is written by the sign-off command with
 ``--record`` (``make signoff``), from the whole runs of the lane and the
-top at both grades in run 13; the command's record check compares later
+top at both grades in run 14; the command's record check compares later
 runs with it. The first ECO row of run 11 is the flow's own timing after
 the ECO stage, in the flow's mode with ``scan_en`` free, as the ECO rows of
 run 10. The top's ECO row of run 10 reads its slack with the lane budget
