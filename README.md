@@ -109,7 +109,7 @@ the only output folder.
 | `make clock-tree` | The routed clock tree of each level by level, at SS and FF: cells, fanout, wire and arrivals |
 | `make hold-classes` | Hold cells of both levels by the pin they end on and the clock leaves of launch and capture, after the tree, global route and ECO |
 | `make pictures` | Layout pictures of the routed levels |
-| `bash .ci/run` | What CI runs on every landing (about 15 minutes) |
+| `bash .ci/run` | What CI runs on every landing (29 minutes on a clean clone of 3504ccf, most of it in the top's bench, mutant and coverage builds) |
 
 The tools that each step uses, and their versions, are listed in
 `tools/README.rst`. All tool-specific commands and options live in `tools/`.
