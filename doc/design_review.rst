@@ -480,7 +480,7 @@ layout of run 14. The following table lists them and their resolution.
        ``u_sensor_if.throttle``, ``droop_copy`` and ``temp_code`` was
        timed against an output hold that the macro need not have.
      - Major
-     - The views give the outputs a minimum delay of 0 ps, and hold on
+     - The FF view gives the outputs a minimum delay of 0 ps, and hold on
        those paths is repaired and signed off at FF at each level and in
        flat timing.
      - Sign-off ``slack`` of ``vsu_top`` and ``vsu_top_1100mhz``, and flat

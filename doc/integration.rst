@@ -58,10 +58,10 @@ SRAM views              The kit's LEF and the project's Liberty at SS, TT and FF
 The sensor is the cell ``droop_temp_sensor``, instance ``u_sensor``, placed
 at (192.240, 19.344) um in orientation N. The analog team's GDS of that cell
 is merged into the block's GDS at chip assembly, under the same cell name,
-and must match the LEF's outline (20.034 x 14.040 um) and pins. Its views
-give the outputs no hold after the clock edge (0 ps), as the requirements
-give only their 280 ps valid time, so the block needs no output hold from
-the macro.
+and must match the LEF's outline (20.034 x 14.040 um) and pins. Its FF view,
+on which hold is signed off, gives the outputs no hold after the clock edge
+(0 ps), as the requirements give only their 280 ps valid time, so the block
+needs no output hold from the macro.
 
 ``make model-check`` reads the Liberty view and the LEF in a session of their
 own with the block's 1.0 GHz constraints, times every port against its

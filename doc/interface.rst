@@ -272,7 +272,7 @@ at L+1, with ``apb_pslverr`` and the read data of section 7. After a reset of
 one edge, such a read still returns ``CTRL`` as it was before the reset, since
 ``CTRL`` is reset at L+1 itself. The sensor control that the main domain uses
 takes the reset value of ``CTRL`` within 4 ``clk`` cycles after the APB reset's
-last edge plus two ``apb_clk`` cycles. The main domain and its ports are
+last edge plus three ``apb_clk`` cycles. The main domain and its ports are
 unaffected. While the main domain is out of reset, TEMP reads 0 or the current
 code with VALID at 1 for up to 4 ``apb_clk`` cycles after the APB reset's last
 edge, and the current code with VALID at 1 from then on, also when the code has

@@ -245,9 +245,10 @@ View                               Content
 LEF                                Outline, M4 pins on one short edge, supplies
                                    VDDS and VSS, obstructions on M1 to M5
 Liberty SS                         60 ps setup and 15 ps hold on inputs, outputs
-                                   valid 280 ps after the clock edge and free to
-                                   change at the edge itself (0 ps for hold)
-Liberty TT and FF                  Derived from SS, marked as estimates
+                                   valid 280 ps after the clock edge
+Liberty TT and FF                  Derived from SS, marked as estimates; the FF
+                                   view, on which hold is signed off, lets the
+                                   outputs change at the edge (0 ps)
 Model                              Registers the levels that the testbench sets
                                    in a package on each clock edge
 =================================  ==============================================
@@ -933,7 +934,7 @@ corner, because its TT and FF views are scaled from SS. Timing therefore
 takes the outputs as valid after 308 ps at SS, which leaves 571 ps to the
 droop and code registers at 909 ps. The hold check at a sensor input asks
 for 23 ps at FF (15 ps and the 8 ps of hold uncertainty) at both grades.
-The requirements give the outputs no hold after the edge, so the views let
+The requirements give the outputs no hold after the edge, so the FF view lets
 them change at the edge itself (0 ps), and hold into the droop and code
 registers is repaired as on any short path. In run 14 the flow put seven
 hold buffers on ``throttle``, ``temp_code[2]`` and ``temp_code[3]``, and the

@@ -119,7 +119,7 @@ through a reset of four edges (phase S, A or idle, then ``apb_pready``):
 
 The sensor's views carried a minimum output delay of 120 ps at SS, which
 the FF view scaled to 60 ps. The requirements give the outputs only their
-280 ps valid time, so the views now let them change at the edge (0 ps).
+280 ps valid time, so the FF view now lets them change at the edge (0 ps).
 The flow's hold repair then put seven hold buffers on the paths into
 ``u_sensor_if.throttle`` (2), ``temp_code[2]`` (3) and ``temp_code[3]``
 (2). At FF the least hold slack on the sensor's outputs is:
